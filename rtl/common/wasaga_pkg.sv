@@ -27,7 +27,7 @@ package wasaga_pkg;
   parameter int TIMING_BITS = 10;
 
   // Unique word, symbol k in bits 2k+1 (I sign) and 2k (Q sign), 1 = negative
-  parameter logic [47:0] UW_PATTERN = 48'h1E4_D2B_0C7_95A;
+  parameter logic [47:0] UW_PATTERN = 48'hC54_D7B_0CF_505;
 
   // Header and burst record word
   parameter int HDR_FREQ_LSB   = 0;
@@ -43,10 +43,10 @@ package wasaga_pkg;
   parameter int JOB_PERIOD     = 256;
 
   // Register reset values
-  parameter logic [12:0] THRESHOLD_RESET = 13'd600;
-  parameter logic [3:0]  KP_SHIFT_RESET  = 4'd3;
-  parameter logic [3:0]  KI_SHIFT_RESET  = 4'd7;
-  parameter logic [3:0]  MU_SHIFT_RESET  = 4'd6;
+  parameter logic [12:0] THRESHOLD_RESET = 13'd260;
+  parameter logic [3:0]  KP_SHIFT_RESET  = 4'd4;
+  parameter logic [3:0]  KI_SHIFT_RESET  = 4'd8;
+  parameter logic [3:0]  MU_SHIFT_RESET  = 4'd8;
   parameter logic [3:0]  SOFT_SHIFT_RESET = 4'd2;
 
 endpackage
