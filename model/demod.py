@@ -1,0 +1,376 @@
+# ============================================================================
+# demod.py
+# System model of the demodulator block
+# ============================================================================
+"""Cycle model of wasaga_demod for the testbench's expected results.
+
+run(stimulus, events) -> {'outputs', 'status', 'drops', 'jobs'}
+
+stimulus  one (valid, i8, q8, slot) per clk_core edge, sampled at that edge
+events    (edge, kind, payload) with kind
+            'write'       payload (address, value): the register holds value
+                          from that edge on (a clk_cfg edge)
+            'reset_core', 'reset_cfg', 'reset_fab'
+                          payload N: the pin is low when sampled at edges
+                          edge .. edge + N - 1
+
+Every number called an edge counts rising edges of clk_core from edge 0 of
+the stimulus. A value listed at edge k is the one a register launched before
+edge k and edge k samples. outputs holds
+(edge, carrier, soft_i, soft_q, first, last, header) for every cycle with
+dec_valid high, in edge order. status maps register offsets to their values
+after the last edge. drops lists (edge, kind, carrier, record) and jobs lists
+(edge, record, carrier, size, peak_frame, peak_lane, stat_i, stat_q).
+
+The ingress unit is modelled register by register (model/ingress.py). The
+other units are taken from their own models at their published latencies.
+"""
+
+import os
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+from model import corr as corr_model  # noqa: E402
+from model import egress as egress_model  # noqa: E402
+from model import farrow as farrow_model  # noqa: E402
+from model import freq as freq_model  # noqa: E402
+from model import ingress as ingress_model  # noqa: E402
+from model import regs as regs_model  # noqa: E402
+from model import timing as timing_model  # noqa: E402
+from model import track as track_model  # noqa: E402
+
+CARRIERS = 32
+
+# Cycles between units, counted from the edge that samples the first signal
+LIVE_TO_DETECT = corr_model.LIVE_TO_DETECT
+BUSY_SAMPLE = corr_model.BUSY_SAMPLE_CYCLE
+THRESHOLD_SAMPLE = corr_model.THRESHOLD_SAMPLE_CYCLE
+JOB_TO_ESTIMATE = freq_model.JOB_TO_ESTIMATE
+READY_LATENCY = farrow_model.READY_LATENCY
+RELEASE_TO_SYMBOL = 1
+SYMBOL_TO_TRACKED = track_model.OUTPUT_LATENCY
+TRACKED_TO_FREE = 2
+TRACKED_TO_OUTPUT = egress_model.EGRESS_LATENCY
+UW_SYMBOLS = 24
+
+
+def signed(value, bits):
+    return ingress_model.to_signed(value, bits)
+
+
+# ============================================================================
+# Configuration registers against clk_cfg edges
+# ============================================================================
+
+class Configuration:
+    """Register file with clk_cfg reset timing; clk_cfg rises on even edges."""
+
+    def __init__(self, events):
+        self.registers = regs_model.RegisterFile()
+        self.writes = {}
+        self.reset_edges = set()
+        self.blocked = set()
+        for edge, kind, payload in events:
+            if kind == "write":
+                self.writes.setdefault(edge, []).append(payload)
+            elif kind == "reset_cfg":
+                first = edge + (edge % 2)
+                high = edge + payload
+                high += high % 2
+                release = high + 4
+                self.reset_edges.update(range(first, high + 4, 2))
+                self.blocked.update(range(edge, release))
+
+    def edge(self, edge, busy):
+        """Changes made at this edge; busy is carrier_busy as the edge samples it."""
+        if edge in self.reset_edges:
+            self.registers.reset()
+        for payload in self.writes.get(edge, ()):
+            if edge in self.blocked:
+                continue
+            address, value = payload[0], payload[1]
+            strobe = payload[2] if len(payload) > 2 else 0xF
+            self.registers.write(address, value, strobe, busy)
+
+    def map(self):
+        registers = self.registers
+        return (list(registers.enable), list(registers.size), list(registers.length),
+                list(registers.generation))
+
+
+# ============================================================================
+# Replayed bursts from interpolation to output
+# ============================================================================
+
+class Burst:
+    """One replay: its samples, symbols, release edges and record."""
+
+    def __init__(self, replay, edge, estimate):
+        self.carrier = replay["carrier"]
+        self.size = replay["size"]
+        self.record = replay["record"]
+        self.timing = signed(replay["timing"] or 0, 10)
+        self.length = replay["length"]
+        self.estimate = estimate
+        self.samples = []
+        self.abort_at = None
+        self.header = None
+        self.released = []
+        self.complete_numbers = set(
+            number for _, _, _, _, number in farrow_model.interpolate_burst(
+                [(0, 0)] * (51 + 2 * self.length), self.timing, self.length))
+        self.symbols_made = 0
+        self.replay_done = False
+        self.start = edge
+
+
+class System:
+
+    def __init__(self, stimulus, events):
+        self.stimulus = stimulus
+        self.edges = len(stimulus)
+        self.configuration = Configuration(events)
+        self.core_reset = set()
+        for edge, kind, payload in events:
+            if kind == "reset_core":
+                self.core_reset.update(range(edge, edge + payload + 2))
+        self.unit = ingress_model.Ingress()
+        self.correlator = corr_model.Correlator(threshold=self.configuration.registers.detect_threshold)
+        self.statistic = timing_model.TimingStatistic()
+        self.outputs = []
+        self.jobs = []
+        self.drops = []
+        self.bursts_counted = 0
+        self.pending_outputs = []
+        self.threshold_history = {}
+        self._clear_pipelines()
+
+    def _clear_pipelines(self):
+        self.live_queue = []
+        self.scheduled = {}
+        self.active = {}
+        self.waiting = {carrier: [] for carrier in range(CARRIERS)}
+
+    def _at(self, edge, kind, payload):
+        self.scheduled.setdefault(edge, []).append((kind, payload))
+
+    # ------------------------------------------------------------------
+    # Edge loop
+    # ------------------------------------------------------------------
+
+    def run(self):
+        unit = self.unit
+        configuration = self.configuration
+        map_state = configuration.map()
+        for edge in range(self.edges):
+            self.threshold_history[edge] = configuration.registers.detect_threshold
+            self.threshold_history.pop(edge - 16, None)
+            in_reset = edge in self.core_reset
+            if in_reset and (edge - 1) not in self.core_reset:
+                self._core_reset(edge)
+
+            # Inputs sampled at this edge, with the map of the cycle before it
+            inputs = ingress_model.default_inputs()
+            valid, sample_i, sample_q, slot = self.stimulus[edge]
+            enable, size, length, generation = map_state
+            inputs.update(rst_n=0 if in_reset else 1, chn_valid=1 if valid else 0,
+                          chn_i=sample_i & 0xFF, chn_q=sample_q & 0xFF, chn_slot=slot & 31,
+                          map_enable=enable, map_size=size, map_length=length,
+                          map_generation=generation)
+            for kind, payload in self.scheduled.pop(edge, ()):
+                if kind == "detect":
+                    inputs["detect"] = payload[:5]
+                    inputs["stat"] = payload[5]
+                elif kind == "est":
+                    inputs["est"] = payload
+                elif kind == "free":
+                    inputs["record_free"] = payload
+
+            out = unit.step(inputs)
+
+            # Register writes at this edge see carrier_busy as sampled here
+            busy_vector = sum(bit << carrier for carrier, bit in enumerate(out["carrier_busy"]))
+            configuration.edge(edge, busy_vector)
+            map_state = configuration.map()
+            if in_reset:
+                continue
+
+            if out["live"] is not None:
+                self.live_queue.append((edge, out["live"], out["tick_frame"]))
+            while self.live_queue and self.live_queue[0][0] + BUSY_SAMPLE <= edge:
+                self._correlate(self.live_queue.pop(0), out["carrier_busy"])
+            if out["job"] is not None:
+                self._job(edge, out["job"])
+            if out["replay"] is not None:
+                self._replay(edge, out["replay"])
+            if out["tick"]:
+                self._release(edge, 32 * (out["tick_frame"] & 1) + out["tick_slot"])
+
+        self._finish()
+        return self._result()
+
+    def _core_reset(self, edge):
+        """Pipelines and queues empty; symbols not yet out are lost."""
+        self.correlator.reset()
+        self.statistic.reset()
+        self._clear_pipelines()
+        self.pending_outputs = [entry for entry in self.pending_outputs if entry[0] < edge]
+
+    # ------------------------------------------------------------------
+    # Correlator, timing statistic and estimator
+    # ------------------------------------------------------------------
+
+    def _correlate(self, entry, busy):
+        edge, live, frame = entry
+        carrier, size, lane, phase, first, value_i, value_q = live
+        sample_i = signed(value_i, 8)
+        sample_q = signed(value_q, 8)
+        self.correlator.threshold = self.threshold_history.get(
+            edge + THRESHOLD_SAMPLE, self.configuration.registers.detect_threshold)
+        stat = self.statistic.sample(carrier, size, phase, first, sample_i, sample_q)
+        detection = self.correlator.sample(edge, carrier, size, lane, phase, first, frame,
+                                           sample_i, sample_q, busy[carrier])
+        if detection is not None:
+            payload = (detection["carrier"], detection["phase"], detection["frame"],
+                       detection["lane"], detection["metric"], stat)
+            self._at(edge + LIVE_TO_DETECT, "detect", payload)
+
+    def _job(self, edge, job):
+        record, carrier, size, frame, lane, stat_i, stat_q = job
+        self.jobs.append((edge, record, carrier, size, frame, lane, stat_i, stat_q))
+        count = 1 << size
+        peak = frame * count + lane
+        samples = []
+        for symbol in range(UW_SYMBOLS):
+            index = peak - 46 + 2 * symbol
+            read_frame = (index // count) & 0xFF
+            read_slot = carrier + (index % count) * (32 // count)
+            value = self.unit_sample(read_frame, read_slot)
+            samples.append((0, 0) if value is None else (signed(value >> 8, 8),
+                                                          signed(value & 0xFF, 8)))
+        peak_phase = (frame & 1) if size == 0 else (lane & 1)
+        freq, phase, timing = freq_model.estimate(samples, signed(stat_i, 12), signed(stat_q, 12),
+                                                  peak_phase)
+        self._at(edge + JOB_TO_ESTIMATE, "est", (record, freq & 0xFFFF, phase & 0x3FFF,
+                                                 timing & 0x3FF))
+
+    def unit_sample(self, frame, slot):
+        """A buffer sample as the estimator's read returns it."""
+        unit = self.unit
+        macro = slot & 7
+        lane = slot >> 3
+        if lane != 3 and unit.staged[macro] and unit.staged_frame[macro] == frame:
+            return unit.stage[macro][lane]
+        word = unit.memory[macro][frame]
+        return None if word is None else (word >> (16 * lane)) & 0xFFFF
+
+    # ------------------------------------------------------------------
+    # Interpolator, release schedule, tracking and output
+    # ------------------------------------------------------------------
+
+    def _replay(self, edge, replay):
+        # A record can be freed and taken again while its replay still runs,
+        # so replays are followed by carrier
+        record = replay["record"]
+        carrier = replay["carrier"]
+        if replay["first"]:
+            header = self.unit.header[record]
+            estimate = None
+            if header is not None:
+                estimate = (signed(header & 0xFFFF, 16), (header >> 16) & 0x3FFF)
+            self.active[carrier] = Burst(replay, edge, estimate)
+        burst = self.active.get(carrier)
+        if burst is None:
+            return
+        number = len(burst.samples)
+        sample = (signed(replay["i"] or 0, 8), signed(replay["q"] or 0, 8))
+        burst.samples.append(sample)
+        if replay["abort"]:
+            burst.abort_at = number
+        if number in burst.complete_numbers or replay["abort"]:
+            index = burst.symbols_made
+            burst.symbols_made += 1
+            last = bool(replay["abort"]) or index == len(burst.complete_numbers) - 1
+            self.waiting[burst.carrier].append((edge + READY_LATENCY, burst, index, last))
+        if replay["last"]:
+            burst.replay_done = True
+            del self.active[carrier]
+            self._finish_burst(burst)
+
+    def _release(self, edge, position):
+        if position & 1:
+            return
+        slot = position >> 1
+        for size in range(4):
+            carrier = slot & (31 >> size)
+            queue = self.waiting[carrier]
+            if queue and queue[0][1].size == size and queue[0][0] <= edge:
+                ready, burst, index, last = queue.pop(0)
+                symbol_edge = edge + RELEASE_TO_SYMBOL
+                burst.released.append(symbol_edge)
+                tracked_edge = symbol_edge + SYMBOL_TO_TRACKED
+                if index == UW_SYMBOLS or (last and index < UW_SYMBOLS):
+                    self._at(tracked_edge + TRACKED_TO_FREE, "free", burst.record)
+                    burst.header = self.unit.header[burst.record]
+                self._finish_burst(burst)
+                return
+
+    def _finish_burst(self, burst):
+        if burst.replay_done and len(burst.released) == burst.symbols_made:
+            self._output(burst)
+
+    def _output(self, burst):
+        symbols = farrow_model.interpolate_burst(burst.samples, burst.timing, burst.length,
+                                                 burst.abort_at)
+        registers = self.configuration.registers
+        values = [(value_i, value_q) for _, value_i, value_q, _, _ in symbols]
+        freq, phase = burst.estimate if burst.estimate is not None else (0, 0)
+        tracked = track_model.track_burst(values, burst.size, freq, phase,
+                                          registers.loop_kp_shift, registers.loop_ki_shift,
+                                          registers.lms_mu_shift, burst.released)
+        header = burst.header if burst.header is not None else 0
+        words = egress_model.burst_outputs(tracked, registers.soft_shift, header)
+        for offset, (soft_i, soft_q, first, last, word) in enumerate(words):
+            edge = burst.released[UW_SYMBOLS + offset] + SYMBOL_TO_TRACKED + TRACKED_TO_OUTPUT
+            self.pending_outputs.append((edge, burst.carrier, soft_i, soft_q,
+                                         1 if first else 0, 1 if last else 0, word))
+
+    # ------------------------------------------------------------------
+    # Results
+    # ------------------------------------------------------------------
+
+    def _finish(self):
+        resets = self.core_reset
+        last_reset = max(resets) if resets else -1
+        for entry in self.pending_outputs:
+            edge = entry[0]
+            if edge < self.edges and edge not in resets:
+                self.outputs.append(entry)
+                if entry[5] and edge > last_reset:
+                    self.bursts_counted += 1
+        self.outputs.sort(key=lambda entry: entry[0])
+
+    def _result(self):
+        unit = self.unit
+        busy = sum(bit << carrier for carrier, bit in enumerate(unit.busy()))
+        counts = dict(unit.counts)
+        counts["bursts"] = min(0xFFFF, self.bursts_counted)
+        registers = self.configuration.registers
+        status = {}
+        for offset in (regs_model.ID, regs_model.THRESHOLD, regs_model.LOOP, regs_model.STATUS,
+                       regs_model.BUSY) + tuple(offset for offset, _ in regs_model.COUNTERS):
+            status[offset] = registers.read(offset, busy, counts)[1]
+        for carrier in range(CARRIERS):
+            offset = regs_model.CARRIER_BASE + 4 * carrier
+            status[offset] = registers.read(offset, busy, counts)[1]
+        for edge, kind, carrier, record, *_ in unit.log:
+            if kind in ("drop_config", "drop_age", "drop_record"):
+                self.drops.append((edge, kind, carrier, record))
+        return {"outputs": self.outputs, "status": status, "drops": self.drops,
+                "jobs": self.jobs}
+
+
+def run(stimulus, events):
+    return System(stimulus, events).run()
