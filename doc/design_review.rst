@@ -1,0 +1,202 @@
+..
+   ============================================================================
+   design_review.rst
+   Design review findings and their coverage
+   ============================================================================
+
+==================================
+Wasaga-DEMOD design review
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Findings R1 to R11 come from that review.
+R12 to R16 were found while the budgets of the specification were derived
+from the kit and checked against the unit chapters. Each finding is listed in the following table with its failing
+case, its severity, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At two samples a symbol the squared magnitudes weighted by (-1)^k are
+       real, so the timing angle is 0 or pi. A burst with a quarter-symbol
+       offset is interpolated a quarter symbol off.
+     - high
+     - The imaginary part accumulates (-1)^k Re{x(k) x*(k-1)}, with x(k-1)
+       from a 32-stage delay line of 6-bit samples.
+     - delays run (fractional delays 0, 0.25 and 0.5 symbol on a 1-slot and
+       an 8-slot carrier)
+   * - R2
+     - The statistic keeps all of the previous burst, which outweighs the new
+       preamble. One long full-scale burst wraps the 23-bit sums (130 terms of
+       32,258), and the first burst after power-up depends on the macro's
+       initial contents.
+     - high
+     - Leaky update (sum plus term less sum / 64), bounded below 2^22. The
+       first update after an enable or a core reset writes the term alone.
+     - delays run (back-to-back 1-slot bursts of different delays),
+       four-state reset run, gate-level runs from random macro contents
+   * - R3
+     - Four 8-slot carriers cannot all have symbols on cycles of one parity,
+       and 32 one-slot carriers with the same frame parity give 32 symbols in
+       32 cycles. Two state reads then fall in one cycle on a one-read port,
+       and dec_valid is high in consecutive cycles while the mean rate still
+       reads 2.0 cycles a symbol.
+     - high
+     - Release schedule: a symbol of carrier c waits in a holding register
+       until position 2s of a 64-tick period, s a slot of c. One read and one
+       write of the tracking macros a symbol, with forwarding at the merge
+       stage.
+     - workload, frequency (four 8-slot carriers) and simultaneous
+       (32 one-slot carriers) runs, with the dec_valid check in every run
+   * - R4
+     - The next sine and cosine of the NCO had no room in the state word at
+       EQ_TAPS = 5. Recomputed after the read, they make the loop 15 cycles
+       against the 14 required.
+     - medium
+     - NCO phase, loop integrator and next sine and cosine per carrier in
+       flip-flops. The loop takes 12 of the 14 cycles with no macro read in
+       it.
+     - frequency run (four 8-slot carriers with frequency offsets, compared
+       bit for bit with the model)
+   * - R5
+     - A one-slot carrier's header waits about 1,650 cycles after its job,
+       with up to 7 pending, and an 8-slot carrier's later job reaches its
+       data first. The header had no storage.
+     - medium
+     - A 32-entry burst record table, allocated at detection and freed at the
+       first data symbol. A detection with no free record is dropped and
+       counted.
+     - delays run (a 1-slot job first whose header leaves last), workload
+       run
+   * - R6
+     - With 26 one-slot bursts ending their UWs together, job 25 passes an
+       age check at its start (about 252 frames) but replays at about 260
+       frames, reads overwritten frames and is output with wrong symbols.
+     - high
+     - The age of the first replay frame is checked when the replay starts.
+       The ingress chapter derives the number of bursts served.
+     - simultaneous run (served bursts match the model, the rest are dropped
+       and counted)
+   * - R7
+     - A carrier disabled and resized while its job is queued is replayed
+       later under the new map from samples taken before the change. During a
+       replay the new slots enter the old burst's interpolator history.
+     - medium
+     - Busy status and a configuration generation per carrier. A disable
+       removes the queued job and ends the replay with dec_last, a write that
+       touches a busy carrier is refused and flagged, and the generation is
+       checked at replay start.
+     - reconfigure run (disable and resize with a queued job and with a
+       running replay)
+   * - R8
+     - Configuration registers behind write-enabled clock gates see no edge
+       during rst_cfg_n and keep their values. A reset falling mid-handshake
+       lets cfg_awready complete a write that the slave dropped. Samples after
+       a release are lost with no stated latency.
+     - high
+     - The synchronized reset is ORed into every gate enable, valid bits stay
+       ungated, the handshake outputs are ANDed with the asynchronously
+       asserted synchronizer output, and the release latency is specified.
+     - reset_core, reset_cfg and reset_fab runs (each reset alone in
+       mid-traffic at several phases, a transfer at the first edge after the
+       release), four-state reset run
+   * - R9
+     - The clk_cfg tree by its pin is about 100 to 140 ps against about
+       320 ps for clk_core, so every configuration bit into clk_core needs
+       80 to 150 ps of hold padding at FF. The constraints assumed that the
+       two pins switch together.
+     - medium
+     - clk_cfg is padded to within 30 ps of clk_core's mean register arrival.
+       The pin window (0 to 50 ps) is given in the integration notes and
+       applied as source latency of clk_cfg.
+     - clock report (both insertion delays and their difference), sign-off
+       hold on clk_cfg to clk_core paths
+   * - R10
+     - Counting only the spine and H-tree (about 840 um on M6 and M7) leaves
+       out the tree builder's nets from the taps to about 200 leaf buffers
+       (about 1,600 um on lower layers), and the share is about 34 % against
+       95 %.
+     - high
+     - The trunk is every clock net that drives a buffer or a clock gate. All
+       of it is routed on M6 and M7, and only the leaf nets are free.
+     - trunk report on the routed layout
+   * - R11
+     - A uniform H-tree puts 6 of its 16 taps on the burst-buffer or
+       correlator rows. Gated branches carry one stage more (about 45 ps
+       derated), so insertion through a gate is about 365 ps against 350 ps
+       and skew exceeds 80 ps.
+     - high
+     - Spine and ribs along the middle bands, taps placed by sink count off
+       the macro rows, every gate at one depth on a tap net with the free
+       branches matched, gated nets listed to the tree builder, and a
+       stage-by-stage budget in the specification.
+     - clock report (skew at most 80 ps, insertion at most 350 ps, 420 ps
+       for clk_cfg)
+   * - R12
+     - The clock gate cell ICGx1 reaches the 45 ps clock transition limit at
+       3.5 fF, one buffer input, so every gate needs a buffer below it. A
+       gated register then sits seven stages from the pin, at 340 ps at SS
+       derated, and a macro clock pin at 349 ps, against 350 ps.
+     - high
+     - The gate cell is ICGx4 (42 ps at 12.3 fF), which drives up to four
+       leaf buffers directly. The budget becomes 317 ps for registers and
+       332 ps for macros. A group of more than about 120 registers, such as
+       a wide pipeline stage of u_track, is split over several gates.
+     - clock report (insertion at SS), sign-off transition check
+   * - R13
+     - The clk_cfg and clk_core trees share no cell. At FF a short
+       configuration path needs about 100 ps of hold (30 ps of tree
+       matching, 40 ps of skew, 21 ps of derate spread and 8 ps of
+       uncertainty) against about 35 ps of clock-to-output, so configuration
+       bits near u_cfg do need hold padding.
+     - low
+     - None to the structure. The hold repair pads these paths, and the size
+       estimate counts the cells.
+     - sign-off hold at FF, with the hold cell count in the run record
+   * - R14
+     - An 8-slot carrier sends bursts with a 4-symbol guard. The next UW
+       ends 60 symbols (15 frames) after the previous burst's last symbol,
+       but that burst is replayed 16 to 24 frames behind the air with an
+       empty queue, and 8 frames more for each job ahead of it. The carrier
+       is still busy, detection is held off, and the burst is lost without
+       a count. A 1-slot carrier loses its next burst in the same way once
+       about eight jobs wait ahead.
+     - high
+     - None in this version, because a carrier holds one burst from
+       detection to the end of its replay. The guard time needed is a limit
+       of the specification, given in the ingress chapter (section 5.1).
+     - workload run (two 8-slot bursts 80 symbols apart). No run sends a
+       burst inside the guard time.
+   * - R15
+     - A gap in chn_valid stops the release positions while the replay
+       samples already read keep their fixed latency, so two carriers can
+       wait for release at once. The older interpolant is then lost, about
+       one in 5,000 with one-cycle gaps in 3 % of the cycles, and the burst
+       reaches the decoder one symbol short.
+     - medium
+     - None in this version. The loss is limited to the older of two
+       waiting interpolants, so dec_last survives, and it is given as a
+       limit in the farrow chapter (section 7).
+     - stream run (gaps of 1 to 5 cycles), compared with the model, which
+       loses the same interpolant
+   * - R16
+     - The five units synthesized alone have 51,410 cells and 13,399
+       registers against 36,500 and 9,500 planned. The block projects to
+       about 69,000 cells, and the planned 228 x 143 um core would start at
+       about 58 % utilization.
+     - medium
+     - The outline is computed from the first synthesis, about 246 x 154 um
+       by projection, and EQ_TAPS is set to 3 by the size rule. The clock
+       budget for that outline (327 ps, 342 ps for macros) needs the root and
+       spine at double width.
+     - floorplan check (utilization), clock report

@@ -1,0 +1,38 @@
+..
+   ============================================================================
+   index.rst
+   Contents of the documentation folder
+   ============================================================================
+
+==================================
+Wasaga-DEMOD documents
+==================================
+
+1 Contents
+==========
+
+Wasaga-DEMOD is the MF-TDMA burst demodulator of one sub-band. Its documents
+are listed in the following table.
+
+==========================  =====================================================================
+Document                    Content
+==========================  =====================================================================
+specification.rst           The block specification with its floorplan, clocking and budgets,
+                            followed by the unit chapters
+spec/ingress.rst            Input, burst buffer, records, estimate queue and replay
+spec/corr.rst               UW correlator
+spec/timing.rst             Timing estimator
+spec/freq.rst               Frequency estimator
+spec/farrow.rst             Farrow interpolator and symbol release
+spec/track.rst              Derotator, equalizer and phase loop
+spec/egress.rst             Soft output and header
+spec/cfg.rst                Configuration registers and fabric pass-through
+interface.rst               Ports, registers and transfer timing
+floorplan.rst               Outline from the first synthesis, placement of macros and pins
+verification.rst            Testbench runs and their checks
+integration.rst             Notes for placing the block in the chip
+design_review.rst           Review findings and the runs that cover them
+==========================  =====================================================================
+
+The unit chapters are included in the specification and are not read on
+their own.

@@ -1,0 +1,198 @@
+..
+   ============================================================================
+   integration.rst
+   Notes for placing the block in the chip
+   ============================================================================
+
+==================================
+Wasaga-DEMOD integration notes
+==================================
+
+1 Design
+========
+
+Wasaga-DEMOD demodulates the return link of one sub-band. The chip holds
+eight instances, one for each sub-band, and each instance is independent of
+the others. An instance abuts its channelizer on its west edge and drives
+its decoder from its east edge. The fabric's forward-link bus passes through
+every instance from north to south. The ports, registers and transfer timing
+are specified in the interface document (doc/interface.rst), and the frozen
+outline is given in the floorplan chapter (doc/floorplan.rst).
+
+2 Pins
+======
+
+The pins are placed on the sides and in the order given in the following
+table. Along the north and south edges the order is from west to east.
+
+======  =============================================================================
+Edge    Pins in order
+======  =============================================================================
+West    clk_core and rst_core_n at mid-height, the chn\_ pins grouped around them
+East    dec\_ pins grouped at mid-height
+South   clk_cfg, rst_cfg_n and the cfg\_ pins at the west end, then fab_out_valid and
+        fab_out_data, then scan_en, scan_mode, scan_in and scan_out at the east end
+North   fab_in_valid and fab_in_data over the same x span as their fab_out\_ pins,
+        with clk_fab and rst_fab_n beside them
+======  =============================================================================
+
+Each fab_in\_ pin lies directly above the fab_out\_ pin of the same bit, so
+the bus continues straight through a column of instances. The clock pins are
+on M6 (west edge) and M7 (north and south edges), and the other pins on the
+north and south edges are on M5. The chip must reach them on those layers.
+
+3 Clocks
+========
+
+3.1 Clock pins
+--------------
+
+The three clocks are given in the following table. The insertion delays are
+the block's budgets at SS with the grade's derates, and the end-of-life
+Liberty model carries the values of the built layout.
+
+==========  ========  ======================================  ===============
+Clock       Period    Source                                  Insertion delay
+==========  ========  ======================================  ===============
+clk_core    1.000 ns  chip clock shared with the channelizer  at most 350 ps
+clk_cfg     2.000 ns  clk_core divided by 2                   at most 420 ps
+clk_fab     1.111 ns  fabric clock, asynchronous              at most 350 ps
+==========  ========  ======================================  ===============
+
+Each clock must reach its pin with a transition of at most 30 ps, which the
+latency budget of the block assumes.
+
+3.2 clk_cfg window
+------------------
+
+clk_cfg is divided from clk_core by the chip's clock generator, and its
+rising edges coincide with every other rising edge of clk_core. The paths
+between the two domains are timed as synchronous and have no synchronizer.
+The clk_cfg edge must arrive at its pin from 0 to 50 ps after the clk_core
+edge at its pin, at every corner.
+
+Outside this window those paths are not timed. An early clk_cfg edge lets a
+new configuration value race into clk_core registers at the same edge, and a
+late one takes set-up margin from the configuration paths and hold margin
+from the status paths that u_cfg reads. Either can capture a configuration
+or status bit in the wrong cycle.
+
+4 Resets
+========
+
+Each reset pin (rst_core_n, rst_cfg_n, rst_fab_n) is active low, asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. The pins have no timing relation to any clock. Each reset acts on
+its own domain alone, and the interface document gives its effect.
+
+A domain accepts its first transfer at the third rising edge of its clock
+after the pin rises, counting the first edge that sees the pin high as
+edge 1. A release within the recovery window of that edge can add one edge.
+Samples, AXI accesses and fabric words offered earlier are not taken. While
+a reset is asserted the valid and ready outputs of its domain are low.
+
+5 Timing budgets
+================
+
+The port budgets are given in the following table. Each counts from the mean
+clock arrival at the block's registers of that domain, which the Liberty
+model gives as the insertion delay from the clock pin. The minimum input and
+output delays are 0 ps.
+
+==============  ========  ==================================================================
+Interface       Clock     Budget
+==============  ========  ==================================================================
+Channelizer     clk_core  chn\_ inputs change no earlier than the edge and are valid by
+                          350 ps after it
+Soft output     clk_core  dec\_ outputs change no earlier than the edge and are valid by
+                          550 ps after it, which leaves 450 ps to the decoder
+AXI4-Lite       clk_cfg   cfg\_ inputs valid by 900 ps after the edge, cfg\_ outputs valid
+                          by 1,100 ps after it, which leaves 900 ps
+Fabric in       clk_fab   fab_in\_ inputs valid by 500 ps after the edge
+Fabric out      clk_fab   fab_out\_ outputs valid by 611 ps after the edge, which leaves
+                          500 ps
+==============  ========  ==================================================================
+
+Neither the channelizer nor the decoder interface has backpressure. The
+block takes a sample at every clk_core edge with chn_valid high, and the
+decoder must take a symbol at every edge with dec_valid high. The AXI ports
+are on clk_cfg, the divided clock, so the chip's AXI interconnect must drive
+them from clk_cfg or from a clock in phase with it.
+
+6 Traffic limits
+================
+
+Two limits of the block bear on the traffic that the system may send. A
+carrier holds one burst from its detection to the end of its replay, so the
+guard time between two bursts of one carrier must cover the replay lag,
+which grows with the estimate queue. The ingress chapter of the
+specification gives the rule (section 5.1). Gaps in chn_valid are allowed,
+but gaps close together can cost a symbol of a burst, as the farrow chapter
+gives (section 7).
+
+7 Fabric pass-through
+=====================
+
+The fabric bus crosses the instance through two register stages on clk_fab,
+with no connection to the rest of the block. A word taken at clk_fab edge E
+leaves after edge E + 1. The bus is cut into three segments of about 46 um
+by the two stages, so each fab_in\_ pin drives about 8 fF of wire and one
+register input. The chip's driver must keep that transition within the
+70 ps data limit.
+
+8 Power
+=======
+
+The block's supply pins are its M9 straps, and the chip's grid must connect
+to every one of them. The static IR-drop limit of 2 % per rail is shared
+between the levels because their drops add. The block takes 1.0 % (7 mV at
+0.7 V) from its M9 pins to any cell or macro, and the chip must deliver every
+M9 pin within 1.0 % of nominal, on VDD and on VSS alike. The macros draw
+88 mW (about 126 mA at 0.7 V) for this analysis, and the standard cells add
+their share at the activity of the workload run, which the power-grid run
+reports.
+
+9 Test
+======
+
+The block has 16 scan chains: 14 on clk_core, one on clk_cfg and one on
+clk_fab. Chains never mix domains. The test pins must be held as given in
+the following table.
+
+==========  ==============  ==========================================
+Pin         Function mode   Shift mode
+==========  ==============  ==========================================
+scan_en     0               1
+scan_mode   0               1
+scan_in     any value       chain data, chain n on scan_in[n]
+scan_out    ignored         chain data, chain n on scan_out[n]
+==========  ==============  ==========================================
+
+In shift mode all three clocks run at 5.000 ns (200 MHz) and the reset
+synchronizers pass their pins directly. Chains 0 to 13 shift on clk_core,
+chain 14 on clk_cfg and chain 15 on clk_fab.
+
+10 Hand-off views
+=================
+
+The block is handed over with the views given in the following table. make
+builds them from the signed-off layout.
+
+=======================  ==================================================================
+View                     Content
+=======================  ==================================================================
+GDS                      Layout of the block, with the macro views merged
+LEF                      Outline, pins and obstructions, with the M9 supply pins
+Liberty                  End-of-life timing model of the block
+Netlist                  Verilog netlist of the routed block
+SPEF                     Extracted parasitics of the routed block
+SDC                      Constraints of each mode, func and shift
+Grade set-up script      The script that derives the grade's derates from the kit
+Trunk-layer report       Share of trunk wire length on M6 and M7 for each clock
+=======================  ==================================================================
+
+The Liberty model is an end-of-life model. It is characterized at SS with the
+grade's derates, so it gives the timing of the block after 15 years of
+continuous duty, and the chip must time against it rather than against a
+fresh model. The macro figures in it rest on typical-only views derated by
+10 %, so they are estimates.

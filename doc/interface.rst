@@ -1,0 +1,481 @@
+..
+   ============================================================================
+   interface.rst
+   Ports, registers and transfer timing of the block
+   ============================================================================
+
+==================================
+Wasaga-DEMOD interface
+==================================
+
+1 Design
+========
+
+Wasaga-DEMOD demodulates the return link of one sub-band. It takes one
+complex sample a cycle from the channelizer in a frame of 32 time slots,
+finds the bursts of up to 32 carriers by their unique word (UW), and emits
+6-bit soft symbols with a carrier tag and a header of estimates for every
+burst. A carrier occupies 1, 2, 4 or 8 evenly spaced slots at two samples a
+symbol. The block also carries the fabric's 256-bit forward-link bus from its
+north edge to its south edge through two register stages.
+
+The block has three clock domains. The datapath and burst control run on
+clk_core, the AXI4-Lite configuration slave runs on clk_cfg, and the fabric
+pass-through runs on clk_fab. Neither the channelizer nor the soft output has
+backpressure.
+
+2 Ports
+=======
+
+Every port of the block is listed in the following table. The clock column
+gives the clock on whose rising edge an input is sampled or an output is
+launched. The edge column gives the side of the die on which the pin is
+placed.
+
+==================  =====  =====  ========  =================  ==========================================
+Port                Dir    Width  Clock     Edge               Description
+==================  =====  =====  ========  =================  ==========================================
+clk_core            in     1      none      west, mid-height   Core clock, 1.0 GHz
+clk_cfg             in     1      none      south, west end    Configuration clock, clk_core divided by 2
+clk_fab             in     1      none      north              Fabric clock, 900 MHz
+rst_core_n          in     1      async     west, mid-height   Core reset, active low
+rst_cfg_n           in     1      async     south, west end    Configuration reset, active low
+rst_fab_n           in     1      async     north              Fabric reset, active low
+chn_valid           in     1      clk_core  west, mid-height   A sample is present
+chn_i               in     8      clk_core  west, mid-height   In-phase sample, two's complement
+chn_q               in     8      clk_core  west, mid-height   Quadrature sample, two's complement
+chn_slot            in     5      clk_core  west, mid-height   Slot index of the sample
+dec_valid           out    1      clk_core  east, mid-height   A soft symbol is present
+dec_carrier         out    5      clk_core  east, mid-height   Carrier of the symbol (its lowest slot)
+dec_soft_i          out    6      clk_core  east, mid-height   Soft in-phase value, two's complement
+dec_soft_q          out    6      clk_core  east, mid-height   Soft quadrature value, two's complement
+dec_first           out    1      clk_core  east, mid-height   First data symbol of a burst
+dec_last            out    1      clk_core  east, mid-height   Last symbol of a burst
+dec_hdr             out    64     clk_core  east, mid-height   Burst header, with dec_first
+cfg_awvalid         in     1      clk_cfg   south, west end    Write address valid
+cfg_awready         out    1      clk_cfg   south, west end    Write address ready
+cfg_awaddr          in     12     clk_cfg   south, west end    Write byte address
+cfg_wvalid          in     1      clk_cfg   south, west end    Write data valid
+cfg_wready          out    1      clk_cfg   south, west end    Write data ready
+cfg_wdata           in     32     clk_cfg   south, west end    Write data
+cfg_wstrb           in     4      clk_cfg   south, west end    Write byte strobes
+cfg_bvalid          out    1      clk_cfg   south, west end    Write response valid
+cfg_bready          in     1      clk_cfg   south, west end    Write response ready
+cfg_bresp           out    2      clk_cfg   south, west end    Write response
+cfg_arvalid         in     1      clk_cfg   south, west end    Read address valid
+cfg_arready         out    1      clk_cfg   south, west end    Read address ready
+cfg_araddr          in     12     clk_cfg   south, west end    Read byte address
+cfg_rvalid          out    1      clk_cfg   south, west end    Read data valid
+cfg_rready          in     1      clk_cfg   south, west end    Read data ready
+cfg_rdata           out    32     clk_cfg   south, west end    Read data
+cfg_rresp           out    2      clk_cfg   south, west end    Read response
+fab_in_valid        in     1      clk_fab   north              Fabric word valid
+fab_in_data         in     256    clk_fab   north              Fabric word
+fab_out_valid       out    1      clk_fab   south              Fabric word valid, two cycles later
+fab_out_data        out    256    clk_fab   south              Fabric word, two cycles later
+scan_en             in     1      static    south, east end    Scan shift enable, 0 in function
+scan_mode           in     1      static    south, east end    Test mode, 0 in function
+scan_in             in     16     shift     south, east end    Scan chain inputs
+scan_out            out    16     shift     south, east end    Scan chain outputs
+==================  =====  =====  ========  =================  ==========================================
+
+The fabric output pins are placed on the south edge over the same x span as
+the fabric input pins, east of the AXI pins. The reset pins of clk_core and
+clk_fab are placed beside their clocks. In the RTL scan_out is tied low, and
+the chains are stitched in the layout.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The clocks and the input and output delays allowed at their ports are given
+in the following table.
+
+==========  ========  ==================  ==========  ===========
+Clock       Period    Ports               Input       Output
+==========  ========  ==================  ==========  ===========
+clk_core    1.000 ns  chn\_, dec\_        350 ps      450 ps
+clk_cfg     2.000 ns  cfg\_               900 ps      900 ps
+clk_fab     1.111 ns  fab\_               500 ps      500 ps
+==========  ========  ==================  ==========  ===========
+
+clk_cfg is made from clk_core by the chip's clock generator. Its rising
+edges coincide with every other rising edge of clk_core, and its edge may
+arrive at the pin from 0 to 50 ps after the clk_core edge. Paths between the
+two domains are synchronous and have no synchronizer. clk_fab is
+asynchronous to both, and no signal crosses between clk_fab and the other
+domains. In shift mode scan_en and scan_mode are 1 and all three clocks run
+at 5.000 ns. There are 16 scan chains: 14 on clk_core, one on clk_cfg and
+one on clk_fab.
+
+3.2 Resets
+----------
+
+Each reset pin is asserted asynchronously and released through a two-stage
+synchronizer clocked by its own domain. In test mode (scan_mode at 1) the
+synchronizers are bypassed and the pins act directly. The valid and ready
+outputs of each domain are forced low as soon as its reset is asserted, so
+no transfer completes at any edge while a reset is asserted.
+
+The release latency is counted in rising edges of the domain's clock from
+the edge that first sees the pin high. The first synchronizer stage rises at
+edge 1, the synchronized reset is released at edge 2, and the first transfer
+is accepted at edge 3. A release that falls within the setup window of
+edge 1 can add one edge. The release latency of each reset is given in the
+following table.
+
+==========  ========  ============================================  =========
+Reset       Clock     First transfer after release                  Latency
+==========  ========  ============================================  =========
+rst_core_n  clk_core  channelizer sample taken                      3 edges
+rst_cfg_n   clk_cfg   AXI address or data accepted                  3 edges
+rst_fab_n   clk_fab   fabric word taken                             3 edges
+==========  ========  ============================================  =========
+
+Each reset acts on its own domain alone, as the following table gives.
+
+==========  ===============================================================================
+Reset       Effect while asserted
+==========  ===============================================================================
+rst_core_n  Burst state, the estimate queue, the burst records, the pipelines and the
+            counters are cleared. Samples are ignored and dec_valid is low. The
+            configuration registers keep their values, and AXI accesses continue.
+            BUSY and the counters read 0 from the first clk_core edge in reset.
+rst_cfg_n   Every register returns to its reset value, which disables every carrier and
+            sets every generation to 0. cfg_awready, cfg_wready, cfg_arready, cfg_bvalid
+            and cfg_rvalid are low, and a transfer or response that was pending is dropped.
+rst_fab_n   Both fabric valid bits are cleared and fab_out_valid is low. The fabric data
+            registers are cleared to 0.
+==========  ===============================================================================
+
+Note that a configuration reset with the core running disables every carrier
+in the middle of its traffic. The core then treats each carrier that was
+enabled as disabled (section 8.2), even where its generation was already 0.
+The macro contents are never cleared, and no output depends on a macro word
+that has not been written since the last core reset.
+
+4 Channelizer input
+===================
+
+A sample is taken at every rising edge of clk_core at which chn_valid is
+high. chn_i and chn_q are 8-bit two's complement values and chn_slot is the
+slot index. While chn_valid is low the other chn\_ inputs are ignored and may
+be unknown. At most one sample arrives a cycle.
+
+The slot index counts from 0 to 31 over the valid samples of a frame. The
+frame counter (8 bits) advances when the index is not greater than that of
+the previous sample, which is normally slot 0 after slot 31. A sample whose
+index is not the previous index plus 1 (modulo 32) is a slot jump. It
+increments COUNT_SLOT_JUMP, and the stream realigns on the new index. A cycle
+with chn_valid low delays the whole pipeline by a cycle, because the replay of
+stored bursts follows the input slots.
+
+Carrier c of size k (1 << size slots) owns the slots c + j * 32 / k for
+j = 0 to k - 1, and c must be less than 32 / k. Sample n of the carrier is
+slot lane j of frame f, with n = f * k + j, and its sample phase is n modulo 2.
+
+5 Soft output
+=============
+
+5.1 Symbols
+-----------
+
+Every output symbol is a data symbol of a detected burst. The outputs are
+launched from registers on clk_core and are valid in a cycle with dec_valid
+high. dec_valid is never high in two consecutive cycles.
+
+========================  ========================================================================
+Output                    Value in a cycle with dec_valid high
+========================  ========================================================================
+dec_carrier               Carrier number (its lowest slot)
+dec_soft_i, dec_soft_q    Tracked symbol (10 bits) shifted right by LOOP.soft_shift, rounded half
+                          up and saturated to -32 to 31
+dec_first                 1 on the first data symbol of the burst
+dec_last                  1 on the last symbol of the burst
+dec_hdr                   Burst header (section 5.3) when dec_first is 1, otherwise 0
+========================  ========================================================================
+
+A burst of length L data symbols gives exactly L output symbols, with
+dec_first on the first and dec_last on the last. A burst ended early by a
+disable gives fewer symbols, and its last one carries dec_last. A burst that
+ends before its first data symbol gives no output at all.
+
+5.2 Output schedule
+-------------------
+
+Symbols of a carrier are released from the interpolator on a fixed
+schedule. The tick position of a sample is p = 32 * (frame modulo 2) + slot.
+A symbol of carrier c is released at a tick whose position is 2 * s, where s
+is one of the carrier's slots, and appears on the dec\_ outputs a fixed
+number of cycles later. A k-slot carrier therefore gets k release positions
+in every 64 ticks, evenly spaced, which is one symbol every 64 / k cycles in
+an unbroken stream. The symbols of different carriers interleave, and the
+headers of different carriers can leave in an order other than that of their
+detection.
+
+5.3 Header
+----------
+
+The 64-bit header word is given on dec_hdr with the first data symbol of the
+burst. Its fields are listed in the following table.
+
+=======  =========  ==========  ================================================================
+Bits     Field      Format      Meaning
+=======  =========  ==========  ================================================================
+15:0     freq       signed      Carrier frequency offset in cycles per symbol, times 2^16
+29:16    phase      unsigned    Carrier phase at UW symbol 0, in units of 2 pi / 2^14
+39:30    timing     signed      Timing in samples, Q2.8, from -256 to 255
+52:40    metric     unsigned    UW correlation metric at detection, at least THRESHOLD
+55:53    gen        unsigned    Carrier generation when the burst was detected
+63:56    frame      unsigned    Frame of the peak sample, low 8 bits
+=======  =========  ==========  ================================================================
+
+The peak sample (carrier sample n_peak) holds UW symbol 23 at the detected phase,
+and UW symbol 0 lies 46 samples earlier. The interpolation instant of UW
+symbol k is carrier sample n_peak - 46 + 2 * k + timing / 256.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The registers are 32 bits wide at 12-bit byte addresses. They are listed in
+the following table. Address bits 1 and 0 are ignored. Reserved bits read 0
+and ignore writes.
+
+===============  ==================  =======  =============  ======================================
+Offset           Register            Access   Reset          Contents
+===============  ==================  =======  =============  ======================================
+0x000            ID                  RO       0x5744_0001    Block identifier
+0x004            THRESHOLD           RW       0x0000_012C    Detection threshold
+0x008            LOOP                RW       0x0000_2673    Loop and output shifts
+0x00C            STATUS              RW1C     0x0000_0000    Sticky status
+0x010            BUSY                RO       core           Busy status of every carrier
+0x020            COUNT_DETECT        RO       core           Detections accepted into a record
+0x024            COUNT_DROP_RECORD   RO       core           Detections dropped, no free record
+0x028            COUNT_DROP_AGE      RO       core           Bursts dropped, replay start too old
+0x02C            COUNT_DROP_CONFIG   RO       core           Bursts removed by a disable or a
+                                                             generation mismatch
+0x030            COUNT_SLOT_JUMP     RO       core           Slot jumps on the channelizer
+0x034            COUNT_BURSTS        RO       core           Bursts whose last symbol was output
+0x100 + 4 * c    CARRIER[c]          RW, RO   0x0000_0000    Map entry of carrier c, c = 0 to 31
+===============  ==================  =======  =============  ======================================
+
+The fields of the registers are listed in the following table. The counters
+are 16 bits wide, saturate at 0xFFFF and are cleared by rst_core_n, and
+their upper 16 bits read 0.
+
+=============  ======  ================  ======  =======  ===================================================
+Register       Bits    Field             Access  Reset    Description
+=============  ======  ================  ======  =======  ===================================================
+THRESHOLD      12:0    detect_threshold  RW      300      A UW peak is detected when its metric is at least this
+LOOP           3:0     loop_kp_shift     RW      3        Phase loop proportional gain, as a right shift
+LOOP           7:4     loop_ki_shift     RW      7        Phase loop integral gain, as a right shift
+LOOP           11:8    lms_mu_shift      RW      6        Equalizer step size, as a right shift
+LOOP           15:12   soft_shift        RW      2        Right shift from tracked to soft symbols
+STATUS         0       map_refused       RW1C    0        Set when a CARRIER write was refused
+BUSY           31:0    carrier_busy      RO      core     Bit c is CARRIER[c].busy
+COUNT\_\*      15:0    count             RO      0        Event count
+CARRIER[c]     0       enable            RW      0        Carrier is enabled
+CARRIER[c]     2:1     size              RW      0        The carrier has 1 << size slots
+CARRIER[c]     13:4    length            RW      0        Data symbols in each burst
+CARRIER[c]     18:16   generation        RO      0        Advanced by every disable, modulo 8
+CARRIER[c]     31      busy              RO      core     A job queued, an estimate pending or a replay running
+=============  ======  ================  ======  =======  ===================================================
+
+6.2 Access rules
+----------------
+
+A read of a mapped address returns OKAY. A read of an unmapped address
+returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to
+a read-only register is ignored with OKAY. Byte strobes apply to every
+writable field, and bytes with their strobe low keep their value. A STATUS
+bit is cleared by a write of 1 with its byte strobe high.
+
+BUSY, the busy bits and the counters are taken from the core at the clk_cfg
+edge that accepts the read. A read of any register returns its value from
+before any write that commits at the same edge.
+
+6.3 CARRIER writes
+------------------
+
+The byte strobes are merged first, so a write that leaves byte 0 unwritten
+carries the present enable bit. The merged value is then taken or refused by
+the rules in the following table, using the busy status at the committing
+edge. A refused write leaves the register unchanged, sets STATUS.map_refused
+and still returns OKAY.
+
+================================  ====================================================================
+Present state and written value   Outcome
+================================  ====================================================================
+enabled, enable 0                 Taken. The generation advances by 1 modulo 8, and size and length
+                                  are stored as written.
+disabled, enable 0                Taken. Size and length are stored and the generation is unchanged,
+                                  also while the carrier is busy.
+enable 1                          Refused when any of the conditions below holds, otherwise taken.
+================================  ====================================================================
+
+A write with enable 1 is refused when one of the following holds:
+
+* the carrier is busy,
+* the carrier is enabled and the size or the length would change,
+* c is not less than 32 / k for the new size,
+* a slot of the carrier at the new size is owned by another carrier that is
+  enabled or busy.
+
+For the last rule, carrier d is taken to own the slots s for which
+s modulo (32 / k) equals d modulo (32 / k), with k from the size stored in
+CARRIER[d]. For a carrier that could be enabled at its stored size these are
+exactly its slots. An enable that changes nothing on an enabled carrier that
+is not busy is taken without effect. Note that a write of enable 1 to a busy
+carrier is refused even when it would change nothing.
+
+The core sees a change made at clk_cfg edge E from the clk_core cycle that
+starts at E, so the first clk_core edge to capture it is E + 1.
+
+7 AXI transfer timing
+=====================
+
+The slave takes one write and one read at a time. Write address and write
+data may arrive in either order or together. The first to arrive is held and
+its ready goes low until the write is complete. A write commits at the edge
+at which both are present, and the register takes its new value at that
+edge. The two ready outputs are high when no write is held or waiting for
+its response. The ready and valid outputs depend only on registers and the
+synchronized reset, never on a valid or ready input in the same cycle.
+
+The cycles of a write with both channels offered together and cfg_bready
+high are listed in the following table. Edge E is a rising edge of clk_cfg.
+
+====================  ==========================================================================
+Edge                  Event
+====================  ==========================================================================
+E                     cfg_awvalid, cfg_awready, cfg_wvalid and cfg_wready high: the write
+                      commits and the register is updated
+after E               cfg_bvalid high with cfg_bresp, cfg_awready and cfg_wready low
+E + 1                 Response taken
+after E + 1           cfg_bvalid low, cfg_awready and cfg_wready high
+E + 2                 Earliest commit of the next write
+====================  ==========================================================================
+
+A read follows the same pattern. The address accepted at edge E is decoded
+and the data registered at E, cfg_rvalid is high with cfg_rdata and cfg_rresp
+from E until the edge at which cfg_rready is high, and cfg_arready is low
+while cfg_rvalid is high. Each channel pair therefore carries at most one
+transfer every two clk_cfg cycles. cfg_bresp and cfg_rresp are OKAY (0b00)
+or SLVERR (0b10). cfg_rdata holds its last value while cfg_rvalid is low, and
+is undefined after a configuration reset until the first read.
+
+8 Shared resources
+==================
+
+8.1 Requests at one address
+---------------------------
+
+Wherever two requests can meet on one register, the outcome is fixed as in
+the following table.
+
+===========================================  =============================================================
+Case                                         Outcome
+===========================================  =============================================================
+Read and write accepted at the same edge     Both complete. The read returns the value before the write,
+                                             whatever the addresses.
+Write against a status read                  The read returns BUSY, the busy bit and the counters as
+                                             sampled at the accepting edge, and the register contents from
+                                             before the write.
+Refused CARRIER write against a STATUS read  The read returns map_refused from before the refusal.
+STATUS clear against a refusal               Cannot meet: only one write commits at an edge.
+Address first, data first                    The order is free. The write commits when the later one is
+                                             accepted.
+Counter increment against a read             The read returns the count as driven at the accepting edge.
+Write during rst_core_n                      Taken. The core sees it once its reset is released.
+Access during rst_cfg_n                      Not accepted. Readies are low until the release latency ends.
+===========================================  =============================================================
+
+8.2 Map changes against traffic
+-------------------------------
+
+A carrier is busy from its detection, while its job is queued or its
+estimate is pending, until its replay ends. A refused map write changes
+nothing in the core. The outcomes of a change made at edge E against a
+carrier's own traffic are given in the following table.
+
+==========================================  ============================================================
+Case                                        Outcome
+==========================================  ============================================================
+Disable against a queued job                The job is removed and counted in COUNT_DROP_CONFIG.
+Disable against an estimate in progress     The estimate completes. The burst is then dropped at the
+                                            generation check before its replay and counted in
+                                            COUNT_DROP_CONFIG.
+Disable against a running replay            The replay ends at the next symbol, which is flagged as last
+                                            (dec_last). If no data symbol was output, nothing is output
+                                            and the record is freed.
+Disable and re-enable before replay start   The generation differs from the one stored at detection, so
+                                            the burst is dropped and counted in COUNT_DROP_CONFIG.
+Enable, resize or slot overlap while busy   Refused (section 6.3).
+Detection from samples before the disable   Dropped, at detection or at the generation check before
+                                            its replay.
+==========================================  ============================================================
+
+An enable is refused while the carrier is busy, so a carrier is disabled at
+most once while one of its bursts is pending. The 3-bit generation therefore
+cannot return to a pending burst's value before that burst is dropped.
+
+8.3 Buffer macros
+-----------------
+
+The burst buffer holds 256 frames in eight single-port macros. Macro m holds
+slots m, m + 8, m + 16 and m + 24 of one frame in one 64-bit word of four
+16-bit samples. Each macro serves three kinds of request in the 32 cycles of
+a frame, as the following table gives.
+
+================  ========  ==========================================================================
+Request           Cycles    Rule
+================  ========  ==========================================================================
+Write             1         In the cycle after the word's last slot, from three 16-bit staging
+                            registers and the last sample
+Replay read       4         Slot s of frame f - L in the cycle in which slot s of frame f arrives
+Estimator read    27 free   Granted in a cycle that the write and the replay reads leave free
+================  ========  ==========================================================================
+
+The write and the replay reads never fall in one cycle, so neither waits.
+The estimator holds its request until the grant. A sample that is still in
+the staging registers is returned from them, so a read always returns the
+sample as written. A replay starts only when its first frame is still in the
+buffer, and otherwise the burst is dropped and counted in COUNT_DROP_AGE.
+
+8.4 Tracking macros
+-------------------
+
+The tracking state of each carrier (equalizer taps, delay line and burst
+fields) is held in five one-read one-write macros. Each symbol reads its
+carrier's word once on entry and writes it once at the merge stage. Symbols
+arrive at most every second cycle, so each port is used in at most half of
+the cycles. A read of the address written in the same cycle returns the old
+word. On an 8-slot carrier the next symbol is read before the previous one is
+written, and the merge stage then applies its update on top of the word
+written for the same carrier, so no update is lost. The LMS update from symbol
+n applies from symbol n + 2 on an 8-slot carrier and from symbol n + 1 on
+the other sizes.
+
+8.5 Estimate queue and records
+------------------------------
+
+The estimate jobs are served in arrival order, one started every 256 cycles.
+A detection with no free burst record is dropped and counted in
+COUNT_DROP_RECORD, and detection on its carrier is held off until its burst
+ends. A new burst's replay starts no earlier than the end of the carrier's
+previous replay.
+
+9 Fabric pass-through
+=====================
+
+A word taken at edge E of clk_fab (fab_in_valid high) passes two register
+stages. It is driven on fab_out_valid and fab_out_data after edge E + 1 and
+sampled by the receiver at edge E + 2, for one cycle for each input word. The
+order and the spacing of the words are kept. In a cycle with fab_out_valid
+low, fab_out_data holds the last word that was output, or 0 after a fabric
+reset.

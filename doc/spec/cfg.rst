@@ -1,0 +1,136 @@
+..
+   ============================================================================
+   cfg.rst
+   Configuration registers and fabric pass-through
+   ============================================================================
+
+==========================================
+Configuration registers (u_cfg)
+==========================================
+
+1 Design
+========
+
+The configuration unit (config_regs) is an AXI4-Lite slave on clk_cfg. It
+holds the detection threshold, the loop and output shifts, a sticky status
+bit and one map entry for each of the 32 carriers, and it drives them to the
+core as the map_* and shift outputs straight from their registers. The
+register map, the write rules and the transfer timing seen at the ports are
+specified in the interface document (sections 6 and 7). This chapter gives
+the implementation.
+
+The registers of the unit are listed in the following table.
+
+===========================  =====  ======  ==================================================
+Group                        Bits   Gated   Contents
+===========================  =====  ======  ==================================================
+Carrier entries              512    yes     enable, size, length and generation, 16 bits each
+THRESHOLD                    13     yes     detect_threshold
+LOOP                         16     yes     four 4-bit shifts
+STATUS                       1      no      map_refused
+Write holding                30     no      held flags, word address, two data bytes, strobes
+Write response               2      no      bvalid state and error bit
+Read response                34     no      rvalid state, error bit and data
+Total                        608
+===========================  =====  ======  ==================================================
+
+Each carrier entry, THRESHOLD and LOOP has its own clock_gate, 34 in all.
+A gate is enabled by the write decode of its register ORed with !rst_n, and
+its test enable is scan_en.
+
+2 Write path
+============
+
+The address and data channels have one holding register each. A channel
+that is accepted alone loads its holding register and sets its held flag,
+which takes its ready low. The write commits at the edge at which the other
+channel is accepted, and it takes the held or the incoming value of each
+channel. Only the two low bytes of the data and their strobes are stored,
+because every writable field lies in bits 15 to 0.
+
+A committed write is decoded once. THRESHOLD and LOOP load the strobe-merged
+value. For a CARRIER write, the present fields of the addressed carrier are
+selected by the address, merged with the data under the byte strobes, and
+checked against the write rules. The resulting value, which is the merged one
+when taken and the present one when refused, is shared by all 32 entries and
+only the addressed entry's gate opens. The generation is incremented in the
+same shared value when an enabled carrier is disabled.
+
+The slot rule is evaluated against every other carrier d in parallel. With
+P = 32 / k for each carrier, the slots of c are the residues of c modulo P_c,
+and two such sets meet exactly when c and d agree modulo the smaller of P_c
+and P_d. Both periods are powers of two, so the test is
+
+   ((c XOR d) AND (31 >> size_new) AND (31 >> size_d)) = 0
+
+for every d that is enabled or busy and not equal to c. The 32 results are
+ORed with the busy, shape and index conditions into the refusal.
+
+3 Read path and responses
+=========================
+
+The read address is decoded at the edge that accepts it, and the selected
+value, including the busy vector and the counters from the core, is
+registered in the read data register. The read data register is loaded only
+by an accepted read and holds its value otherwise. The write response is
+registered at the committing edge. Only the upper bit of a response code is
+stored, because the unit answers OKAY or SLVERR alone. Each pair of
+channels takes one transfer at a time, so the readies are simple functions of
+the held flags and the two response valid bits.
+
+=============  ======================================================
+Output         Function
+=============  ======================================================
+cfg_awready    rst_n AND NOT address held AND NOT bvalid state
+cfg_wready     rst_n AND NOT data held AND NOT bvalid state
+cfg_bvalid     rst_n AND bvalid state
+cfg_arready    rst_n AND NOT rvalid state
+cfg_rvalid     rst_n AND rvalid state
+=============  ======================================================
+
+4 Reset
+=======
+
+Every register of the unit takes its synchronous reset from the clk_cfg
+synchronizer, whose output is asserted asynchronously. The gated registers
+see a clock edge in reset through the !rst_n term of their gate enable. The
+five handshake outputs are ANDed with the synchronized reset, so they fall
+as soon as the reset is asserted, a transfer offered at that time is never
+completed, and a pending response is dropped. The holding registers and the
+read data register are not reset, because their contents are used only with
+a held flag or a valid bit that is. After release the readies are high in
+the first cycle, and the first transfer is accepted at the third clk_cfg edge
+after the pin release.
+
+5 Timing
+========
+
+The unit runs at 500 MHz, but three of its path groups have less than the
+2.0 ns period, as the following table gives.
+
+=================================  ========  =============================================
+Path                               Budget    Reason
+=================================  ========  =============================================
+carrier_busy to carrier entries    1.0 ns    launched at the clk_core edge before E
+map_* and shifts to the core       1.0 ns    captured at clk_core edge E + 1
+AXI inputs to registers            1.1 ns    the inputs arrive 900 ps into the cycle
+=================================  ========  =============================================
+
+The longest of these runs from cfg_awaddr or carrier_busy through the
+address compare, the 32 slot tests, their OR and the refusal to the carrier
+entries, about 12 levels of simple gates. The gate enables depend on the
+address decode alone, not on the refusal, so the clock gates' setup is not
+on that path. clk_cfg is balanced to the mean register arrival of clk_core,
+so the map paths need no hold padding.
+
+6 Fabric pass-through (u_fab)
+=============================
+
+fabric_pipe is two 257-bit register stages on clk_fab. The valid bits are on
+the ungated clock and cleared by rst_n, and fab_out_valid is ANDed with
+rst_n. Each stage's data is split into four 64-bit slices, each behind its
+own clock_gate, so that a gate drives only the registers of nearby bits of
+the bus. Stage one is enabled by fab_in_valid and stage two by the stage-one
+valid bit, each ORed with !rst_n. The data registers are cleared in reset and
+otherwise load only valid words, so fab_out_data holds the last word that was
+output. The unit has 514 registers and 8 clock gates.

@@ -1,0 +1,501 @@
+..
+   ============================================================================
+   ingress.rst
+   Input, burst buffer and burst control unit
+   ============================================================================
+
+==============================================
+Input and burst control (u_ingress)
+==============================================
+
+1 Design
+========
+
+The ingress unit registers the channelizer stream, gives every sample its
+frame and carrier, and writes it to the burst buffer. It keeps one burst state
+for each carrier, the table of 32 burst records and the queue of estimate
+jobs, and it replays each estimated burst from the buffer to the interpolator
+at the pace of the input slots. All of it runs on clk_core, and the unit takes
+the synchronized core reset as a synchronous reset.
+
+The unit is built from the modules in the following table.
+
+=================  ===============================================================
+Module             Function
+=================  ===============================================================
+ingress            Unit top and the five status counters
+ingress_input      Input register, slot sequence, frame counter, carrier map
+ingress_buffer     Eight buffer macros, write staging, port schedule, reads
+ingress_records    Burst record table, allocation and the header ports
+ingress_queue      Job counter, queue order and the job port
+ingress_carriers   Burst state of each carrier, detection, estimates, replay
+ingress_normalize  Scaling of the timing statistic to 12 bits
+ingress_counter    Saturating 16-bit counter
+=================  ===============================================================
+
+Cycles are numbered by the rising edge of clk_core that begins them. A
+register loaded at edge N holds its value in cycle N, and the next edge,
+N + 1, samples it. A pin sample taken at edge N is called the sample of
+edge N.
+
+Each carrier is in one of the states in the following table. A carrier has
+at most one burst between detection and the end of its replay.
+
+============  ==========================================================
+State         Meaning
+============  ==========================================================
+idle          No burst
+pending       Detected, record allocated, statistic being scaled
+queued        Waiting for its estimate job
+estimating    Job started, estimate not yet returned
+waiting       Estimate in the record, replay not yet started
+replay        Replay running
+============  ==========================================================
+
+carrier_busy[c] is high in every state but idle, decoded from the state
+register of the same cycle.
+
+2 Input stage
+=============
+
+2.1 Slot sequence and frame counter
+-----------------------------------
+
+The chn\_ pins go straight into the input register. A sample of edge N with
+chn_valid high gives tick in cycle N + 1, with tick_slot and tick_frame, and
+the live\_ outputs of the same cycle. tick_slot and tick_frame hold their
+values while tick is low.
+
+The first sample after a reset is in frame 0 and is never a slot jump. Every
+later sample is compared with the previous one, as the following table gives.
+
+=========================================  ============  ============  ===========
+New index s against previous index p       Frame         Slot jump     History
+=========================================  ============  ============  ===========
+s = p + 1 modulo 32, s not 0               kept          no            kept
+s = 0 after p = 31                         advanced      no            advanced
+any other s with s greater than p          kept          yes           restarted
+any other s with s not greater than p      advanced      yes           restarted
+=========================================  ============  ============  ===========
+
+The frame counter has 9 bits inside the unit and its low 8 bits are
+tick_frame. The history counts the frames since the last reset or slot jump.
+It starts at 0 on the frame of the first sample after a reset or of the jump
+sample, and it stops at 256. A frame is complete in the buffer only when it
+lies after the frame on which the history restarted (section 6.2).
+
+A cycle without a sample moves nothing in the unit. Buffer writes, replay
+reads and replay starts follow the ticks, so a gap in chn_valid delays the
+replay samples by one cycle.
+
+2.2 Carrier map and live samples
+--------------------------------
+
+A slot s can belong only to carrier s modulo 32 / k for each size, so the map
+is read at the four candidates s, s AND 15, s AND 7 and s AND 3. A candidate
+matches when it is enabled with the size of its candidate position. The
+configuration rules allow at most one match, and the smallest size wins
+otherwise. The live\_ outputs are set as the following table gives.
+
+============  ==============================================================
+Output        Value
+============  ==============================================================
+live_valid    tick, and the slot belongs to an enabled carrier
+live_carrier  lowest slot of the carrier
+live_size     size field of the carrier
+live_lane     s divided by 32 / k
+live_phase    n modulo 2, with n = frame * k + lane
+live_first    first sample of the carrier since its enable or the last reset
+live_i/q      chn_i and chn_q of the sample
+============  ==============================================================
+
+live_first is taken from one flag for each carrier. The flag is cleared in
+every cycle in which the carrier's map_enable is low and by the reset, and it
+is set by a live sample of the carrier.
+
+3 Burst buffer
+==============
+
+3.1 Word map and port schedule
+------------------------------
+
+Macro m holds slots m, m + 8, m + 16 and m + 24 of one frame in the word at
+address frame (the low 8 bits). A sample is 16 bits, I in the upper byte and Q
+in the lower, and it is placed as the following table gives.
+
+============  =========  =========  =========  =========
+Word bits     63:48      47:32      31:16      15:0
+============  =========  =========  =========  =========
+Slot          m + 24     m + 16     m + 8      m
+Source        tick       staging 2  staging 1  staging 0
+============  =========  =========  =========  =========
+
+All macro inputs come from registers. A tick in cycle T claims macro T_slot
+AND 7 for cycle T + 2, whether or not a replay uses it, and a tick of slot m +
+24 claims macro m for the word write in cycle T + 1. With an unbroken stream
+and slot 0 at tick cycle 0, macro m is used as the following table gives.
+
+=======================  ==================================  ===========
+Use                      Cycles of the frame (modulo 32)     Count
+=======================  ==================================  ===========
+Replay read              m + 2, m + 10, m + 18, m + 26        4
+Word write               m + 25                              1
+Estimator read           every other cycle                   27
+=======================  ==================================  ===========
+
+The replay read of a tick and the write of the next tick's word fall in one
+cycle. They meet on one macro only when a slot jump puts two samples of one
+macro on consecutive ticks. The read then wins and the word is not written.
+That word belongs to the frame of the jump, which no replay may use.
+
+3.2 Write staging
+-----------------
+
+Slots m, m + 8 and m + 16 are held in three 16-bit staging registers of
+macro m until the word is written. Slot m + 24 is written straight from the
+register that follows the tick register. A staging register that a slot jump
+skipped keeps its older sample, and the word takes that value.
+
+3.3 Estimator reads
+-------------------
+
+est_read_grant is combinational. It is high when est_read_request is high,
+the unit is out of reset and the macro of est_read_slot is not claimed for the
+next cycle. The estimator holds its request until the grant. A grant in cycle
+G reads the macro in cycle G + 1, and est_read_valid is high in cycle G + 4
+with the sample, so reads return in grant order.
+
+The read is checked against the staging registers in cycle G + 1. When the
+macro's staging holds samples of the requested frame and its word has not yet
+been written, a slot of lanes 0 to 2 is returned from its staging register. A
+read therefore returns the sample as written. A read of a sample that has not
+yet arrived returns the older contents of its place, and so does a read of a
+slot m + 24 sample in the cycle of its own tick.
+
+4 Burst records
+===============
+
+A record holds a burst from its detection until the output stage frees it
+with record_free, or until the unit drops the burst. The fields are listed in
+the following table. Bits 63 to 0 form the header word of the record ports.
+
+==========  ======  ===========================================================
+Bits        Width   Field
+==========  ======  ===========================================================
+63:56       8       Frame of the peak sample, detect_frame
+55:53       3       Carrier generation when the detection was accepted
+52:40       13      detect_metric
+39:30       10      est_timing, 0 before the estimate
+29:16       14      est_phase, 0 before the estimate
+15:0        16      est_freq, 0 before the estimate
+23:0        24      Scaled statistic, {stat_q, stat_i}, until the estimate
+separate    5       Carrier
+==========  ======  ===========================================================
+
+A detection takes the free record with the lowest index. A record freed by
+record_free in cycle t is free for a detection decided in cycle t + 1 or
+later, and a record dropped by the unit is free from the cycle after the
+drop. record_a_index and record_b_index in cycle t give
+record_a_data and record_b_data in cycle t + 1, with the contents of cycle t.
+The output stage frees a record at the first data symbol, while the replay of
+the burst may still run. The replay therefore keeps its carrier and record
+index in its own state, and replay_timing is valid with replay_first only.
+
+5 Detection and estimate queue
+==============================
+
+5.1 Detection
+-------------
+
+A detect_valid pulse in cycle t is taken with stat_i and stat_q of the same
+cycle, and decided in cycle t + 1 as the following table gives.
+
+=======================================  ==================================================
+Carrier in cycle t + 1                   Outcome
+=======================================  ==================================================
+Not idle                                 Ignored, not counted
+Idle, map_enable low                     Ignored, not counted
+Idle, enabled, a record free             Accepted: pending from cycle t + 2, COUNT_DETECT
+Idle, enabled, no record free            Dropped, COUNT_DROP_RECORD
+=======================================  ==================================================
+
+An accepted burst stores the carrier's size, generation and peak lane in its
+carrier state, and the first replay frame, which is the peak frame less 48 / k
+(48 samples) in 9 bits. The statistic is scaled with
+
+   r = max(0, bitlength(max(abs(I), abs(Q))) - 11),   stat = I >> r, Q >> r
+
+with arithmetic shifts and bitlength(0) = 0. The scaled value always fits in
+12 bits. It is written to the record at edge t + 4, and the burst is queued
+from cycle t + 4.
+
+Detection stays held off until the carrier is idle again, which is at the end
+of its replay or at a drop. A second burst on the same carrier whose UW ends
+while the first one is still being replayed is therefore not detected and not
+counted. On a one-slot carrier the replay runs about 50 frames behind the air,
+so back-to-back bursts are found. On an 8-slot carrier the guard time between
+two bursts must exceed about 32 symbols plus the queue wait.
+
+5.2 Queue and jobs
+------------------
+
+The job counter has 8 bits. It reads 0 in reset and counts every cycle out of
+reset. The queue keeps its records in the order in which they were queued, by
+an order bit for each pair of records, so that a cancelled record can leave
+from any place. In the cycle in which the counter reads 254, the oldest queued
+record is selected. If there is one, its job fields are registered in the
+cycle that reads 255, and job_valid is high in the cycle that reads 0. At
+that edge the record leaves the queue and its carrier becomes estimating.
+job_record, job_carrier, job_size, job_peak_frame, job_peak_lane and the
+scaled statistic hold until the next job.
+
+5.3 Estimates
+-------------
+
+An est_valid pulse in cycle e is taken in cycle e + 2 by the carrier of the
+record, if that carrier is estimating on this record. The estimates are then
+written to the record at edge e + 3 and the carrier is waiting from cycle
+e + 3. If the carrier is cancelled in cycle e + 2 (section 8), the burst is
+dropped instead. Any other est_valid is ignored.
+
+6 Replay
+========
+
+6.1 Start and lag
+-----------------
+
+The replay of a burst starts at carrier sample n_peak - 48, which is lane
+j0 = peak lane of the first replay frame f0. A waiting carrier is checked at
+each of its ticks whose lane is j0. The check is made in cycle T + 2 for a
+tick in cycle T, and the replay starts when all of the following hold.
+
+* The tick is not a slot jump.
+* The carrier is still waiting and is not cancelled in cycle T + 2.
+* No slot jump is in the tick register in cycle T + 1 or T + 2.
+* The lag L = tick frame - f0, counted in 9 bits, passes the age check.
+
+When the check fails only on the age, the burst is dropped and counted in
+COUNT_DROP_AGE. The first tick that is checked gives the smallest lag the
+burst can have. The replay then reads slot s of frame f - L at each tick of
+frame f and slot s of the carrier, and L stays fixed until the replay ends.
+
+A carrier has one burst at a time, so a new burst's replay always starts
+after the previous replay of the carrier has ended. Its lag is found again
+and is not tied to the previous lag.
+
+6.2 Buffer age check
+--------------------
+
+The lag L is legal when
+
+   1 <= L <= 255   and   L < H
+
+where H is the history of the tick (section 2.1), stopped at 256. L <= 255
+keeps the replay's frame from being overwritten, because frame f - L is
+written again only at frame f - L + 256. L < H requires the first replay
+frame to lie after the frame of the last reset or slot jump. The frame
+counter has 9 bits, so L is exact while a burst waits fewer than 512 frames,
+which is 16,384 cycles. Without a slot jump a burst waits at most 33 job
+periods and one frame (about 270 frames) from detection to its start, and a
+slot jump drops every burst older than itself.
+
+6.3 Samples
+-----------
+
+A replay delivers 51 + 2 * length samples, carrier samples n_peak - 48 to
+n_peak + 2 + 2 * length, one at each tick of the carrier. The first has
+replay_first with replay_timing, replay_length and replay_record. The last
+has replay_last. The length is the carrier's map_length when the estimate
+arrives. A sample of tick cycle T is on the replay\_ outputs in cycle T + 5,
+so at most one sample comes in a cycle.
+
+A replay keeps its carrier's slots after a disable, so its last sample still
+comes at the carrier's next tick. Until its replay ends, no other carrier may
+be enabled on those slots.
+
+7 Supported simultaneous bursts
+===============================
+
+Take 32 one-slot carriers whose UWs all end in frame F, each peak sample at
+lane 0, in an unbroken stream with no reset or slot jump in the 256 frames
+before. Let T0 be the tick cycle of slot 0 in frame F + 1. The peak of
+carrier c is found with its next sample, in the tick of cycle T0 + c, so the
+burst is detected in cycle T0 + c + 8 and queued from cycle T0 + c + 12. Jobs
+follow detection order. Let Z0 be the first cycle with counter 0 at or after
+T0 + 14, the first job that can take burst 0, and phi = Z0 - T0 - 14, so
+0 <= phi <= 255.
+
+Job k starts in cycle Zk = T0 + 14 + phi + 256k, its estimate returns in cycle
+Zk + 255, and the carrier waits from cycle Zk + 258. Carrier k has its ticks
+in cycles T0 + k + 32j, in frame F + 1 + j, and its first replay frame is
+F - 48. The replay is checked at the first of these ticks at or after cycle
+Zk + 258, which gives
+
+   jk = ceil((272 + phi + 255k) / 32),   Lk = 49 + jk.
+
+Burst k is served when Lk <= 255, which is jk <= 206 or
+
+   255k <= 6320 - phi.
+
+k = 24 meets it when phi <= 200 and k = 25 never does. The result is given in
+the following table.
+
+=====================  ===========  ===========  ============================
+Phase phi of the jobs  Served       Dropped      Lag of the last served burst
+=====================  ===========  ===========  ============================
+0 to 168               25           7            249 to 254
+169 to 200             25           7            255
+201 to 255             24           8            248 to 249
+=====================  ===========  ===========  ============================
+
+The dropped bursts are counted in COUNT_DROP_AGE when their replays are
+checked. The unit bench runs this case at phi = 200 and phi = 201 and
+compares every lag with the formula.
+
+8 Configuration changes
+=======================
+
+A carrier is cancelled in cycle t when, in cycle t - 1, its map_enable was low
+or its map_generation differed from the generation stored at detection. A
+change made at edge E therefore cancels the carrier from cycle E + 1, and it
+stays cancelled until a new detection on the carrier.
+
+Cancelled carriers that are queued or waiting are removed one at a time, the
+lowest carrier first. A carrier is selected in one cycle and removed in the
+next, one every second cycle. A removal frees the record, takes the job from
+the queue and counts COUNT_DROP_CONFIG. No removal is made in a cycle in which
+the job counter reads 254 or 255, so the record selected for a job stays
+queued until its job starts. The outcome of a change at edge E, with the
+removal unit idle, is given in the following table.
+
+===============================  ==================================================================
+Carrier state at the change      Outcome
+===============================  ==================================================================
+Pending                          Becomes queued, then as queued
+Queued, counter in cycle E + 2   Removed at edge E + 3 and counted. No job starts for it
+neither 254 nor 255
+Queued, counter in cycle E + 2   If the job that starts at the next counter 0 is its own, the
+254 or 255                       burst is dropped and counted when the estimate returns.
+                                 Otherwise it is removed in the cycle with counter 0
+Estimating                       The estimate completes, and the burst is dropped and counted when
+                                 it returns
+Waiting                          Removed and counted. Its replay does not start
+Replay                           The replay ends at its first sample whose tick is in cycle E or
+                                 later. That sample carries replay_abort and replay_last
+Disabled and enabled again       The generation stays different, so the burst is dropped as above
+Idle                             Nothing. A later detection needs the carrier enabled
+===============================  ==================================================================
+
+A configuration reset disables every carrier at once. Their removals then
+follow one every second cycle in carrier order, and a queued burst that is
+still waiting for its removal when the counter reads 254 gets its job and is
+dropped when its estimate returns.
+
+9 Slot jumps, gaps and resets
+=============================
+
+A slot jump is counted in COUNT_SLOT_JUMP and has the outcomes in the
+following table.
+
+==========================================  ===========================================================
+Case                                        Outcome
+==========================================  ===========================================================
+The jump sample itself                      Written to the buffer. It starts, delivers or checks no replay
+Running replay                              Ends at its first sample from a tick in cycle J - 1 or later,
+                                            J being the jump tick's cycle, with replay_abort and
+                                            replay_last
+Replay check of a tick in cycle J - 2 or    Not made. The burst stays waiting
+J - 1
+Queued, estimating or waiting burst         Dropped at its replay check (COUNT_DROP_AGE), because its first
+                                            frame is not after the jump
+Slots skipped by the jump                   Their staging registers keep older samples
+==========================================  ===========================================================
+
+The core reset clears every state, the queue, the records, the pipelines,
+the staging flags and the counters, and restarts the frame counter and the
+job counter. The macro contents and the staging data are kept. A frame is
+used for a replay only when it lies after the frame of the first sample after
+the reset, so no output depends on a word not written since the reset.
+
+rst_core_n is synchronized by two registers. When the pin is first sampled
+high at edge E, the unit leaves reset at edge E + 1 and takes its first sample
+at edge E + 2. For a pin low when sampled at edges e to e + N - 1, the first
+sample taken is that of edge e + N + 2, three edges after the release.
+
+10 Latencies
+============
+
+The fixed latencies of the unit are listed in the following table.
+
+===================================================  ==========
+From                                                 Cycles
+===================================================  ==========
+Pin sample of edge N to tick and live\_ (cycle)      N + 1
+Tick cycle T to its replay sample on replay\_        5
+est_read_grant to est_read_valid                     4
+detect_valid to carrier_busy high                    2
+detect_valid to queued                               4
+Counter 254 (selection) to job_valid                 2
+est_valid to waiting                                 3
+record index to record data                          1
+record_free to the record free for a detection       1
+===================================================  ==========
+
+11 Implementation
+=================
+
+11.1 Registers
+--------------
+
+The register count from the first synthesis of the unit is given in the
+following table. The cell count is 24,074, of which 6,137 are registers, at
+the slow corner.
+
+==============================================  ==========
+Group                                           Registers
+==============================================  ==========
+Record headers (32 x 64)                        2,048
+Record carriers                                 160
+Buffer read capture (8 x 64)                    512
+Staging, staging frames, macro ports            536
+Queue order bits, queued flags, selection       561
+Carrier state (state, record, generation,       1,248
+size, frame or lag, lane, count, flags)
+Input stage and carrier map                     116
+Pipelines, job and record ports, counters       956
+Total                                           6,137
+==============================================  ==========
+
+11.2 Stages
+-----------
+
+Every macro output goes into a register with no logic before it, and every
+macro input is driven from a register. The logic between registers is listed
+in the following table.
+
+==================  ===========================================================================
+Stage               Logic
+==================  ===========================================================================
+Input               Slot compare, 9-bit frame increment, history, four map candidates and
+                    their 32:1 selects, priority
+Tick                Carrier state lookup (32:1, 40 bits), staging write decode, port claims
+Read                8-bit read frame, 9-bit lag, macro address select
+Decide              State, flag and cancel lookup (32:1), lag against history, state decode
+Output 3 and 4      Timing and length lookup, then the 8:1 and 4:1 sample select
+Detection 1         Busy lookup, lowest free record, 23-bit magnitudes
+Detection 2         Leading one, 9-bit first replay frame
+Detection 3         12-position shift into the record
+Queue selection     Oldest record from the order bits
+Queue issue         One-hot field select, size and lane lookup
+Estimate 1          Record to carrier lookup
+Estimate 2          State check, 10-bit length add, state decode
+Removal             Lowest cancelled carrier, then the state recheck and decode
+Estimator read      Claim decode to the combinational grant; staging compare; sample select
+==================  ===========================================================================
+
+Synthesis with the slow corner, a 1.1025 late derate and 30 ps of
+uncertainty met the 1.0 GHz clock with 200 ps allowed at each port, by the
+synthesis estimate of the layout. The latest path runs from the carrier
+register of the estimate stage through the carrier state lookup into the
+configuration drop counter. The count is an estimate until the layout is
+timed with the macros' own views.

@@ -1,0 +1,1056 @@
+..
+   ============================================================================
+   specification.rst
+   Block specification with floorplan and clocking
+   ============================================================================
+
+==================================
+Wasaga-DEMOD specification
+==================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Wasaga-DEMOD is the return-link demodulator of one sub-band. The chip holds
+eight instances, one for each sub-band, in the arrangement of identical and
+independent demodulators described in GENSTAR FDMA/TDMA digital demodulator
+architecture, section "Uplink digital channelizer demodulator overview".
+
+The channelizer delivers one complex sample (8-bit I and Q) every cycle of
+clk_core, with a 5-bit slot index, in a frame of 32 time slots. A carrier
+occupies 1, 2, 4 or 8 evenly spaced slots and is sampled at two samples a
+symbol. Up to 32 carriers share the frame. A burst has the format given in
+the following table.
+
+===============  ==========  =================================================================
+Section          Symbols     Content
+===============  ==========  =================================================================
+Preamble         32          QPSK symbols alternating between +(1+j) and -(1+j)
+Unique word      24          QPSK symbols from UW_PATTERN in wasaga_pkg, symbol k in bits
+                             2k + 1 (sign of I) and 2k (sign of Q), 1 for negative
+Data             length      QPSK symbols, length configured per carrier
+===============  ==========  =================================================================
+
+The block is designed for the signal range given in the following table.
+
+==================================  ==================================================
+Quantity                            Range
+==================================  ==================================================
+Amplitude                           about 40 a rail, samples within -127 to 127
+Es/N0                               12 dB or more
+Frequency offset                    up to 0.02 of the symbol rate
+Timing offset and carrier phase     any
+Data length                         16 to 300 symbols
+==================================  ==================================================
+
+The block finds each burst by its UW, estimates its timing, frequency and
+phase once, and then replays it from a buffer through an interpolator, a
+derotator, an equalizer and a phase loop. It emits 6-bit soft I and Q values
+of the data symbols with the carrier number and a 64-bit header of the
+burst's estimates. The block also carries the fabric's 256-bit forward-link
+bus from its north edge to its south edge through two register stages.
+Configuration comes over a 32-bit AXI4-Lite slave.
+
+1.2 Burst processing
+--------------------
+
+A burst passes through the block in six steps.
+
+1. Live path. Every sample is written to the burst buffer, quantized to
+   6 bits for the UW correlator, and added into its carrier's timing
+   statistic.
+2. Detection. When the correlation metric of a carrier and sample phase
+   reaches the threshold at a local maximum, u_ingress allocates a burst
+   record, stores the UW position, the timing statistic and the carrier's
+   configuration generation in it, and queues an estimate job. Further
+   detection on that carrier is held off until the burst ends.
+3. Estimation. u_freq takes the jobs in arrival order, one every 256 cycles.
+   It reads the 24 UW samples from the buffer and returns the fractional
+   delay, the frequency offset and the phase of the burst into its record.
+4. Replay. u_ingress checks that the first frame the replay needs is still in
+   the buffer and that the generation is unchanged, and otherwise drops the
+   burst and counts it. The replay then runs a fixed number of frames behind
+   the input, reading slot s of the old frame in the cycle in which slot s of
+   the new frame arrives.
+5. Symbol release. u_farrow forms one interpolant a symbol and holds it until
+   the release position of its carrier, so that symbols reach the back end
+   at most every second cycle.
+6. Tracking. u_track derotates, equalizes and slices each symbol and closes
+   the phase loop, data-aided over the UW and decision-directed over the
+   data. u_egress outputs the data symbols only, with the header on the
+   first, and frees the record.
+
+1.3 Throughput
+--------------
+
+The block never stalls the channelizer, and it has no backpressure towards
+the decoder. Its sustained rates are given in the following table.
+
+=============================  ====================================================
+Quantity                       Rate
+=============================  ====================================================
+Input                          one sample every cycle
+Soft output                    at most one symbol every two cycles
+Burst estimates                one started every 256 cycles while jobs wait
+Symbols of a k-slot carrier    one every 64 / k cycles in an unbroken stream
+=============================  ====================================================
+
+With all 32 slots in data sections the output carries one symbol every two
+cycles, because every carrier is replayed at its arrival rate of 32 samples a
+frame at two samples a symbol.
+
+1.4 Parameters
+--------------
+
+The build parameters are held in wasaga_pkg and listed in the following
+table.
+
+==================  =======  ===============================================================
+Parameter           Value    Note
+==================  =======  ===============================================================
+EQ_TAPS             4        Equalizer taps, 3 to 5, set after the first synthesis
+SLOTS, CARRIERS     32       Slots a frame, carriers a sub-band
+RECORDS             32       Burst records
+UW_SYMBOLS          24       UW length in symbols
+LEN_BITS            10       Data length field, 0 to 1,023 symbols
+GEN_BITS            3        Configuration generation, modulo 8
+METRIC_BITS         13       Correlation metric and threshold
+STAT_BITS           23       Timing statistic sums, I and Q
+SYMBOL_BITS         10       Interpolant and tracked symbol, I and Q
+==================  =======  ===============================================================
+
+EQ_TAPS is the parameter that moves the size most, by about 3,000 cells a
+tap. It changes neither the throughput nor the number of macros.
+
+1.5 Units
+---------
+
+The block is synthesized flat as one level, wasaga_demod. Its units are
+listed in the following table in data-flow order.
+
+=========  ===================  ==============================================================  =====================
+Instance   Module               Function                                                        Macros
+=========  ===================  ==============================================================  =====================
+u_ingress  ingress              Input register, carrier map, buffer writes and reads, burst     8 x fakeram_256x64
+                                records, estimate queue, replay, drop counters
+u_corr     uw_correlator        Transposed UW partial sums per carrier and sample phase,        9 x fakeregfile_64x64
+                                peak metric and threshold
+u_timing   timing_estimator     Squared-magnitude timing statistic per carrier                  1 x fakeregfile_32x46
+u_freq     freq_estimator       One job a burst: UW reads, lags 1 to 8, CORDIC for the          none
+                                frequency, phase and timing estimates
+u_farrow   farrow_interpolator  Cubic Farrow interpolant a symbol, release schedule             none
+u_track    tracking             Derotator, LMS equalizer, slicer, loop filter, NCO table        5 x fakeregfile_32x46
+u_egress   egress               Soft symbols, carrier tag and header                            none
+u_cfg      config_regs          AXI4-Lite slave, registers, status                              none
+u_fab      fabric_pipe          Two 257-bit register stages on clk_fab                          none
+=========  ===================  ==============================================================  =====================
+
+Macros are reached only through the wrappers sram_sp_256x64, rf_1r1w_64x64
+and rf_1r1w_32x46. Clock gates are clock_gate instances, and reset
+synchronizers are sync_reset instances.
+
+Each unit has a chapter of its own, which gives its function, its fixed
+latencies and its own limits. The chapters follow the block-level sections
+of this specification in data-flow order.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has three clock domains, given in the following table.
+
+==========  ========  =====================  ======================================================
+Clock       Period    Pin                    Contents
+==========  ========  =====================  ======================================================
+clk_core    1.000 ns  west edge, mid-height  Datapath, burst control, all 23 macros
+clk_cfg     2.000 ns  south edge, west end   AXI4-Lite slave and its registers
+clk_fab     1.111 ns  north edge, by fab_in  Fabric pass-through only
+==========  ========  =====================  ======================================================
+
+The chip's clock generator divides clk_core by two to make clk_cfg and
+delivers it on its own pin, with its rising edges on every other rising edge
+of clk_core. The constraints
+declare clk_cfg as generated from clk_core, so paths between the two domains
+are timed as synchronous and have no synchronizer. The clk_cfg edge may
+arrive at its pin from 0 to 50 ps after the clk_core edge at its pin, and the
+constraints apply this window as source latency of clk_cfg, early and late.
+Inside the block the clk_cfg tree is padded at its root until its mean
+register arrival lies within 30 ps of that of clk_core.
+
+A configuration register written at clk_cfg edge E drives the core from the
+clk_core cycle that starts at E, so the first clk_core edge to capture the
+new value is E + 1.
+
+clk_fab is asynchronous to both other clocks, and no signal crosses between
+clk_fab and the other domains.
+
+2.2 Resets
+----------
+
+Each domain has an active-low reset pin (rst_core_n, rst_cfg_n, rst_fab_n).
+It is asserted asynchronously and released through a two-stage sync_reset
+in its own domain. The synchronizer flip-flops are the only registers with
+an asynchronous reset, because the ASAP7 scan flip-flops have none. Every
+other register uses the synchronized reset as a synchronous reset, and three
+rules follow from that:
+
+* the synchronized reset is ORed into the enable of every clock gate, so that
+  gated registers see clock edges while in reset,
+* valid bits stay on ungated clocks,
+* the handshake outputs (cfg_awready, cfg_wready, cfg_arready, cfg_bvalid,
+  cfg_rvalid, dec_valid and fab_out_valid) are ANDed with the synchronizer
+  output. That output falls as soon as the pin is asserted, so no transfer
+  completes at the edge at which a reset takes hold.
+
+The release is counted in rising edges of the domain's clock from the first
+edge that sees the pin high (edge 1). The first synchronizer stage rises at
+edge 1 and the synchronized reset rises after edge 2, so edge 3 is the first
+edge at which the registers of the domain update out of reset. The u_cfg
+ready outputs are formed from the synchronized reset without a further
+register, so the first AXI transfer is accepted at edge 3. u_ingress takes the
+sample of edge 3 as its first (ingress chapter, section 9), and u_fab takes
+its first word at edge 3. A release that falls within the recovery window of
+edge 1 can add one edge. The
+latency seen at the ports is given in the interface document
+(doc/interface.rst, section 3.2).
+
+Each reset acts on its own domain only. Its effect at the ports is given in
+the interface document (section 3.2), and its effect inside the block in the
+following table.
+
+==========  ============================================================================
+Reset       Effect inside the block
+==========  ============================================================================
+rst_core_n  Every core register is cleared, including the burst records, the estimate
+            queue, the busy status and the counters. The correlator warm-up and the
+            first update of each timing statistic start again after the release. The
+            configuration registers keep their values.
+rst_cfg_n   The u_cfg registers return to their reset values. The core sees every
+            carrier disabled from the next clk_core cycle and handles each carrier that
+            was enabled as disabled. Other core state is kept.
+rst_fab_n   The u_fab valid bits and data registers are cleared. Nothing else changes.
+==========  ============================================================================
+
+Macro contents are never cleared. No output may depend on a macro word that
+has not been written since the last core reset, which the four-state reset
+simulation checks.
+
+2.3 Modes
+---------
+
+The block has two sign-off modes, given in the following table.
+
+=======  ==================  ========================  =====================
+Mode     scan_en, scan_mode  Clock periods             Use
+=======  ==================  ========================  =====================
+func     0, 0                1.000, 2.000, 1.111 ns    Operation
+shift    1, 1                5.000 ns each             Scan shift at 200 MHz
+=======  ==================  ========================  =====================
+
+In shift mode the reset synchronizers pass their pin directly, and the clock
+gates are enabled through their test input. Chains never mix domains, so
+shift needs no lock-up latches.
+
+3 Interfaces and latencies
+==========================
+
+3.1 Ports
+---------
+
+The ports are specified in the interface document (doc/interface.rst), with
+the registers and the transfer timing. Their grouping, edges and budgets are
+summarized in the following table. The budgets count from the mean clock
+arrival at the block's registers of that domain.
+
+================  =============================================  ===============  ========  =================
+Interface         Ports                                          Edge             Clock     Budget
+================  =============================================  ===============  ========  =================
+Channelizer       chn_valid, chn_i, chn_q, chn_slot              west             clk_core  input 350 ps
+Soft output       dec_valid, dec_carrier, dec_soft_i,            east             clk_core  output 450 ps
+                  dec_soft_q, dec_first, dec_last, dec_hdr
+Configuration     AXI4-Lite cfg\_ (12-bit address, 32-bit data)  south, west end  clk_cfg   900 ps in and out
+Fabric in         fab_in_valid, fab_in_data                      north            clk_fab   input 500 ps
+Fabric out        fab_out_valid, fab_out_data                    south            clk_fab   output 500 ps
+Test              scan_en, scan_mode, scan_in, scan_out          south, east end  shift     shift constraints
+Resets            rst_core_n, rst_cfg_n, rst_fab_n               by their clocks  none      asynchronous
+================  =============================================  ===============  ========  =================
+
+3.2 Time base
+-------------
+
+All core units see one time base. Edges are numbered from the first clk_core
+edge after the stimulus starts (edge 0), which is also a clk_cfg edge. A
+tick is a cycle in which a channelizer sample is taken. u_ingress registers
+the chn\_ pins and drives tick, tick_slot and tick_frame one cycle after the
+pin sample. The 8-bit frame counter advances when the slot index wraps.
+Carrier c with k = 1 << size slots owns the slots c + j * 32 / k for lane j
+= 0 to k - 1. Its sample n in frame f and lane j is n = f * k + j, and the
+sample phase is n modulo 2.
+
+A held interpolant of carrier c is released in the tick whose position
+p = 32 * (tick_frame modulo 2) + tick_slot equals 2 * s for a slot s of
+carrier c. A k-slot carrier thus has k release positions every 64 ticks,
+evenly spaced, and two symbols never reach u_track in consecutive cycles.
+
+Estimate jobs start on a free-running 256-cycle counter that counts cycles,
+not ticks, and restarts with rst_core_n. A job starts in a cycle in which the
+counter is 0 and the queue is not empty.
+
+3.3 Fixed latencies
+-------------------
+
+The latencies between units are fixed, and the estimator's buffer reads are
+the only transfer between units with a handshake. The latencies are given in
+the following table in clk_core cycles.
+
+=========================================  =======  ===========================================
+From, to                                   Cycles   Note
+=========================================  =======  ===========================================
+chn\_ pin sample to tick and live\_         1        Input register in u_ingress
+live sample to detect pulse                8        LIVE_TO_DETECT, reports the peak sample
+live sample to updated statistic           8        Same cycle as a detect of the same sample
+detect pulse to carrier_busy high          2
+job_valid to est_valid                     255      JOB_TO_ESTIMATE
+job start to job start                     256      JOB_PERIOD, while jobs wait
+est_read_grant to est_read_valid           4        Samples return in grant order
+tick to its replay sample                  5
+completing replay sample to release        7        READY_LATENCY, at the earliest
+release tick to symbol_valid               1
+symbol_valid to tracked_valid              10       OUTPUT_LATENCY
+tracked_valid to dec_valid                 3        EGRESS_LATENCY
+record index to record data                1        record_a from u_track, record_b from u_egress
+=========================================  =======  ===========================================
+
+A data symbol therefore leaves on dec_valid 13 cycles after its symbol_valid.
+The time from a replay sample to the release of its symbol depends on the
+release schedule.
+
+The record ports and dec_hdr carry the 64-bit header word given in the
+interface document (section 5.3).
+
+3.4 Fabric pass-through
+-----------------------
+
+u_fab passes the fabric bus through two register stages on clk_fab and has
+no connection to the rest of the block. Its port timing is given in the
+interface document (section 9) and its registers and gates in the
+configuration chapter. The two stages are also the only repeaters of the
+bus, as section 8.3 derives.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The 23 macros are the kit's fake SRAM views. Their Liberty holds one typical
+view only, so their timing is derated as section 6 gives, and every figure
+that rests on them is an estimate. Their use is given in the following table.
+
+=================  =================  =====  ============================  =====  ==================================
+Use                Macro              Count  Word                          Depth  Access
+=================  =================  =====  ============================  =====  ==================================
+Burst buffer       fakeram_256x64     8      four 16-bit samples           256    one write and four replay reads a
+                                                                                  frame, estimator reads in between
+Correlator sums    fakeregfile_64x64  9      24 partial sums of 12-bit     64     read, add and write on each sample
+                                             I and Q, across nine macros          of its carrier and phase
+Timing statistic   fakeregfile_32x46  1      23-bit I and Q sums           32     read, add and write on each sample
+Tracking state     fakeregfile_32x46  5      230 bits across five macros   32     one read and one write a symbol
+=================  =================  =====  ============================  =====  ==================================
+
+The macros keep read data in an output register, valid the cycle after the
+address. The single-port buffer macro returns the old word on a read in a
+write cycle. The register files return the old word on a read of the address
+written in the same cycle, and their read data is unknown after a cycle with
+read_enable low, so it is registered only on a real read.
+
+4.2 Burst buffer
+----------------
+
+Macro m (0 to 7) holds slots m, m + 8, m + 16 and m + 24, and its address is
+the 8-bit frame number, so the buffer holds 256 frames. The word map is given
+in the following table.
+
+=======  ==========  ===========================================
+Bits     Slot        Written from
+=======  ==========  ===========================================
+15:0     m           staging register 0
+31:16    m + 8       staging register 1
+47:32    m + 16      staging register 2
+63:48    m + 24      the register after the tick register
+=======  ==========  ===========================================
+
+A sample holds I in its upper byte and Q in its lower. An 8-slot carrier's
+frame lies in two words and a 4-slot carrier's in one. The word is written in
+the cycle after its last slot arrives.
+
+Each macro has 32 cycles a frame. The write takes one of them, in a cycle in
+which the replay reads no sample of that macro, and the replay takes four
+(one for each slot). The remaining 27 cycles serve the estimator's reads,
+which u_ingress grants in a free cycle. A read of a sample still in the
+staging registers is answered from them.
+
+4.3 Correlator sums
+-------------------
+
+The correlator works on samples quantized to 6 bits, so I and Q lie in
+-32 to 31. Each UW symbol contributes plus or minus I plus or minus Q to a
+partial sum, which is at most 64 in magnitude. Twenty-four such terms reach
+at most 24 x 64 = 1,536, which fits the 12-bit signed range of -2,048 to
+2,047. The 24 partial sums of I and Q then take 24 x 2 x 12 = 576 bits, which
+is nine 64-bit macro words. An entry is addressed by carrier (its lowest
+slot) and sample phase, which gives 32 x 2 = 64 entries.
+
+4.4 Timing statistic
+--------------------
+
+The timing statistic of a carrier is held as two 23-bit sums in one 46-bit
+word. The real sum accumulates (-1)^k times the squared magnitude of sample k,
+and the imaginary sum accumulates (-1)^k times Re{x(k) x*(k-1)}, both scaled
+by 16. The previous sample x(k-1) of each carrier is kept in a 32-entry
+flip-flop array. The update is leaky (the sum plus the new term less the sum
+divided by 64), which keeps each sum within 2,097,216 in magnitude, below
+2^22. The first update after a carrier is enabled or after a core reset
+writes the term alone.
+
+4.5 Tracking state
+------------------
+
+Each carrier has one 230-bit word across the five tracking macros. The
+equalizer taps take macros 0 to 2 (a 138-bit tap word) and the delay line
+macros 3 and 4 (a 92-bit line word), because the line is written back six
+cycles before the taps. The fields are given in the following table, with
+EQ_TAPS written T.
+
+======================  ======  ==========================  =======  =======  =======
+Field                   Macros  Width                       T = 3    T = 4    T = 5
+======================  ======  ==========================  =======  =======  =======
+Equalizer taps          0 to 2  10-bit I and Q, T taps      60       80       100
+Equalizer delay line    3, 4    8-bit I and Q, T - 1        32       48       64
+======================  ======  ==========================  =======  =======  =======
+
+Every size fits, and no burst fields are stored, because the record, the
+symbol number and the last flag travel with each symbol. The tracking
+chapter gives the bit positions. A symbol reads its carrier's word once on
+entry and writes each part once. A symbol that arrives before the write of
+the carrier's previous symbol takes the written word through forwarding, so
+no update is lost.
+
+4.6 Flip-flop state
+-------------------
+
+The state that must close its update within a symbol or a sample, and the
+burst records, are held in flip-flops rather than in macros. They are listed
+in the following table.
+
+========================================  =================  ============
+State                                     Bits               Flip-flops
+========================================  =================  ============
+NCO phase, loop integrator, next sine     14 + 18 + 16,      1,536
+and cosine                                32 carriers
+Farrow history, three 16-bit samples      48, 32 carriers    1,536
+Symbol holding registers                  20, 32 carriers    640
+Timing statistic previous samples         12, 32 carriers    384
+Burst records                             64, 32 records     2,048
+Total                                                        6,144
+========================================  =================  ============
+
+The phase loop is kept out of the macros so that no macro read latency lies
+inside it. The Farrow history does not fit a 46-bit word and must close its
+read-modify-write within the 4-cycle sample spacing of an 8-slot carrier.
+
+5 Timing budgets
+================
+
+5.1 Cycle budgets
+-----------------
+
+The microarchitecture holds the cycle budgets given in the following table.
+The last column gives the figure of the unit chapter.
+
+=============================  ===================================  ======================================  ====================
+Item                           Budget                               Reason                                  Design
+=============================  ===================================  ======================================  ====================
+Correlator read-modify-write   under 8 cycles from read to write    An 8-slot carrier revisits its entry    3 cycles
+                                                                    every 8 cycles.
+Timing statistic               under 4 cycles from read to write    An 8-slot carrier has a sample every    3 cycles
+                                                                    4 cycles.
+Farrow history                 1 cycle                              Same sample spacing, and no macro.      1 cycle
+Phase loop                     14 cycles from derotator input to    Requirement.                            10 cycles
+                               the corrected rotation
+Rotation update                from symbol n + 2 on an 8-slot       Symbols of an 8-slot carrier come       n + 2 and n + 1
+                               carrier, n + 1 on the others         every 8 cycles.
+LMS update                     from symbol n + 2 on an 8-slot       One read and one write a symbol, with   n + 1 on every size
+                               carrier, n + 1 on the others         forwarding.
+Tracking macro ports           one read and one write a cycle       The release schedule gives a symbol     half the cycles
+                                                                    every two cycles at most.               at most
+Output rate                    dec_valid never high in two          The release schedule.                   by construction
+                               consecutive cycles
+Estimate job                   one started every 256 cycles, none   24 UW reads, 156 complex products for   255 cycles, last
+                               longer                               lags 1 to 8, 10 CORDIC angles.          read by cycle 83
+=============================  ===================================  ======================================  ====================
+
+The phase loop takes derotator 2 cycles, equalizer 3, slicer and phase
+detector 1, loop filter 1, NCO and table 2, and the write of the rotation 1.
+The loop registers are flip-flops, so no macro read latency lies inside it.
+
+5.2 Stage delay
+---------------
+
+A stage at the slow corner has the period less the set-up uncertainty, with
+cell delays derated by 1.05 for OCV and 1.05 for aging. The budget of one
+register-to-register stage is derived in the following table from the SS
+Liberty of the kit.
+
+========================================================  =========
+Item                                                      Value
+========================================================  =========
+Period                                                    1,000 ps
+Set-up uncertainty, 3 % of the period                     30 ps
+Late cell derate, 1.05 x 1.05                             1.1025
+SS delay before derating, 970 / 1.1025                    880 ps
+Clock-to-output, SDFHx1 at 5 fF                           88 ps
+Set-up time, SDFHx1                                       about 30 ps
+Logic and wire left in a stage, SS before derating        about 760 ps
+========================================================  =========
+
+About 760 ps is 12 to 14 levels of simple gates. An 8 x 8 multiplier does not
+fit with margin, so every multiplier is split into a partial-product stage
+and a final-adder stage, and an adder wider than about 16 bits takes a stage
+of its own.
+
+5.3 Macro timing
+----------------
+
+The macro views give the figures in the following table. They are taken from
+the kit's Liberty of the three macros, which share the same values.
+
+=================================  ===========  ===============================================
+Item                               Value        Use
+=================================  ===========  ===============================================
+Clock-to-output, typical view      218 ps       as characterized
+Clock-to-output, late at SS        252 ps       218 x 1.10 x 1.05
+Clock-to-output, early             196 ps       218 x 0.90
+Input set-up                       50 ps        every corner
+Input hold                         50 ps        every corner
+Clock pin capacitance              25 fF        one pin on the buffer macro, two on the
+                                                register files
+=================================  ===========  ===============================================
+
+A macro output therefore leaves about 720 ps of the derated stage, so it is
+registered before any logic. A macro input needs 50 ps of hold at every
+corner, so it is driven from a flip-flop, and the hold repair adds a delay
+cell where the clock-to-output of that flip-flop falls short.
+
+6 Grade
+=======
+
+6.1 Corners and derates
+-----------------------
+
+The block is signed off at a 15-year continuous-duty grade. Set-up is signed
+off at SS (0.63 V, 100 C), and hold at SS and FF. The derates of the kit's
+three corners are given in the following table.
+
+======  =================================  ==========  ==========
+Corner  Item                               Late        Early
+======  =================================  ==========  ==========
+SS      cells, OCV and aging               1.1025      0.95
+SS      macros, typical view and aging     1.155       0.90
+TT      cells                              1.05        0.95
+TT      macros                             1.10        0.90
+FF      cells                              1.05        0.95
+FF      clock-path cells for hold, aging   1.0815      ..
+FF      macros                             1.10        0.90
+all     nets                               1.05        0.95
+======  =================================  ==========  ==========
+
+6.2 Limits
+----------
+
+The other limits of the grade are given in the following table.
+
+================================  ==================================================
+Item                              Limit
+================================  ==================================================
+Set-up uncertainty                3 % of the period (30, 60 and 33.3 ps, shift 150 ps)
+Hold uncertainty                  8 ps
+Maximum transition, data nets     70 ps
+Maximum transition, clock nets    45 ps
+Clock trunks                      M6 and M7, at least 95 % of trunk wire length
+Signal layers                     M1 to M7
+Supply layers                     M8 and M9
+SLVT cells                        at most 25 % of cells, planned 15 %
+================================  ==================================================
+
+Synthesis maps to LVT only. SLVT is allowed in timing repair alone, and the
+project's own script reports its share.
+
+6.3 Set-up script
+-----------------
+
+The grade set-up script (flow/grade.tcl) derives the settings from the
+installed kit at build time. It reads the units and the slow-corner voltage
+and temperature from the cell Liberty, finds every macro whose only view is
+characterized away from that corner and treats it as typical-only, and
+checks that M6 and M7 are a horizontal and a vertical routing layer. It
+writes the derates of each corner role, the transition limits, and the kit
+views and layers for the flow.
+
+7 Size
+======
+
+7.1 Estimate
+------------
+
+The planned size at EQ_TAPS = 4 is given in the following table. It is an
+estimate, and the first synthesis replaces it.
+
+=========  ==========  ========
+Unit       Flip-flops  Cells
+=========  ==========  ========
+u_ingress       4,100    13,000
+u_corr          1,300     7,000
+u_timing          600     2,500
+u_farrow        2,600     7,000
+u_freq            900     7,000
+u_track         2,500    13,000
+u_egress          200     1,000
+u_cfg             800     3,000
+u_fab             514     1,000
+Total          13,500    54,500
+=========  ==========  ========
+
+EQ_TAPS is chosen after the first synthesis so that the count comes nearest
+50,000. The estimate lies above that figure because the per-carrier state of
+section 4.6 is held in flip-flops.
+
+7.2 Outline
+-----------
+
+The outline follows from the cell and macro areas at 50 % utilization,
+counted as cells and macros over the core. The derivation is given in the
+following table.
+
+===========================================================  ===============
+Item                                                         Area
+===========================================================  ===============
+13,500 scan flip-flops at 0.36 um2                           4,860 um2
+41,000 other cells at 0.075 um2                              3,075 um2
+8 x fakeram_256x64 at 16.72 x 42.0 um                        5,618 um2
+9 x fakeregfile_64x64 at 8.36 x 28.0 um                      2,107 um2
+6 x fakeregfile_32x46 at 6.08 x 16.8 um                      613 um2
+Cells and macros                                             16,273 um2
+Core at 50 %                                                 32,546 um2
+Core at 1.6 to 1, long side east-west                        228 x 143 um
+===========================================================  ===============
+
+This planned core of 228 x 143 um is used for the budgets of sections 8 and
+9. The outline computed from the first synthesis and frozen with the RTL is
+given in the floorplan chapter (doc/floorplan.rst), and it replaces the
+planned one.
+
+7.3 Unit syntheses
+------------------
+
+The unit chapters give the figures of the units synthesized alone, listed in
+the following table against the plan. They are estimates until the block's
+synthesis replaces them.
+
+=========  ============  ============  ==============  ==============
+Unit       Planned       Planned       Synthesized     Synthesized
+           cells         registers     cells           registers
+=========  ============  ============  ==============  ==============
+u_ingress  13,000        4,100         24,074          6,137
+u_corr     7,000         1,300         7,780           2,066
+u_timing   2,500         600           2,630           757
+u_farrow   7,000         2,600         11,617          3,487
+u_freq     7,000         900           5,309           952
+Sum        36,500        9,500         51,410          13,399
+=========  ============  ============  ==============  ==============
+
+These five units alone exceed the plan's 50,000 cells. The tracking chapter
+estimates 4,030 registers at EQ_TAPS = 4, u_egress has 160, u_cfg 608 and
+u_fab 514. With the other units at their planned cell counts the block comes
+to about 69,000 cells and 18,700 registers, about 66,000 cells at
+EQ_TAPS = 3. By the rule of section 7.1 EQ_TAPS is then 3. The same area
+derivation as section 7.2 gives a core of about 37,800 um2, or about
+246 x 154 um at 1.6 to 1.
+
+7.4 Cells added after synthesis
+-------------------------------
+
+Synthesis does not count the cells that the clock tree and the hold repair
+add. They are estimated in the following table.
+
+=========================================================  ===========
+Item                                                       Cells
+=========================================================  ===========
+Clock tree, clk_core (section 8.5)                         about 550
+Clock trees, clk_cfg and clk_fab                           about 60
+Hold cells on macro inputs, 1,642 timed pins, one each     about 1,640
+Hold cells on short clk_cfg to clk_core paths              a few hundred
+=========================================================  ===========
+
+About 2,500 cells must therefore be added to the synthesized count when it
+is compared with 50,000.
+
+8 Floorplan and clock structure
+===============================
+
+8.1 Regions
+-----------
+
+The core is divided from west to east in data-flow order. The regions are
+given in the following table as shares of the core width W.
+
+==========  =========  =====================================================================================
+Region      x span     Contents
+==========  =========  =====================================================================================
+Input       0 to 0.45  chn\_ input registers at the west edge. The eight burst buffers in a north row of
+                       four and a south row of four, flush with the north and south core edges. Each row is
+                       two mirrored pairs whose pins face one shared channel. u_ingress in the middle band,
+                       and u_cfg at its south-west end next to the AXI pins.
+Correlator  0.45 to    u_corr's nine macros in a north row of five and a south row of four, in word-slice
+            0.75       order with their pins facing shared channels. u_timing's macro and u_freq in the
+                       middle band.
+Tracking    0.75 to 1  u_farrow, u_track with its five macros in one column facing its logic, and u_egress
+                       at the east edge by the dec\_ pins.
+==========  =========  =====================================================================================
+
+The signal pins of every macro lie on one vertical edge in M4, so a mirrored
+pair shares one channel. A buffer pair brings 278 pins into its channel,
+which takes about 12 um when their wires use half the M3 and M5 tracks. A buffer row is then four macros of 16.72 um and
+two channels, about 94 um of the 103 um of the input region. The south-west
+corner therefore holds a macro, so u_cfg sits in the middle band just north
+of the south row, and the AXI wires cross the row on M5.
+
+8.2 Pins
+--------
+
+Pins are placed by script from the floorplan, on the sides given in the
+following table.
+
+======  ==============================================================================
+Edge    Pins
+======  ==============================================================================
+West    clk_core and rst_core_n at mid-height, with the chn\_ pins grouped around them
+East    dec\_ pins grouped at mid-height
+South   clk_cfg, rst_cfg_n and the cfg\_ pins at the west end, then fab_out\_ over the
+        same x span as fab_in\_, then the scan\_ pins at the east end
+North   fab_in\_ pins, with clk_fab and rst_fab_n beside them
+======  ==============================================================================
+
+Each clock pin is placed on a trunk layer (M6 on the west edge, M7 on the
+north and south edges), because the net from the pin to the root buffer is
+part of the trunk. The data pins on the north and south edges lie over the
+buffer rows and are placed on M5, which the macros leave free.
+
+8.3 Fabric bus
+--------------
+
+The fabric bus runs north to south on M5 over the burst-buffer rows, on
+every fourth M5 track, so its 257 wires take 257 x 0.192 = 49 um of width.
+Stage one is placed just south of the north row and stage two just north of
+the south row, at about a third of the height from each edge. Region
+constraints hold them there. Each stage is a band about 3 um deep (257 SDFHx4
+cells of 0.45 um2 at 70 % density over 49 um). The three wire segments are
+then (143 - 6) / 3, about 46 um each, with the stage registers as the only
+repeaters.
+
+A 46 um M5 segment is 7.9 fF of wire. With the next register input the load
+is 8.5 fF, which an SDFHx1 drives with a 109 ps transition at SS against the
+70 ps limit, while an SDFHx4 drives it in 39 ps. The stage registers are
+therefore SDFHx4 or are sized to it by the repair. The bus does not use M6 or
+M7, which are kept for the clock trunks, and the M5 power straps over the
+buffer rows leave the bus tracks free.
+
+8.4 Clock structure
+-------------------
+
+clk_core enters at the west edge, and its root buffer sits at the pin. A
+buffered M6 spine runs east along the middle band. M7 ribs branch from it
+north and south at four columns (x = W/8, 3W/8, 5W/8 and 7W/8). Tap buffers
+sit on the ribs in the middle bands and macro channels, never on a macro
+row, and their number is weighted by the sink count around them (16 for the
+planned outline). Every clock gate sits on a tap net, at one depth, and each drives its
+leaf buffers directly. A free branch has a buffer in the place of the gate,
+so gated and free branches have the same number of stages. The gated nets
+are listed to the tree builder, which builds the leaf level below the gates
+and buffers. Macro clock pins hang on the same tree as the registers, each
+from a leaf buffer of its own, because one macro clock pin (25 fF) loads a
+leaf buffer as much as 54 register clock pins.
+
+The clock gate cell must drive four leaf buffers within the 45 ps limit, so
+the gate is ICGx4 (42 ps at 12.3 fF). ICGx1 reaches 45 ps at 3.5 fF, which
+is a single buffer input, and would add one stage under every gate. A gate
+drives at most four leaf buffers, about 120 registers, so a larger group is
+split over several gates.
+
+No trunk segment at single width is longer than 100 um. The root buffer
+drives the spine to a pair of spine buffers at x = 0.44 W (100 um), and the
+east spine buffer drives the 99 um to the last rib. A longer segment is
+routed at double width rather than given another stage, because a stage
+costs about 45 ps of the insertion budget.
+
+The trunk is every clock net that drives a buffer or a clock gate, from the
+pin to the last buffer above the leaves, including the nets from the gates
+to the leaf buffers. All of it is routed on M6 and M7, and at least 95 % of
+its wire length must lie on those layers. Only the leaf nets, which drive
+register and macro clock pins, are free to use M1 to M5.
+
+8.5 Clock latency budget
+------------------------
+
+The latency of clk_core to its farthest register is budgeted stage by stage
+in the following table. Cell delays are read from the kit's SS Liberty
+(BUFx24, BUFx12f and ICGx4 in the LVT INVBUF and SEQ libraries) at the load
+and input transition of each stage. Wire delays are Elmore delays from the
+layer resistance and capacitance of the kit (M6 and M7 about 12 ohm/um and
+0.16 fF/um, M2 and M3 about 41 ohm/um and 0.17 fF/um) with the via stack at
+each end. Cells are derated by 1.1025 and wires by 1.05. The chip delivers
+the clock at the pin with a 30 ps transition.
+
+=============  =======  ==============  ======  ======  ======  ========  ==========  ==========
+Stage          Cell     Wire            Load    Cell    Wire    Derated   Cumulative  Transition
+=============  =======  ==============  ======  ======  ======  ========  ==========  ==========
+Root buffer    BUFx24   100 um, M6      21 fF   38 ps   17 ps   60 ps     60 ps       45 ps
+Spine buffer   BUFx24   99 um, M6       21 fF   42 ps   17 ps   65 ps     125 ps      44 ps
+Rib buffer     BUFx24   2 x 52 um, M7   26 fF   44 ps   7 ps    55 ps     180 ps      31 ps
+Tap buffer     BUFx24   84 um, M6, M7   31 fF   41 ps   5 ps    50 ps     230 ps      31 ps
+Clock gate     ICGx4    20 um, M6, M7   12 fF   40 ps   2 ps    46 ps     276 ps      42 ps
+Leaf buffer    BUFx12f  ..              19 fF   34 ps   ..      37 ps     313 ps      27 ps
+Leaf net       ..       28 um, M2, M3   ..      ..      3 ps    3 ps      317 ps      ..
+=============  =======  ==============  ======  ======  ======  ========  ==========  ==========
+
+A leaf buffer drives 30 register clock pins (13.9 fF) and its net. A macro
+clock pin has a BUFx24 leaf of its own and arrives at 332 ps. The insertion
+delay of clk_core is therefore budgeted at 332 ps against the 350 ps limit.
+With ICGx1 as the gate cell the extra stage below every gate brings the same
+path to 340 ps for registers and 349 ps for macros. The trunk transitions of
+44 and 45 ps rest on Elmore delays, which overstate a distributed wire, and
+the sign-off transition check on the routed trunk decides.
+
+For the outline projected in section 7.3 (about 246 x 154 um) the same tree
+gives 327 ps to a register and 342 ps to a macro clock pin, and its root and
+spine segments of 108 um reach 49 ps. Those two segments are then routed at
+double width, which halves their resistance.
+
+The tree has about 445 leaf buffers (about 407 for registers and 38 for
+macro clock pins), 111 gates or matching buffers, 16 taps, 4 ribs, 2 spine
+buffers and the root buffer. Its trunk wire is estimated at 4,250 um (root
+and spine 270 um, ribs 410 um, tap nets 1,340 um and gate nets 2,220 um). The
+5 % that may lie below M6 is thus about 210 um, which must cover the
+lower-layer stubs at the 710 trunk pins.
+
+8.6 Clock skew budget
+---------------------
+
+Skew is the largest difference in clock arrival between two registers of one
+domain that a timing path joins, at SS with the late derate on the launch
+and the early derate on the capture after the point that their clock paths
+share. It is budgeted in the following table against the 80 ps limit.
+
+==============================================================  ==========
+Contribution                                                    Budget
+==============================================================  ==========
+Derate spread below the root net (1.1025 less 0.95 on 201 ps    34 ps
+of cells, 1.05 less 0.95 on 33 ps of wire)
+Residual between branches after balancing by the tree builder   30 ps
+Spread within a leaf net                                        5 ps
+Reserve                                                         11 ps
+Total                                                           80 ps
+==============================================================  ==========
+
+Registers under one tap share all but the gate and leaf stages, and their
+derate spread is 12 ps. The 34 ps line applies to registers in different
+halves of the core, such as those on the paths between u_ingress and u_corr
+at the region boundary.
+
+8.7 Configuration and fabric clocks
+-----------------------------------
+
+The clk_cfg tree serves the 608 registers of u_cfg. Its natural depth is
+a root buffer, a tap, the register gates and the leaf buffers, about 170 ps
+at SS derated. It is padded at the root by about 140 ps so that its mean
+register arrival lies within 30 ps of that of clk_core, which gives about
+310 ps against the 420 ps limit.
+
+The clk_fab tree serves the two stage bands and the fabric synchronizer from
+its pin on the north edge. A root buffer, a tap for each band, the eight
+slice gates and the leaf buffers give about 172 ps at SS derated against the
+350 ps limit.
+
+The two trees of clk_cfg and clk_core share no cell inside the block, so no
+common path is credited between them. At FF a clk_cfg register may be
+clocked up to 30 ps before the clk_core mean, and a clk_core register up to
+40 ps after it. With the derate spread of the two trees (about 21 ps at FF)
+and the 8 ps hold uncertainty, a short configuration path needs about
+100 ps, which a flip-flop (about 35 ps at FF) and a short wire do not give.
+The hold repair pads those paths, and the sign-off run records the count.
+
+9 Power grid and IR drop
+========================
+
+9.1 Grid
+--------
+
+The supply layers are arranged as given in the following table.
+
+=========  ==========  ====================================================================
+Layer      Direction   Use
+=========  ==========  ====================================================================
+M1, M2     horizontal  Standard-cell rails
+M4         horizontal  Supply stripes inside the macros
+M5         vertical    Straps over the macro rows, joining the macros' M4 stripes, with the
+                       fabric bus tracks left free
+M6         horizontal  Sparse straps carrying the via stacks, clear of the clock trunks
+M7         vertical    Sparse straps carrying the via stacks, clear of the clock trunks
+M8         horizontal  Mesh
+M9         vertical    Mesh, and the block's supply pins
+=========  ==========  ====================================================================
+
+Signals use M1 to M7, and M8 and M9 carry supply only. The burst-buffer rows
+draw the most current and need the densest grid.
+
+9.2 Static drop
+---------------
+
+The static drop is analysed with the macro power of the specification,
+5 mW for each fakeram_256x64, 4 mW for each fakeregfile_64x64 and 2 mW for
+each fakeregfile_32x46, which is 88 mW (about 126 mA at 0.7 V), and with the
+standard cells at the activity of the workload run.
+
+The limit is 2 % per rail, and it is shared between the block and the chip
+because their drops add. The block takes 1.0 % (7 mV at 0.7 V) from its M9
+pins to any cell or macro supply pin, on VDD and on VSS alike. The chip must
+deliver every M9 pin within 1.0 % of nominal at the block's full static
+current. The block's own analysis takes the M9 pins as ideal sources, so its
+result is held against the 1.0 % share.
+
+10 Scan and clock gating
+========================
+
+There are 16 scan chains, balanced within each domain, as given in the
+following table.
+
+==========  ======  =================  =====================
+Domain      Chains  Scan ports         Registers a chain
+==========  ======  =================  =====================
+clk_core    14      scan_in[13:0]      about 870
+clk_cfg     1       scan_in[14]        about 610
+clk_fab     1       scan_in[15]        about 520
+==========  ======  =================  =====================
+
+Scan flip-flops are swapped in after the floorplan and stitched by location
+after global placement. The synchronizer flip-flops stay out of the chains,
+and in shift mode the synchronizers pass their pin directly. In the RTL
+scan_out is tied low until the chains are stitched.
+
+Clock gates with a test enable driven by scan_en serve the groups of
+registers given in the following table. Their enables are ORed with the
+synchronized reset.
+
+=================================  ========  =====  =========================================
+Registers                          Unit      Gates  Enable
+=================================  ========  =====  =========================================
+Carrier entries, THRESHOLD, LOOP   u_cfg     34     write of that register
+Symbol sum, lag correlation,       u_freq    3      sample, product or weight of the job
+weighted sum
+Sample history, one a carrier      u_farrow  32     sample of that carrier
+Pipeline stages, macro data        u_track   15     valid bit of the stage
+Fabric data, four slices a stage   u_fab     8      valid bit feeding the stage
+=================================  ========  =====  =========================================
+
+Valid bits stay on ungated clocks. A gate drives at most four leaf buffers
+(section 8.4), so a group of more than about 120 registers is served by
+several gates with one enable. This applies to the wider pipeline stages of
+u_track.
+
+11 Limits, errors and mode changes
+==================================
+
+The cases outside normal operation and their outcomes are given in the
+following table. The last column names the chapter that gives the exact
+rule, and the verification document names the runs that exercise them.
+
+=================================  ==========================================================  ===============
+Case                               Outcome                                                     Exact rule
+=================================  ==========================================================  ===============
+Many UWs end in one frame          Jobs start every 256 cycles (8 frames). A burst whose        ingress, 6.2, 7
+                                   first replay frame has left the buffer when its replay
+                                   starts is dropped and counted (COUNT_DROP_AGE). Of 32
+                                   one-slot bursts 25 are served, or 24 at some phases of
+                                   the job counter.
+Next burst on a busy carrier       A carrier holds one burst from detection to the end of       ingress, 5.1
+                                   its replay. A burst whose UW ends before then is not
+                                   detected and not counted.
+No free burst record               The detection is dropped and counted                         ingress, 5.1
+                                   (COUNT_DROP_RECORD).
+Disable or generation change       A queued or waiting burst is removed and counted             ingress, 8
+                                   (COUNT_DROP_CONFIG), an estimating one is dropped when its
+                                   estimate returns, and a running replay ends with
+                                   replay_abort at its next sample.
+Disable during a replay            The last interpolant carries dec_last. A burst with no       farrow, 6
+                                   data symbol yet gives no output.                             egress, 4
+Map write touching a busy or       Refused, STATUS.map_refused set, response OKAY.              cfg, 2
+enabled carrier's slots
+Carrier enabled or core reset      Detection held off for 48 samples (24 symbols) while the     corr, 6
+                                   sums fill.
+Slot jump                          Counted (COUNT_SLOT_JUMP). A running replay ends with        ingress, 9
+                                   replay_abort, and every burst still waiting is dropped at
+                                   its replay check.
+Gap in chn_valid                   The ticks and the replay wait a cycle. Gaps close together   ingress, 2.1
+                                   can make two carriers wait for release at once, and the      farrow, 7
+                                   older interpolant is then lost.
+Reset of one domain                As in section 2.2.                                           each chapter
+=================================  ==========================================================  ===============
+
+12 Verification and sign-off
+============================
+
+The self-checking testbench compares the block with the system model
+(model/demod.py) bit for bit. Its runs are listed in the verification
+document (doc/verification.rst). The workload run measures the two
+throughput figures given in the following table.
+
+========================  ============================================================  =======
+Figure                    Measured as                                                   Limit
+========================  ============================================================  =======
+cycles_per_symbol         cycles per emitted data symbol, all 32 slots in data          2.0
+cycles_per_estimate       mean cycles between estimate starts while jobs wait           256
+========================  ============================================================  =======
+
+The design is signed off by the installed sign-off command, configured in
+signoff/wasaga_demod.toml with the locked limits. make signoff rebuilds the
+block from a clean checkout to GDS and runs it. The project's own scripts
+cover what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a four-state simulation in which no control output is unknown after reset,
+* the clock report, with skew and insertion delay per domain,
+* the trunk report, with the share of trunk wire length on M6 and M7,
+* the SLVT share of the cells,
+* the floorplan check of utilization, keep-outs, pin sides, macro
+  orientation, chains and routing layers.
+
+.. include:: spec/ingress.rst
+
+.. include:: spec/corr.rst
+
+.. include:: spec/timing.rst
+
+.. include:: spec/freq.rst
+
+.. include:: spec/farrow.rst
+
+.. include:: spec/track.rst
+
+.. include:: spec/egress.rst
+
+.. include:: spec/cfg.rst

@@ -1,0 +1,267 @@
+..
+   ============================================================================
+   verification.rst
+   Testbench runs and their checks
+   ============================================================================
+
+==================================
+Wasaga-DEMOD verification
+==================================
+
+1 Testbench
+===========
+
+1.1 Design
+----------
+
+The top-level testbench (tb/wasaga_demod_tb.sv, module wasaga_demod_tb)
+instantiates the block as dut with all its ports and works through those
+ports alone. Each run replays a channelizer stream, configuration writes and
+reset events from files, and compares every soft symbol, every header and
+the registers at the end of the run with the values that the system model
+(model/demod.py) gives for the same stimulus. It also checks the AXI4-Lite
+transfer timing, the fabric pass-through and the behaviour of each port while
+its domain is in reset, against the rules of the interface document.
+
+The stimulus and the expected values are made by tests/cases/generate.py.
+It builds each run from the waveform generator model/cases.py, runs the
+system model on it and writes the run's folder. The testbench runs from the
+project root and reads tests/cases/NAME/ for the run given as +test=NAME. It
+writes no files and uses no DPI. Every run ends with the line BENCH PASS, or
+with BENCH FAIL and the number of errors, after printing the first 20 errors.
+A watchdog ends a run that has not finished 2,000 cycles after the end of
+its stimulus, drain and register reads.
+
+1.2 Clocks and resets
+---------------------
+
+The clocks are made as given in the following table. The period of clk_core
+is taken from the +period_ns argument (1.0 when it is absent).
+
+==========  ===================  =================================================================
+Clock       Period               Phase
+==========  ===================  =================================================================
+clk_core    period_ns            First rising edge at half a period
+clk_cfg     2 x period_ns        Rises in the same time step as every even rising edge of clk_core
+clk_fab     1.111 x period_ns    Free running from 0.3 ns, asynchronous to both
+==========  ===================  =================================================================
+
+Edge k of a run is the k-th rising edge of clk_core from the first one at
+which the stimulus is sampled, and it is a clk_cfg edge when k is even. All
+three resets are asserted at 0.1 ns. rst_cfg_n and rst_fab_n are released
+between edges -5 and -4 and rst_core_n between edges -3 and -2, so that
+edge -2 is the first edge of clk_core that sees rst_core_n high and every
+domain leaves reset with edge 0. The model starts from reset at edge 0 in
+the same way.
+
+A reset event at edge E of length N drives its pin low between edges E - 1
+and E, at a given fraction of the period after edge E - 1, and high again at
+the same fraction after edge E + N - 1. The pin is therefore seen low at
+edges E to E + N - 1. With the release latency of three edges of the
+domain's clock, the first channelizer sample after a core reset is taken at
+edge E + N + 2, and the first AXI transfer after a configuration reset is
+accepted at the fourth clk_core edge after the first even edge at or after
+E + N.
+
+1.3 Runs
+--------
+
+The runs are listed in the following table. Each is started with
++test=NAME. The lengths are in clk_core edges of stimulus.
+
+=============  ======  ===============================================================  ==========
+Run            Edges   Content                                                          Findings
+=============  ======  ===============================================================  ==========
+workload       19,600  Twenty carriers of 1, 2, 4 and 8 slots filling all 32 slots.     R3, R5
+                       Twenty UWs end within four frames, so the estimate queue holds
+                       them while the 8-slot carrier sends a second burst. Long bursts
+                       then keep all 32 slots in their data sections together, and the
+                       8-slot carrier ends with two bursts 80 symbols apart. Measures
+                       both figures and gives the activity for power.
+delays         16,400  Fractional delays of 0, 0.25 and 0.5 symbol on a 1-slot and an   R1, R2, R5
+                       8-slot carrier. Three back-to-back 1-slot bursts with different
+                       delays. Each 1-slot UW ends just before an 8-slot UW, so the
+                       1-slot job runs first and its header leaves last.
+frequency       6,600  Four 8-slot carriers at full load with frequency offsets of      R3, R4
+                       -0.02, -0.007, 0.011 and 0.02 cycles a symbol, two bursts each.
+simultaneous   16,600  32 one-slot carriers. Six bursts are served first, then 26 UWs   R3, R6
+                       end in one frame. The bursts that are served match the model,
+                       and the rest are dropped and counted in COUNT_DROP_AGE.
+reconfigure     9,400  A disable with a job queued, then a resize to 4 slots. A         R7
+                       disable with the estimate running, then a resize refused
+                       because the carrier is busy. Three replays cut short by a
+                       disable, one of them on a 1-slot carrier whose resize is
+                       refused while it is enabled and taken after the disable.
+                       Refused map writes (slot overlap, carrier number, length
+                       change on an enabled carrier), with STATUS.map_refused read,
+                       cleared and read again.
+reset_core      7,800  rst_core_n during a replay (at 0.3 of a period) and while one    R8
+                       estimate runs and another waits (at 0.8). A burst starts with
+                       the first sample taken after each release. AXI reads continue
+                       during the reset, and the counters read 0 after it.
+reset_cfg       8,000  rst_cfg_n while a write waits for its handshake (pin falling     R8
+                       before an even edge) and while a read waits (before an odd
+                       edge). Both transfers are accepted at the first edge after the
+                       release latency, and the carriers are enabled again.
+reset_fab       3,800  rst_fab_n for 3, 8 and 20 cycles at three phases, with fabric    R8
+                       traffic and an 8-slot carrier running.
+stream          6,400  Register reset values, SLVERR on unmapped addresses, byte        none
+                       strobes, response backpressure, gaps of 1 to 5 cycles in
+                       chn_valid during bursts and replays, and three slot jumps
+                       (forward, backward, and one inside a burst).
+=============  ======  ===============================================================  ==========
+
+The fabric pass-through carries traffic and is checked in every run. The
+finding R8 is also covered by the four-state reset run, and R2 by the
+gate-level runs from random starts, which are outside this bench.
+
+1.4 Checks
+----------
+
+The checks made in every run are listed in the following table.
+
+=========================  ===========================================================================
+Check                      Rule
+=========================  ===========================================================================
+Soft symbols               Every symbol with dec_valid high is the next expected symbol of its carrier
+                           (dec_carrier), with equal dec_soft_i, dec_soft_q, dec_first and dec_last.
+                           The interleaving of carriers is free.
+Headers                    dec_hdr equals the next expected header of the carrier when dec_first is
+                           high, and is 0 on other symbols.
+Symbol count               No symbol comes on a carrier whose expected symbols are used up, and none
+                           is left over at the end.
+Output rate                dec_valid is never high in two consecutive cycles (a concurrent assertion).
+Registers at the end       After the drain every register that the model reports is read over AXI
+                           and compared in all 32 bits, and an unmapped read answers 0 with SLVERR.
+Configuration transfers    Each write or read is accepted at exactly its stated edge, address and data
+                           at the same edge. The response comes one clk_cfg cycle later, stays valid
+                           until taken, and carries the stated code. Reads compare the data under a
+                           mask.
+Reset of clk_cfg           While fewer than three clk_cfg edges have seen rst_cfg_n high, and from the
+                           moment the pin falls, cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and
+                           cfg_rvalid are low.
+Reset of clk_core          dec_valid is low from the moment rst_core_n falls until three clk_core edges
+                           have seen it high.
+Fabric                     fab_out_valid at each clk_fab edge equals fab_in_valid two edges before, for
+                           words taken after the release latency of rst_fab_n, and fab_out_data then
+                           equals the word that went in. With fab_out_valid low the data holds the
+                           last word, or 0 after a reset. fab_out_valid falls with the pin.
+=========================  ===========================================================================
+
+The edge at which the model emits each symbol is kept in the expected file.
+The bench prints the range of the difference between the block's edges and
+the model's, without judging it, because the specification fixes the order
+and the values of the symbols but not every latency.
+
+1.5 Figures
+-----------
+
+The workload run prints the two figures of the specification.
+
+FIGURE cycles_per_symbol is counted on the outputs. A full-load window opens
+at the edge after the last of the workload's carriers (which together own
+all 32 slots) has emitted its dec_first, and closes at the first dec_last of
+any of them. Only whole release periods of 64 cycles from the start of the
+window are counted. The figure is the number of cycles in those periods
+divided by the number of symbols emitted in them. In a period in which every
+carrier is in its data section each slot position releases one symbol, so
+the figure is 2.0 when no symbol is missed.
+
+FIGURE cycles_per_estimate is measured on two bursts of the 8-slot carrier 0.
+The first ends its UW one frame before 19 other bursts, and its job is the
+first of the queue. The second ends its UW 1,600 cycles later, while those
+jobs still wait, and its job is the 20th after the first. The queue is
+never empty in between, so the two jobs start 20 job periods apart. The
+figure is the difference of the edges of their dec_first symbols divided by
+20. Both bursts have the same lane, delay and length, and their jobs start
+a multiple of 64 cycles apart, so the replay start and the release schedule
+add the same latency to both. A job period that is not a multiple of 64
+cycles would show with an error of at most 64 / 20 cycles.
+
+1.6 Files
+---------
+
+Each run folder holds the files listed in the following table. Every file
+starts with a comment line and a line holding the format word 5744ca5e and
+the number of entries, so that a missing or short file fails the run. All
+numbers are hexadecimal.
+
+=============  ==============================================================================
+File           Entry
+=============  ==============================================================================
+run.hex        Full-load carrier mask, estimate carrier (ffffffff for none), its two burst
+               numbers counted from 0, the job periods between them, drain cycles
+stimulus.hex   One line for each edge, v_ss_ii_qq: chn_valid, chn_slot, chn_i and chn_q
+events.hex     edge, kind, address, data, mask, lead, response, ready delay
+expected.hex   edge, carrier, soft_i, soft_q, first, last for each output symbol in the
+               model's order
+headers.hex    carrier and header for each dec_first in the model's order
+status.hex     register offset and value at the end of the run
+=============  ==============================================================================
+
+The event kinds and the meaning of their fields are given in the following
+table.
+
+====  ==========  ============================================================================
+Kind  Event       Fields
+====  ==========  ============================================================================
+1     write       Address, data and byte strobes (mask) accepted at the edge. The write valids
+                  rise after edge minus lead, so a lead above 2 holds the write across a reset.
+                  Response code and the clk_cfg cycles that cfg_bready stays low.
+2     read        Address accepted at the edge, expected data under the mask, response code,
+                  and the clk_cfg cycles that cfg_rready stays low. Not passed to the model.
+3     reset_core  rst_core_n low for lead edges, changing at response / 256 of a period
+4     reset_cfg   rst_cfg_n, as for kind 3
+5     reset_fab   rst_fab_n, as for kind 3
+====  ==========  ============================================================================
+
+The model takes the writes as (edge, 'write', (address, value)), where the
+value is the register's content after the byte strobes are merged, and the
+resets as (edge, 'reset_core', N) and likewise. Where a read's value depends
+on the job schedule, the generator takes it from a model run of the stimulus
+up to the read's edge.
+
+The waveforms follow the burst format of the specification: 32 preamble
+symbols alternating between +(1+j) and -(1+j), the 24-symbol UW read from
+UW_PATTERN in rtl/common/wasaga_pkg.sv, and random QPSK data. Symbols are
+shaped with a root-raised-cosine pulse of roll-off 0.35 over 8 symbols each
+side at two samples a symbol, scaled to 40 at the symbol instant, then
+delayed, rotated by the frequency offset and phase, given Gaussian noise at
+the run's Es/N0 (14 to 20 dB), rounded and saturated to -127 to 127. All
+random values come from fixed seeds, so the files are reproduced exactly.
+
+1.7 Regenerating
+----------------
+
+The files under tests/cases/ are generated and are not edited by hand. After
+a change to the model or to the waveform generator they are rewritten from
+the project root with
+
+.. code-block:: sh
+
+   python3 tests/cases/generate.py
+
+which fails without writing expected files when model/demod.py is missing.
+It also fails a run whose model result does not show what the run is built
+to exercise. The checks are listed in the following table.
+
+=============  ==================================================================================
+Run            Condition on the model's result
+=============  ==================================================================================
+every run      The last symbol comes at least 100 edges before the end, and BUSY reads 0
+workload       Every burst is detected and served, the two measured jobs lie exactly 20 jobs
+               apart with jobs starting every 256 cycles between them, and the full-load window
+               is at least 512 cycles long
+delays         Every burst is served, an 8-slot header leaves before the first 1-slot header,
+               and the header timing of every burst gives its fractional delay (twice the delay
+               in samples, modulo one sample) within 1/8 sample
+frequency      Both bursts of every carrier are served
+simultaneous   All 32 UWs are detected, 1 to 4 bursts are dropped for age and the rest are served
+reconfigure    At least two bursts are dropped for configuration, STATUS.map_refused is set at
+               the end, carriers 0, 1, 2, 3 and 5 give 3, 2, 1, 1 and 1 bursts, and those of
+               carriers 0 and 5 are each closed by dec_last
+reset_core     Carrier 0 gives at least 3 bursts and carrier 1 at least 1
+reset_cfg      Carrier 0 gives at least 2 bursts and carrier 1 at least 1
+reset_fab      All three bursts are served
+stream         Three slot jumps are counted, and carriers 0 and 2 give at least 2 bursts each
+=============  ==================================================================================

@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# wasaga_demod.toml
+# Sign-off configuration of the flat block
+# ----------------------------------------------------------------------------
+
+include = "signoff/wasaga_demod.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/wasaga_demod/1_synth/wasaga_demod.v"
+def   = "build/wasaga_demod/final/wasaga_demod.def"
+gds   = "build/wasaga_demod/final/wasaga_demod.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and their simulation models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
