@@ -18,10 +18,15 @@ keeps its last three samples in flip-flops, so the unit serves 32 carriers at
 once without a macro. An interpolant waits in its carrier's holding register
 until the carrier's next release position comes round.
 
-The unit reads replay_carrier, replay_size, replay_record, replay_timing and
-replay_length with every replay sample. The ingress holds the last four for the
-whole replay of a burst. replay_first marks replay sample 0, and replay_last
-is used only together with replay_abort. The released symbols carry the fields
+The unit reads replay_carrier, replay_size, replay_record and replay_length
+with every replay sample, and the ingress holds them for the whole replay of a
+burst. replay_timing is valid with replay_first only, because it is read from
+the burst record, which is freed at the first data symbol and can be taken by
+a new detection while the replay still runs. The unit therefore keeps the
+sign and fraction of every carrier's burst in a timing register, written by
+replay_first, and uses that register for the later samples. replay_first
+marks replay sample 0, and replay_last is used only together with
+replay_abort. The released symbols carry the fields
 in the following table.
 
 ==============  ======  ==========================================================
@@ -102,7 +107,7 @@ the cycle in which replay_valid is high.
 =====  ===================================  ====================================================
 Cycle  Sample path                          Weight path
 =====  ===================================  ====================================================
-0      input register
+0      input register                       burst timing selected, written at replay_first
 1      sample state read and written,       rows of u (256 - u), carry-save
        symbol completion decided
 2      delay                                parabola final add, 15 bits
@@ -212,13 +217,14 @@ Sample history                     1,536  yes     three 16-bit samples, 32 carri
 Holding registers                  640    no      20-bit interpolant, 32 carriers
 Held fields                        608    no      number, record, size, valid and last flags
 Sample state                       96     no      3 bits, 32 carriers
+Burst timing                       288    no      sign and fraction, 32 carriers
 Input register and delay           179    no      replay fields and sample, cycles 0 to 3
 Weight path                        155    no      rows in carry-save form, parabola, cubic
 Rails                              184    no      difference terms and carry-save sums, I and Q
 Produce delay                      50     no      fields of the interpolant, cycles 5 and 6
 Pending register                   44     no      one interpolant and its fields
 Output                             44     no      symbol_* registers
-Total                              3,536
+Total                              3,824
 =================================  =====  ======  ===============================================
 
 Synthesis of the unit alone, at the slow corner with the 1.1025 late derate,
@@ -227,7 +233,8 @@ by its own estimate of the layout. Most cells are the per-carrier registers
 with their write enables and the 32-way read selection of the history, the
 held interpolant and its fields. The slowest stage is the history read with
 the difference terms in cycle 4. These figures are estimates until the
-block's synthesis replaces them.
+block's synthesis replaces them. The synthesis run predates the burst timing
+registers, which add 288 flip-flops and a 32-way selection in cycle 0.
 
 9 Model
 =======
@@ -255,4 +262,7 @@ and on the sample after a completing one. Its expected symbols come from the
 model, release included. The bench compares every symbol and its cycle bit
 for bit and checks that no two symbols leave in consecutive cycles. It runs
 once with a tick every cycle, once with single-cycle gaps in 3 % of the cycles
-and once with runs of gaps of up to 30 cycles.
+and once with runs of gaps of up to 30 cycles. A fourth run (farrow_stale)
+changes replay_timing part way through every burst to a value of the other
+sign. A unit that used it after replay_first would shift the completing
+samples there and release a symbol after the last one.

@@ -6,7 +6,7 @@
 package wasaga_pkg;
 
   // Equalizer size
-  parameter int EQ_TAPS = 4;
+  parameter int EQ_TAPS = 3;
 
   // Frame and carriers
   parameter int SLOTS          = 32;

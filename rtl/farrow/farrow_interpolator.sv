@@ -66,6 +66,21 @@ module farrow_interpolator
     end
   end
 
+  // Keep the timing of every burst from its first sample. replay_timing comes
+  // from the burst record, which can be freed and taken by a new detection
+  // while the replay still runs.
+  logic [8:0] burst_timing [CARRIERS];
+  logic [8:0] timing_now;
+
+  assign timing_now = replay_first ? {replay_timing[TIMING_BITS-1], replay_timing[7:0]}
+                                   : burst_timing[replay_carrier];
+
+  always_ff @(posedge clk) begin
+    if (replay_valid && replay_first) begin
+      burst_timing[replay_carrier] <= timing_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (replay_valid) begin
       input_carrier <= replay_carrier;
@@ -75,8 +90,8 @@ module farrow_interpolator
       input_abort <= replay_abort && replay_last;
       input_i <= replay_i;
       input_q <= replay_q;
-      input_negative <= replay_timing[TIMING_BITS-1];
-      input_fraction <= replay_timing[7:0];
+      input_negative <= timing_now[8];
+      input_fraction <= timing_now[7:0];
       input_length <= replay_length;
     end
   end

@@ -341,11 +341,27 @@ module tracking
   // Equalizer state macros
   // ==========================================================================
 
-  // Taps in macros 0 to 2, delay line in macros 3 and 4
+  // Tap k in macro k mod 3 and delay-line entry k in macro 3 + k mod 2, so
+  // that all five macros hold state at every EQ_TAPS from 3 to 5
+  function automatic int tap_offset(int k);
+    return 46 * (k % 3) + 20 * (k / 3);
+  endfunction
+
+  function automatic int line_offset(int k);
+    return 46 * (k % 2) + 16 * (k / 2);
+  endfunction
+
   logic [137:0] tap_read_word;
   logic [91:0]  line_read_word;
   logic [137:0] tap_write_word;
   logic [91:0]  line_write_word;
+
+  logic [TAP_BITS-1:0]  tap_read_flat;
+  logic [LINE_BITS-1:0] line_read_flat;
+  logic [TAP_BITS-1:0]  tap_write_flat;
+  logic [LINE_BITS-1:0] line_write_flat;
+  logic [137:0]         tap_unused;
+  logic [91:0]          line_unused;
 
   logic                      tap_write_enable;
   logic [4:0]                tap_write_carrier;
@@ -370,11 +386,19 @@ module tracking
   always_comb begin
     tap_write_word  = '0;
     line_write_word = '0;
+    tap_unused      = tap_read_word;
+    line_unused     = line_read_word;
     for (int k = 0; k < EQ_TAPS; k++) begin
-      tap_write_word[20*k +: 20] = {tap_write_q[k], tap_write_i[k]};
+      tap_write_flat[20*k +: 20]          = {tap_write_q[k], tap_write_i[k]};
+      tap_write_word[tap_offset(k) +: 20] = {tap_write_q[k], tap_write_i[k]};
+      tap_read_flat[20*k +: 20]           = tap_read_word[tap_offset(k) +: 20];
+      tap_unused[tap_offset(k) +: 20]     = '0;
     end
     for (int k = 0; k < EQ_TAPS - 1; k++) begin
-      line_write_word[16*k +: 16] = {line_write_q[k], line_write_i[k]};
+      line_write_flat[16*k +: 16]           = {line_write_q[k], line_write_i[k]};
+      line_write_word[line_offset(k) +: 16] = {line_write_q[k], line_write_i[k]};
+      line_read_flat[16*k +: 16]            = line_read_word[line_offset(k) +: 16];
+      line_unused[line_offset(k) +: 16]     = '0;
     end
   end
 
@@ -443,11 +467,11 @@ module tracking
   logic [LINE_BITS-1:0] line_state;
 
   logic unused_read;
-  assign unused_read = ^{tap_read_word[137:TAP_BITS], line_read_word[91:LINE_BITS]};
+  assign unused_read = ^{tap_unused, line_unused};
 
   always_ff @(posedge state_clock) begin
-    tap_state  <= tap_missed ? tap_write_word[TAP_BITS-1:0] : tap_read_word[TAP_BITS-1:0];
-    line_state <= line_missed ? line_write_word[LINE_BITS-1:0] : line_read_word[LINE_BITS-1:0];
+    tap_state  <= tap_missed ? tap_write_flat : tap_read_flat;
+    line_state <= line_missed ? line_write_flat : line_read_flat;
   end
 
   // Symbol 0 of this burst still in flight means the stored taps are older

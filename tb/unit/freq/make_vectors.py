@@ -161,8 +161,16 @@ def farrow_scenario(rng):
     return plan
 
 
-def farrow_vectors(rng, gaps, corrupt):
+def farrow_vectors(rng, gaps, corrupt, stale=False):
     plan = farrow_scenario(rng)
+
+    # replay_timing is valid with replay_first only. A stale case switches it,
+    # part way through every burst, to a value of the other sign.
+    if stale:
+        for entry in plan:
+            for burst in entry.bursts:
+                burst["stale_from"] = rng.randrange(1, len(burst["samples"]) + 1)
+                burst["stale_timing"] = 0 if burst["timing"] < 0 else rng.randrange(-256, 0)
 
     # One slot a tick, with gaps if asked
     cycles = 0
@@ -210,9 +218,11 @@ def farrow_vectors(rng, gaps, corrupt):
                 first = number == 0
                 last = number == count - 1
                 abort = burst["abort"] is not None and number == burst["abort"]
+                timing = burst["timing"]
+                if number >= burst.get("stale_from", count):
+                    timing = burst["stale_timing"]
                 replay[cycle] = (entry.carrier, entry.size, burst["record"], first, last,
-                                 abort, i & 0xFF, q & 0xFF, burst["timing"] & 0x3FF,
-                                 burst["length"])
+                                 abort, i & 0xFF, q & 0xFF, timing & 0x3FF, burst["length"])
                 if number in produced:
                     index, value_i, value_q, flag_last, _ = produced[number]
                     productions.append((cycle + farrow.READY_LATENCY, entry, burst["record"],
@@ -291,8 +301,10 @@ def main():
         jobs[-1]["deny"] = DENY_OVER
     job_count = write_estimator(jobs, arguments.folder, arguments.corrupt)
     settings = ["jobs=%d" % job_count]
-    for prefix, gaps in (("farrow", None), ("farrow_gaps", "single"), ("farrow_runs", "runs")):
-        tick_at, replay, expected, total, produced = farrow_vectors(rng, gaps, arguments.corrupt)
+    for prefix, gaps, stale in (("farrow", None, False), ("farrow_gaps", "single", False),
+                                ("farrow_runs", "runs", False), ("farrow_stale", None, True)):
+        tick_at, replay, expected, total, produced = farrow_vectors(rng, gaps, arguments.corrupt,
+                                                                    stale)
         cycles, outputs = write_farrow(tick_at, replay, expected, total, arguments.folder, prefix)
         settings.append("%s_cycles=%d %s_outputs=%d %s_produced=%d %s_waits=%d %s_replaced=%d"
                         % (prefix, cycles, prefix, outputs, prefix, produced[0], prefix,

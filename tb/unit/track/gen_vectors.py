@@ -31,10 +31,11 @@ def slots(carrier, size):
     return [carrier + j * (32 // count) for j in range(count)]
 
 
-def waveform(rng, count, kind):
+def waveform(rng, count, kind, offset=None):
     """Symbols at the interpolator scale, three times the sample, and estimates."""
     amplitude = {"normal": 40.0, "loud": 120.0, "weak": 12.0}.get(kind, 40.0)
-    offset = rng.uniform(-0.02, 0.02)
+    if offset is None:
+        offset = rng.uniform(-0.02, 0.02)
     start = rng.uniform(0.0, 2.0 * math.pi)
     sigma = amplitude / math.sqrt(10.0 ** 1.2)
     echo = complex(rng.uniform(-0.2, 0.2), rng.uniform(-0.2, 0.2))
@@ -90,13 +91,13 @@ class Schedule:
         free = [r for r in range(32) if self.record_busy_until[r] < start - 4]
         return rng.choice(free) if free else None
 
-    def add_burst(self, rng, carrier, size, edges, kind, length):
+    def add_burst(self, rng, carrier, size, edges, kind, length, offset=None):
         if edges[-1] + LATENCY + DEC_DELAY + 2 >= self.cycles:
             return False
         record = self.allocate(rng, edges[0])
         if record is None:
             return False
-        symbols, freq, phase = waveform(rng, length, kind)
+        symbols, freq, phase = waveform(rng, length, kind, offset)
         word = header(rng, freq, phase)
         self.record_write[edges[0] - 3] = (record, word)
         if length > track.UW_SYMBOLS:
@@ -180,6 +181,22 @@ def free_spacing(rng, cycles):
                 del active[carrier]
                 next_start[carrier] = cycle + BURST_GAP + rng.randrange(0, 30)
         cycle += rng.choice((2, 2, 2, 3, 4, 5, 7, 8, 9, 11))
+    return schedule
+
+
+def offset_limits(rng, cycles):
+    """Four 8-slot carriers with long bursts at the frequency offset limits."""
+    schedule = Schedule(cycles)
+    offsets = {0: -0.02, 1: -0.007, 2: 0.011, 3: 0.02}
+    for carrier, offset in offsets.items():
+        times = [cycle for cycle in range(8, cycles) if cycle % 8 == 2 * carrier]
+        cursor = rng.randrange(0, 4)
+        length = track.UW_SYMBOLS + 200
+        while cursor + length <= len(times):
+            edges = times[cursor:cursor + length]
+            if not schedule.add_burst(rng, carrier, 3, edges, "normal", length, offset):
+                break
+            cursor += length + (BURST_GAP + rng.randrange(0, 40)) // 8 + 1
     return schedule
 
 
@@ -304,7 +321,8 @@ def write(directory, schedule, config, results):
         handle.write("%08x\n" % ((kp << 12) | (ki << 8) | (mu << 4) | soft_shift))
 
 
-CASES = {"load": full_load, "spacing": free_spacing, "reset": with_resets}
+CASES = {"load": full_load, "spacing": free_spacing, "reset": with_resets,
+         "limits": offset_limits}
 
 
 def main():
