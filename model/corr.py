@@ -56,7 +56,7 @@ def wrap(value, bits):
 class Correlator:
     """One call of sample() per live sample, in the order of the live cycles.
 
-    busy is carrier_busy[carrier] in cycle BUSY_SAMPLE_CYCLE after the live
+    busy is detect_hold[carrier] in cycle BUSY_SAMPLE_CYCLE after the live
     cycle, and threshold must hold detect_threshold of cycle
     THRESHOLD_SAMPLE_CYCLE, the cycles in which the hardware samples them.
     """

@@ -4,7 +4,7 @@
 # ============================================================================
 """Cycle model of wasaga_demod for the testbench's expected results.
 
-run(stimulus, events) -> {'outputs', 'status', 'drops', 'jobs'}
+run(stimulus, events) -> {'outputs', 'status', 'drops', 'jobs', 'lost_symbols'}
 
 stimulus  one (valid, i8, q8, slot) per clk_core edge, sampled at that edge
 events    (edge, kind, payload) with kind
@@ -21,6 +21,8 @@ edge k and edge k samples. outputs holds
 dec_valid high, in edge order. status maps register offsets to their values
 after the last edge. drops lists (edge, kind, carrier, record) and jobs lists
 (edge, record, carrier, size, peak_frame, peak_lane, stat_i, stat_q).
+lost_symbols counts interpolants that the interpolator's single pending
+register could not keep; the outputs of a burst that lost one are not exact.
 
 The ingress unit is modelled register by register (model/ingress.py). The
 other units are taken from their own models at their published latencies.
@@ -43,15 +45,17 @@ from model import track as track_model  # noqa: E402
 
 CARRIERS = 32
 
-# Cycles between units, counted from the edge that samples the first signal
+# Cycles between units, counted from the edge that samples the first signal.
+# The correlator's hold-off input is detect_hold, sampled in the cycle it
+# names for carrier_busy.
 LIVE_TO_DETECT = corr_model.LIVE_TO_DETECT
-BUSY_SAMPLE = corr_model.BUSY_SAMPLE_CYCLE
+HOLD_SAMPLE = corr_model.BUSY_SAMPLE_CYCLE
 THRESHOLD_SAMPLE = corr_model.THRESHOLD_SAMPLE_CYCLE
 JOB_TO_ESTIMATE = freq_model.JOB_TO_ESTIMATE
-READY_LATENCY = farrow_model.READY_LATENCY
+WRITE_LATENCY = farrow_model.READY_LATENCY - 1
 RELEASE_TO_SYMBOL = 1
 SYMBOL_TO_TRACKED = track_model.OUTPUT_LATENCY
-TRACKED_TO_FREE = 2
+TRACKED_TO_FREE = egress_model.FREE_LATENCY
 TRACKED_TO_OUTPUT = egress_model.EGRESS_LATENCY
 UW_SYMBOLS = 24
 
@@ -117,7 +121,8 @@ class Burst:
         self.samples = []
         self.abort_at = None
         self.header = None
-        self.released = []
+        self.released = {}
+        self.lost = set()
         self.complete_numbers = set(
             number for _, _, _, _, number in farrow_model.interpolate_burst(
                 [(0, 0)] * (51 + 2 * self.length), self.timing, self.length))
@@ -143,6 +148,7 @@ class System:
         self.jobs = []
         self.drops = []
         self.bursts_counted = 0
+        self.lost_symbols = 0
         self.pending_outputs = []
         self.threshold_history = {}
         self._clear_pipelines()
@@ -151,7 +157,8 @@ class System:
         self.live_queue = []
         self.scheduled = {}
         self.active = {}
-        self.waiting = {carrier: [] for carrier in range(CARRIERS)}
+        self.writes = {}
+        self.release = farrow_model.Release()
 
     def _at(self, edge, kind, payload):
         self.scheduled.setdefault(edge, []).append((kind, payload))
@@ -199,14 +206,16 @@ class System:
 
             if out["live"] is not None:
                 self.live_queue.append((edge, out["live"], out["tick_frame"]))
-            while self.live_queue and self.live_queue[0][0] + BUSY_SAMPLE <= edge:
-                self._correlate(self.live_queue.pop(0), out["carrier_busy"])
+            while self.live_queue and self.live_queue[0][0] + HOLD_SAMPLE <= edge:
+                self._correlate(self.live_queue.pop(0), out["detect_hold"])
             if out["job"] is not None:
                 self._job(edge, out["job"])
             if out["replay"] is not None:
                 self._replay(edge, out["replay"])
+            position = None
             if out["tick"]:
-                self._release(edge, 32 * (out["tick_frame"] & 1) + out["tick_slot"])
+                position = 32 * (out["tick_frame"] & 1) + out["tick_slot"]
+            self._release(edge, position)
 
         self._finish()
         return self._result()
@@ -222,7 +231,7 @@ class System:
     # Correlator, timing statistic and estimator
     # ------------------------------------------------------------------
 
-    def _correlate(self, entry, busy):
+    def _correlate(self, entry, hold):
         edge, live, frame = entry
         carrier, size, lane, phase, first, value_i, value_q = live
         sample_i = signed(value_i, 8)
@@ -231,7 +240,7 @@ class System:
             edge + THRESHOLD_SAMPLE, self.configuration.registers.detect_threshold)
         stat = self.statistic.sample(carrier, size, phase, first, sample_i, sample_q)
         detection = self.correlator.sample(edge, carrier, size, lane, phase, first, frame,
-                                           sample_i, sample_q, busy[carrier])
+                                           sample_i, sample_q, hold[carrier])
         if detection is not None:
             payload = (detection["carrier"], detection["phase"], detection["frame"],
                        detection["lane"], detection["metric"], stat)
@@ -293,47 +302,73 @@ class System:
             index = burst.symbols_made
             burst.symbols_made += 1
             last = bool(replay["abort"]) or index == len(burst.complete_numbers) - 1
-            self.waiting[burst.carrier].append((edge + READY_LATENCY, burst, index, last))
+            assert edge + WRITE_LATENCY not in self.writes
+            self.writes[edge + WRITE_LATENCY] = {
+                "carrier": burst.carrier, "size": burst.size, "record": burst.record,
+                "index": index, "last": last, "i": None, "q": None, "burst": burst}
         if replay["last"]:
             burst.replay_done = True
             del self.active[carrier]
             self._finish_burst(burst)
 
     def _release(self, edge, position):
-        if position & 1:
+        """One cycle of the interpolator's holding and pending registers."""
+        release = self.release
+        write = self.writes.pop(edge, None)
+        before = list(release.held.values())
+        if release.pending is not None:
+            before.append(release.pending)
+        if write is not None:
+            before.append(write)
+        released = release.step(position, write)
+
+        # An interpolant replaced in a holding or pending register is lost
+        kept = [id(entry) for entry in release.held.values()]
+        if release.pending is not None:
+            kept.append(id(release.pending))
+        if released is not None:
+            kept.append(id(released))
+        for entry in before:
+            if id(entry) not in kept:
+                entry["burst"].lost.add(entry["index"])
+                self.lost_symbols += 1
+                self._finish_burst(entry["burst"])
+
+        if released is None:
             return
-        slot = position >> 1
-        for size in range(4):
-            carrier = slot & (31 >> size)
-            queue = self.waiting[carrier]
-            if queue and queue[0][1].size == size and queue[0][0] <= edge:
-                ready, burst, index, last = queue.pop(0)
-                symbol_edge = edge + RELEASE_TO_SYMBOL
-                burst.released.append(symbol_edge)
-                tracked_edge = symbol_edge + SYMBOL_TO_TRACKED
-                if index == UW_SYMBOLS or (last and index < UW_SYMBOLS):
-                    self._at(tracked_edge + TRACKED_TO_FREE, "free", burst.record)
-                    burst.header = self.unit.header[burst.record]
-                self._finish_burst(burst)
-                return
+        burst = released["burst"]
+        index = released["index"]
+        symbol_edge = edge + RELEASE_TO_SYMBOL
+        burst.released[index] = symbol_edge
+        tracked_edge = symbol_edge + SYMBOL_TO_TRACKED
+        if index == UW_SYMBOLS or (released["last"] and index < UW_SYMBOLS):
+            self._at(tracked_edge + TRACKED_TO_FREE, "free", burst.record)
+            burst.header = self.unit.header[burst.record]
+        self._finish_burst(burst)
 
     def _finish_burst(self, burst):
-        if burst.replay_done and len(burst.released) == burst.symbols_made:
+        if (burst.replay_done
+                and len(burst.released) + len(burst.lost) == burst.symbols_made):
             self._output(burst)
 
     def _output(self, burst):
+        # A lost interpolant never reaches the tracking unit. The model then
+        # tracks the symbols that were released, which is exact only without
+        # losses, and the result reports how many were lost.
         symbols = farrow_model.interpolate_burst(burst.samples, burst.timing, burst.length,
                                                  burst.abort_at)
         registers = self.configuration.registers
-        values = [(value_i, value_q) for _, value_i, value_q, _, _ in symbols]
+        kept = [symbol for symbol in symbols if symbol[0] in burst.released]
+        values = [(value_i, value_q) for _, value_i, value_q, _, _ in kept]
+        edges = [burst.released[symbol[0]] for symbol in kept]
         freq, phase = burst.estimate if burst.estimate is not None else (0, 0)
         tracked = track_model.track_burst(values, burst.size, freq, phase,
                                           registers.loop_kp_shift, registers.loop_ki_shift,
-                                          registers.lms_mu_shift, burst.released)
+                                          registers.lms_mu_shift, edges)
         header = burst.header if burst.header is not None else 0
         words = egress_model.burst_outputs(tracked, registers.soft_shift, header)
         for offset, (soft_i, soft_q, first, last, word) in enumerate(words):
-            edge = burst.released[UW_SYMBOLS + offset] + SYMBOL_TO_TRACKED + TRACKED_TO_OUTPUT
+            edge = edges[UW_SYMBOLS + offset] + SYMBOL_TO_TRACKED + TRACKED_TO_OUTPUT
             self.pending_outputs.append((edge, burst.carrier, soft_i, soft_q,
                                          1 if first else 0, 1 if last else 0, word))
 
@@ -369,7 +404,7 @@ class System:
             if kind in ("drop_config", "drop_age", "drop_record"):
                 self.drops.append((edge, kind, carrier, record))
         return {"outputs": self.outputs, "status": status, "drops": self.drops,
-                "jobs": self.jobs}
+                "jobs": self.jobs, "lost_symbols": self.lost_symbols}
 
 
 def run(stimulus, events):

@@ -31,7 +31,8 @@ RECORD_PORT_LATENCY = 1    # record index cycle to record data cycle
 RELEASE_LATENCY = 3        # rst_core_n rise to the edge of the first sample
 MAX_LAG = 255              # largest replay lag in frames
 REPLAY_EXTRA = 49          # count loaded beyond 2 * length, last at zero
-FRAME_MASK = 0xFFF         # frame counter, 12 bits
+FRAME_MASK = 0x1FFF        # frame counter, 13 bits
+HOLD_EXTRA = 48            # hold-off end beyond 2 * length, in samples after the peak
 
 # Frames from the first replay sample to the peak, 48 samples at k slots
 HISTORY_SPAN = (48, 24, 12, 6)
@@ -311,7 +312,7 @@ class Ingress:
 
         (m_carrier, m_frame, m_lane, m_end_frame, m_end_lane) = self.compare_fields
         distance = (m_frame - m_end_frame) & FRAME_MASK
-        passed = (0 < distance < 2048) or (distance == 0 and m_lane > m_end_lane)
+        passed = (0 < distance < 4096) or (distance == 0 and m_lane > m_end_lane)
         hold_release = bool(self.compare_valid and passed
                             and not (self.hold_valid_2 and carrier_2 == m_carrier)
                             and not (self.hold_valid_3 and self.detect_3[0] == m_carrier))
@@ -738,7 +739,7 @@ class Ingress:
         self.hold_valid_2 = 1 if detect_consider else 0
         self.detect_2 = (d_carrier, free_index if any_free else 0, map_size[d_carrier],
                          ((self.tick_frame & 0xFF) - d_frame) & 0xFF, self.tick_frame,
-                         (2 * map_length[d_carrier] + 1 + d_lane) & 0xFFF)
+                         (2 * map_length[d_carrier] + HOLD_EXTRA + d_lane) & 0xFFF)
         detect = inputs["detect"]
         self.detect_valid_1 = 1 if detect is not None else 0
         if detect is not None:

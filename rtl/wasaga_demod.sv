@@ -106,6 +106,7 @@ module wasaga_demod
 
   // Core status
   logic [CARRIERS-1:0] carrier_busy;
+  logic [CARRIERS-1:0] detect_hold;
   logic [15:0]         count_detect;
   logic [15:0]         count_drop_record;
   logic [15:0]         count_drop_age;
@@ -287,6 +288,7 @@ module wasaga_demod
     .record_free       (record_free),
     .record_free_index (record_free_index),
     .carrier_busy      (carrier_busy),
+    .detect_hold       (detect_hold),
     .count_detect      (count_detect),
     .count_drop_record (count_drop_record),
     .count_drop_age    (count_drop_age),
@@ -298,7 +300,7 @@ module wasaga_demod
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .detect_threshold (detect_threshold),
-    .carrier_busy     (carrier_busy),
+    .detect_hold      (detect_hold),
     .live_valid       (live_valid),
     .live_carrier     (live_carrier),
     .live_size        (live_size),

@@ -27,7 +27,7 @@ Port                    Width  Direction  Use
 ======================  =====  =========  ===============================================
 clk, rst_n              1      in         clk_core and its synchronized reset
 detect_threshold        13     in         metric threshold from the THRESHOLD register
-carrier_busy            32     in         hold-off, one bit a carrier
+detect_hold             32     in         hold-off, one bit a carrier
 live_valid              1      in         live sample in this cycle
 live_carrier            5      in         carrier, its lowest slot
 live_size               2      in         carrier size, 1 << size slots
@@ -142,7 +142,7 @@ Cycle  Work                                                                 Regi
 4      macro write, magnitudes of the completed sum                         41
 5      metric, carrier history read                                         46
 6      threshold and local maximum compares, carrier history written        31
-7      carrier_busy sampled, detect outputs registered                      31
+7      detect_hold sampled, detect outputs registered                      31
 8      detect_valid high
 =====  ===================================================================  =================
 
@@ -168,7 +168,7 @@ with both phases interleaved. Sample n reveals a peak at sample n - 1 when
 * m(n - 1) >= m(n),
 * m(n - 1) >= detect_threshold, taken in cycle 6,
 * sample n is warm (section 6), and
-* carrier_busy[c] is low in cycle 7.
+* detect_hold[c] is low in cycle 7.
 
 The history holds m(n - 1) and the flag m(n - 1) > m(n - 2) for each
 carrier. Of a run of equal metrics, only the first can be a peak. A
@@ -179,7 +179,7 @@ and UW symbol 0 lies 46 samples earlier. detect_carrier, detect_phase,
 detect_frame, detect_lane and detect_metric change only with
 detect_valid. Two detections of one carrier are at least two samples
 apart, 8 cycles on an 8-slot carrier. The next detection of the carrier is
-therefore held off when carrier_busy is high 7 cycles after detect_valid.
+therefore held off when detect_hold is high 7 cycles after detect_valid.
 
 6 Warm-up and hold-off
 ======================
@@ -225,7 +225,7 @@ smallest metric at the UW peak                 328
 largest metric at the UW peak                  716
 =============================================  ========
 
-Data symbols after the UW reach 402, which is why carrier_busy holds off
+Data symbols after the UW reach 402, which is why detect_hold holds off
 detection while a burst is processed.
 
 8 Figures

@@ -12,11 +12,11 @@ Input and burst control (u_ingress)
 ========
 
 The ingress unit registers the channelizer stream, gives every sample its
-frame and carrier, and writes it to the burst buffer. It keeps one burst state
-for each carrier, the table of 32 burst records and the queue of estimate
-jobs, and it replays each estimated burst from the buffer to the interpolator
-at the pace of the input slots. All of it runs on clk_core, and the unit takes
-the synchronized core reset as a synchronous reset.
+frame and carrier, and writes it to the burst buffer. It keeps the table of
+32 burst records, the queue of estimate jobs, a waiting list and a replay for
+each carrier, and it replays each estimated burst from the buffer to the
+interpolator at the pace of the input slots. All of it runs on clk_core, and
+the unit takes the synchronized core reset as a synchronous reset.
 
 The unit is built from the modules in the following table.
 
@@ -28,7 +28,7 @@ ingress_input      Input register, slot sequence, frame counter, carrier map
 ingress_buffer     Eight buffer macros, write staging, port schedule, reads
 ingress_records    Burst record table, allocation and the header ports
 ingress_queue      Job counter, queue order and the job port
-ingress_carriers   Burst state of each carrier, detection, estimates, replay
+ingress_carriers   Burst states, detection hold-off, waiting lists, replays
 ingress_normalize  Scaling of the timing statistic to 12 bits
 ingress_counter    Saturating 16-bit counter
 =================  ===============================================================
@@ -38,22 +38,30 @@ register loaded at edge N holds its value in cycle N, and the next edge,
 N + 1, samples it. A pin sample taken at edge N is called the sample of
 edge N.
 
-Each carrier is in one of the states in the following table. A carrier has
-at most one burst between detection and the end of its replay.
+A burst goes through the states in the following table. A carrier can have
+several bursts in the table at once, in any of the states up to waiting, and
+at most one replay.
 
 ============  ==========================================================
 State         Meaning
 ============  ==========================================================
-idle          No burst
 pending       Detected, record allocated, statistic being scaled
 queued        Waiting for its estimate job
 estimating    Job started, estimate not yet returned
-waiting       Estimate in the record, replay not yet started
-replay        Replay running
+waiting       Estimate in the record, in its carrier's waiting list
+replay        Replay running, the carrier's only one
 ============  ==========================================================
 
-carrier_busy[c] is high in every state but idle, decoded from the state
-register of the same cycle.
+The status outputs to the correlator and the configuration unit are decoded
+from registers of the same cycle, as the following table gives.
+
+=================  ==================================================================
+Output             High for carrier c while
+=================  ==================================================================
+carrier_busy[c]    a burst of c is pending, queued, estimating or waiting, or the
+                   replay of c runs
+detect_hold[c]     a burst of c detected earlier may still be on air (section 5.1)
+=================  ==================================================================
 
 2 Input stage
 =============
@@ -78,8 +86,10 @@ any other s with s greater than p          kept          yes           restarted
 any other s with s not greater than p      advanced      yes           restarted
 =========================================  ============  ============  ===========
 
-The frame counter has 9 bits inside the unit and its low 8 bits are
-tick_frame. The history counts the frames since the last reset or slot jump.
+The frame counter has 13 bits inside the unit. Its low 8 bits are
+tick_frame, its low 9 bits set the replay lags, and all 13 bits time the
+detection hold-off. The history counts the frames since the last reset or
+slot jump.
 It starts at 0 on the frame of the first sample after a reset or of the jump
 sample, and it stops at 256. A frame is complete in the buffer only when it
 lies after the frame on which the history restarted (section 6.2).
@@ -208,19 +218,22 @@ index in its own state, and replay_timing is valid with replay_first only.
 -------------
 
 A detect_valid pulse in cycle t is taken with stat_i and stat_q of the same
-cycle, and decided in cycle t + 1 as the following table gives.
+cycle, and decided in cycle t + 1 on the state of that cycle, as the
+following table gives.
 
-=======================================  ==================================================
-Carrier in cycle t + 1                   Outcome
-=======================================  ==================================================
-Not idle                                 Ignored, not counted
-Idle, map_enable low                     Ignored, not counted
-Idle, enabled, a record free             Accepted: pending from cycle t + 2, COUNT_DETECT
-Idle, enabled, no record free            Dropped, COUNT_DROP_RECORD
-=======================================  ==================================================
+==========================================  ==================================================
+Carrier c in cycle t + 1                    Outcome
+==========================================  ==================================================
+detect_hold[c] high                         Ignored, not counted
+map_enable[c] low                           Ignored, not counted
+Cancelled, with bursts before their         Ignored, not counted
+replay (section 8)
+Otherwise, a record free                    Accepted: pending from cycle t + 2, COUNT_DETECT
+Otherwise, no record free                   Dropped, COUNT_DROP_RECORD
+==========================================  ==================================================
 
-An accepted burst stores the carrier's size, generation and peak lane in its
-carrier state, and the first replay frame, which is the peak frame less 48 / k
+An accepted burst stores its size, generation and peak lane in its record's
+fields, and the first replay frame, which is the peak frame less 48 / k
 (48 samples) in 9 bits. The statistic is scaled with
 
    r = max(0, bitlength(max(abs(I), abs(Q))) - 11),   stat = I >> r, Q >> r
@@ -229,12 +242,43 @@ with arithmetic shifts and bitlength(0) = 0. The scaled value always fits in
 12 bits. It is written to the record at edge t + 4, and the burst is queued
 from cycle t + 4.
 
-Detection stays held off until the carrier is idle again, which is at the end
-of its replay or at a drop. A second burst on the same carrier whose UW ends
-while the first one is still being replayed is therefore not detected and not
-counted. On a one-slot carrier the replay runs about 50 frames behind the air,
-so back-to-back bursts are found. On an 8-slot carrier the guard time between
-two bursts must exceed about 32 symbols plus the queue wait.
+A detection that is accepted or dropped for lack of a record holds off
+further detection on its carrier until the burst has passed on air.
+detect_hold[c] is high from cycle t + 2 and ends with the carrier's first
+live sample whose index n = frame * k + lane exceeds
+
+   n_end = n_peak + 2 * length + 48
+
+where n_peak is the reported peak sample and length is map_length of the
+carrier in cycle t + 1. For that sample in tick cycle X, detect_hold[c] is
+low from cycle X + 2. It is also low from the cycle after one in which
+map_enable[c] is low, and the core reset clears it. The index is counted with
+the 13-bit frame counter, which spans the longest hold, 2,094 frames on a
+one-slot carrier at length 1,023.
+
+The last data sample of the burst is n_peak + 2 * length + 1. The hold runs
+47 samples further because the correlator window reaches 46 samples back from
+a peak, so a peak before n_end still correlates over data of this burst and
+can pass the threshold. At the reset threshold the system model finds such
+peaks one and two samples after the last data sample in two of the eight
+200-symbol bursts of the frequency run. The UW of a burst sent right after
+this one, without preamble or guard time, peaks at n_end at the earliest, and
+the sample that reveals that peak ends the hold in time for its detection.
+With the 32-symbol preamble in between, the next UW peaks 64 samples after
+n_end.
+
+detect_hold is high from the tenth cycle after the live sample that found the
+peak. The correlator samples its hold-off input in the seventh cycle after a
+live sample (correlator chapter), and the next sample of the carrier comes at
+least four cycles after the one that found the peak, so the correlator holds
+off that sample and every later one. The first row of the table catches a
+detection that the correlator passed before the hold was set, which only a
+slot jump can bring about. A live sample whose tick is in cycle t + 1 or
+t + 2 is compared with the end of the carrier's previous hold and releases
+nothing.
+
+A dropped detection sets the hold too, so that the rest of a burst that found
+no free record raises no further detection.
 
 5.2 Queue and jobs
 ------------------
@@ -245,18 +289,23 @@ an order bit for each pair of records, so that a cancelled record can leave
 from any place. In the cycle in which the counter reads 254, the oldest queued
 record is selected. If there is one, its job fields are registered in the
 cycle that reads 255, and job_valid is high in the cycle that reads 0. At
-that edge the record leaves the queue and its carrier becomes estimating.
-job_record, job_carrier, job_size, job_peak_frame, job_peak_lane and the
-scaled statistic hold until the next job.
+that edge the record leaves the queue and the burst becomes estimating.
+job_size and job_peak_lane come from the burst's own fields. job_record,
+job_carrier, job_size, job_peak_frame, job_peak_lane and the scaled statistic
+hold until the next job.
 
 5.3 Estimates
 -------------
 
-An est_valid pulse in cycle e is taken in cycle e + 2 by the carrier of the
-record, if that carrier is estimating on this record. The estimates are then
-written to the record at edge e + 3 and the carrier is waiting from cycle
-e + 3. If the carrier is cancelled in cycle e + 2 (section 8), the burst is
-dropped instead. Any other est_valid is ignored.
+An est_valid pulse in cycle e is taken in cycle e + 2 if its record is
+estimating. If the carrier of the record is cancelled in cycle e + 2
+(section 8), the burst is dropped and counted. Otherwise the estimates are
+written to the record at edge e + 3, and the burst joins the tail of its
+carrier's waiting list at the same edge. Any other est_valid is ignored.
+
+Jobs start in queue order and every estimate returns 255 cycles after its
+job, so the bursts of one carrier join its waiting list in the order in which
+they were detected.
 
 6 Replay
 ========
@@ -264,24 +313,52 @@ dropped instead. Any other est_valid is ignored.
 6.1 Start and lag
 -----------------
 
+The waiting list of a carrier links its waiting bursts through their records.
+The first replay frame, peak lane and size of the list head are copied into
+the carrier's registers, so that a tick can check the head with one lookup.
+A burst that joins an empty list is the head from the edge at which it joins.
+When the head leaves the list in cycle D, by its start, an age drop or a
+removal, the next burst is the head from cycle D + 2. A burst that joins in
+the cycle in which the only burst of the list leaves is the head from cycle
+D + 1.
+
 The replay of a burst starts at carrier sample n_peak - 48, which is lane
-j0 = peak lane of the first replay frame f0. A waiting carrier is checked at
-each of its ticks whose lane is j0. The check is made in cycle T + 2 for a
-tick in cycle T, and the replay starts when all of the following hold.
+j0 = peak lane of the first replay frame f0. Only the head of the list can
+start. It is checked at each tick of its carrier whose lane is j0. The check
+is made in cycle T + 2 for a tick in cycle T, and the replay starts when all
+of the following hold.
 
 * The tick is not a slot jump.
-* The carrier is still waiting and is not cancelled in cycle T + 2.
+* In cycle T the burst is the head and no replay of the carrier runs.
+* In cycle T + 2 the burst is still the head, no replay of the carrier runs
+  and the carrier is not cancelled.
 * No slot jump is in the tick register in cycle T + 1 or T + 2.
 * The lag L = tick frame - f0, counted in 9 bits, passes the age check.
 
-When the check fails only on the age, the burst is dropped and counted in
-COUNT_DROP_AGE. The first tick that is checked gives the smallest lag the
-burst can have. The replay then reads slot s of frame f - L at each tick of
-frame f and slot s of the carrier, and L stays fixed until the replay ends.
+When the check fails only on the age, the burst is dropped, counted in
+COUNT_DROP_AGE and taken from the list. A replay whose last sample is
+decided in cycle D runs until cycle D, and ticks from cycle D + 1 on see the
+carrier free. A burst is therefore checked at the first tick of lane j0 in or
+after the latest of the following cycles, and this gives the smallest lag it
+can have.
 
-A carrier has one burst at a time, so a new burst's replay always starts
-after the previous replay of the carrier has ended. Its lag is found again
-and is not tied to the previous lag.
+* e + 3, for its estimate in cycle e.
+* D + 1, for the last sample of the carrier's previous replay decided in
+  cycle D.
+* P + 2, for the burst ahead of it in the list leaving in cycle P.
+
+The replay then reads slot s of frame f - L at each tick of frame f and slot
+s of the carrier, and L stays fixed until the replay ends.
+
+When a burst follows the previous one on air without a preamble, its UW
+symbol 0 is the sample after the previous burst's last data sample, so its
+first replay sample comes two samples before the previous replay's last one.
+Its lag is then larger than the previous lag by at least 3 / k frames rounded
+up, which is one frame on an 8-slot carrier and three on a one-slot carrier.
+A run of such bursts lets the lag grow until a burst leaves the buffer and is
+dropped at its check. With the 32-symbol preamble between bursts, the first
+replay sample lies 62 samples after the previous replay's last one, and the
+lag need not grow.
 
 6.2 Buffer age check
 --------------------
@@ -293,11 +370,14 @@ The lag L is legal when
 where H is the history of the tick (section 2.1), stopped at 256. L <= 255
 keeps the replay's frame from being overwritten, because frame f - L is
 written again only at frame f - L + 256. L < H requires the first replay
-frame to lie after the frame of the last reset or slot jump. The frame
-counter has 9 bits, so L is exact while a burst waits fewer than 512 frames,
-which is 16,384 cycles. Without a slot jump a burst waits at most 33 job
-periods and one frame (about 270 frames) from detection to its start, and a
-slot jump drops every burst older than itself.
+frame to lie after the frame of the last reset or slot jump. The 9 bits of L
+are exact while a burst is checked fewer than 512 frames after its first
+replay frame. Without a slot jump a burst is checked at most about 322 frames
+after it. Its detection comes at most 49 frames after f0. Its job starts
+within 33 job periods of the detection, because at most 31 records queue
+ahead of it, and the estimate follows 255 cycles later, at most 273 frames
+after the detection. The previous replay of the carrier ends at most 256
+frames after f0. A slot jump drops every burst older than itself.
 
 6.3 Samples
 -----------
@@ -305,16 +385,19 @@ slot jump drops every burst older than itself.
 A replay delivers 51 + 2 * length samples, carrier samples n_peak - 48 to
 n_peak + 2 + 2 * length, one at each tick of the carrier. The first has
 replay_first with replay_timing, replay_length and replay_record. The last
-has replay_last. The length is the carrier's map_length when the estimate
-arrives. A sample of tick cycle T is on the replay\_ outputs in cycle T + 5,
-so at most one sample comes in a cycle.
+has replay_last. The length is the carrier's map_length in the tick cycle of
+the start. A sample of tick cycle T is on the replay\_ outputs in cycle
+T + 5, so at most one sample comes in a cycle.
 
 A replay keeps its carrier's slots after a disable, so its last sample still
 comes at the carrier's next tick. Until its replay ends, no other carrier may
 be enabled on those slots.
 
-7 Supported simultaneous bursts
-===============================
+7 Supported bursts
+==================
+
+7.1 Simultaneous bursts
+-----------------------
 
 Take 32 one-slot carriers whose UWs all end in frame F, each peak sample at
 lane 0, in an unbroken stream with no reset or slot jump in the 256 frames
@@ -352,44 +435,89 @@ The dropped bursts are counted in COUNT_DROP_AGE when their replays are
 checked. The unit bench runs this case at phi = 200 and phi = 201 and
 compares every lag with the formula.
 
+7.2 Bursts of one carrier
+-------------------------
+
+A carrier has at most one burst on air. With the shortest bursts, 24 UW and
+16 data symbols sent back to back, its peaks are at least 80 samples apart,
+which is 80 / k frames. A burst holds its record from detection until it is
+dropped or until the output stage frees the record at its first data symbol.
+A dropped burst leaves at its check, at most 273 frames after its detection
+(section 6.2). A burst that starts does so with a lag of at most 255 frames,
+so its first data symbol, 50 samples after f0, is replayed at most 256 frames
+after its peak, and the record is free about 20 cycles later. Every burst
+therefore holds its record for at most about 274 frames after its peak,
+whatever the carrier size, and the bound per carrier is floor(274 k / 80) + 1
+bursts, as the following table gives.
+
+================  ====================
+Carrier slots k   Bursts in the table
+================  ====================
+1                 4
+2                 7
+4                 14
+8                 28
+================  ====================
+
+The waiting lists link records, so they set no limit of their own. Only the
+table of 32 records, shared by all carriers, does. An 8-slot carrier comes
+near its bound only while the estimate queue runs far behind, because one job
+every 8 frames keeps up with back-to-back bursts of one carrier that last 10
+frames or more. When all 32 records are held, a detection is dropped and
+counted in COUNT_DROP_RECORD, as in section 5.1, and its hold-off still keeps
+the rest of that burst from raising another detection.
+
 8 Configuration changes
 =======================
 
 A carrier is cancelled in cycle t when, in cycle t - 1, its map_enable was low
-or its map_generation differed from the generation stored at detection. A
-change made at edge E therefore cancels the carrier from cycle E + 1, and it
-stays cancelled until a new detection on the carrier.
+or its map_generation differed from the generation stored at its latest
+accepted detection. A change made at edge E therefore cancels the carrier
+from cycle E + 1. The configuration unit refuses an enable while the carrier
+is busy, so all bursts of a carrier in the table share one generation, and a
+cancelled carrier stays cancelled until every burst before its replay is gone.
+Detections on it are ignored until then (section 5.1), so that no burst of a
+new generation joins a list that is being emptied.
 
-Cancelled carriers that are queued or waiting are removed one at a time, the
-lowest carrier first. A carrier is selected in one cycle and removed in the
-next, one every second cycle. A removal frees the record, takes the job from
-the queue and counts COUNT_DROP_CONFIG. No removal is made in a cycle in which
-the job counter reads 254 or 255, so the record selected for a job stays
-queued until its job starts. The outcome of a change at edge E, with the
-removal unit idle, is given in the following table.
+Cancelled bursts that are queued or waiting are removed one at a time. A
+removal is selected in one cycle and made in the next, one every second
+cycle. The selection takes the queued burst of a cancelled carrier with the
+lowest record index, and otherwise the lowest cancelled carrier whose waiting
+list has a head. The queued candidates are registered, so the removal sees a
+cancellation one cycle after the rest of the unit. A removal frees the record,
+takes a queued burst from the queue or a waiting one from the head of its
+list, and counts COUNT_DROP_CONFIG. A list loses its head at most every third
+cycle, because the next head is ready two cycles after a removal. No removal
+is made in a cycle in which the job counter reads 254 or 255, so the record
+selected for a job stays queued until its job starts. A list head is also
+not removed in a cycle in which a replay decision takes a list head, and it
+is then removed in a later cycle. The outcome of a change at edge E, with the
+removal idle, is given in the following table.
 
 ===============================  ==================================================================
-Carrier state at the change      Outcome
+Burst state at the change        Outcome
 ===============================  ==================================================================
 Pending                          Becomes queued, then as queued
-Queued, counter in cycle E + 2   Removed at edge E + 3 and counted. No job starts for it
+Queued, counter in cycle E + 3   Removed at edge E + 4 and counted. No job starts for it
 neither 254 nor 255
-Queued, counter in cycle E + 2   If the job that starts at the next counter 0 is its own, the
+Queued, counter in cycle E + 3   If the job that starts at the next counter 0 is its own, the
 254 or 255                       burst is dropped and counted when the estimate returns.
                                  Otherwise it is removed in the cycle with counter 0
 Estimating                       The estimate completes, and the burst is dropped and counted when
                                  it returns
-Waiting                          Removed and counted. Its replay does not start
+Waiting                          Removed and counted in list order, after the carrier's queued
+                                 bursts. Its replay does not start
 Replay                           The replay ends at its first sample whose tick is in cycle E or
                                  later. That sample carries replay_abort and replay_last
-Disabled and enabled again       The generation stays different, so the burst is dropped as above
-Idle                             Nothing. A later detection needs the carrier enabled
+Disabled and enabled again       The generation stays different, so the bursts are dropped as
+                                 above, and detection resumes when they are gone
+No burst                         Nothing. A later detection needs the carrier enabled
 ===============================  ==================================================================
 
 A configuration reset disables every carrier at once. Their removals then
-follow one every second cycle in carrier order, and a queued burst that is
-still waiting for its removal when the counter reads 254 gets its job and is
-dropped when its estimate returns.
+follow one every second cycle, queued bursts by record index before list heads
+by carrier, and a queued burst that is still waiting for its removal when the
+counter reads 254 gets its job and is dropped when its estimate returns.
 
 9 Slot jumps, gaps and resets
 =============================
@@ -411,9 +539,9 @@ Queued, estimating or waiting burst         Dropped at its replay check (COUNT_D
 Slots skipped by the jump                   Their staging registers keep older samples
 ==========================================  ===========================================================
 
-The core reset clears every state, the queue, the records, the pipelines,
-the staging flags and the counters, and restarts the frame counter and the
-job counter. The macro contents and the staging data are kept. A frame is
+The core reset clears every burst state, the queue, the records, the waiting
+lists, the replays, the hold-off, the pipelines, the staging flags and the
+counters, and restarts the frame counter and the job counter. The macro contents and the staging data are kept. A frame is
 used for a replay only when it lies after the frame of the first sample after
 the reset, so no output depends on a word not written since the reset.
 
@@ -434,9 +562,12 @@ Pin sample of edge N to tick and live\_ (cycle)      N + 1
 Tick cycle T to its replay sample on replay\_        5
 est_read_grant to est_read_valid                     4
 detect_valid to carrier_busy high                    2
+detect_valid to detect_hold high                     2
+Tick of the sample past n_end to detect_hold low     2
 detect_valid to queued                               4
 Counter 254 (selection) to job_valid                 2
 est_valid to waiting                                 3
+List head leaving to the next head                   2
 record index to record data                          1
 record_free to the record free for a detection       1
 ===================================================  ==========
@@ -447,23 +578,28 @@ record_free to the record free for a detection       1
 11.1 Registers
 --------------
 
-The register count from the first synthesis of the unit is given in the
-following table. The cell count is 24,074, of which 6,137 are registers, at
-the slow corner.
+The register count from synthesis of the unit is given in the following
+table. The cell count is 36,639, of which 8,312 are registers, at the slow
+corner.
 
 ==============================================  ==========
 Group                                           Registers
 ==============================================  ==========
 Record headers (32 x 64)                        2,048
 Record carriers                                 160
+Burst fields by record (first frame, lane,      672
+size, list link, estimating, removal flag)
 Buffer read capture (8 x 64)                    512
 Staging, staging frames, macro ports            536
 Queue order bits, queued flags, selection       561
-Carrier state (state, record, generation,       1,248
-size, frame or lag, lane, count, flags)
-Input stage and carrier map                     116
-Pipelines, job and record ports, counters       956
-Total                                           6,137
+Carrier state (count, generation, list head     2,080
+and tail, head fields, replay record, lag,
+sample count, flags)
+Detection hold-off (flag, 13-bit end frame,     544
+end lane)
+Input stage and carrier map                     122
+Pipelines, job and record ports, counters       1,077
+Total                                           8,312
 ==============================================  ==========
 
 11.2 Stages
@@ -476,26 +612,31 @@ in the following table.
 ==================  ===========================================================================
 Stage               Logic
 ==================  ===========================================================================
-Input               Slot compare, 9-bit frame increment, history, four map candidates and
+Input               Slot compare, 13-bit frame increment, history, four map candidates and
                     their 32:1 selects, priority
-Tick                Carrier state lookup (32:1, 40 bits), staging write decode, port claims
-Read                8-bit read frame, 9-bit lag, macro address select
-Decide              State, flag and cancel lookup (32:1), lag against history, state decode
+Tick                Carrier lookup (32:1, 70 bits), hold-off end lookup (32:1, 16 bits),
+                    staging write decode, port claims
+Read                8-bit read frame, 9-bit age, macro address select, 12-bit sample count
+Decide              Head, ready, replay and cancel lookup (32:1), lag against history, list
+                    tail compare and next-record lookup, head and count updates
+Hold release        13-bit distance to the end frame, lane compare
+List refill         Field lookup of the next head (32:1)
 Output 3 and 4      Timing and length lookup, then the 8:1 and 4:1 sample select
-Detection 1         Busy lookup, lowest free record, 23-bit magnitudes
-Detection 2         Leading one, 9-bit first replay frame
+Detection 1         Hold, enable and cancel lookup, lowest free record, 23-bit magnitudes,
+                    12-bit hold offset
+Detection 2         Leading one, 9-bit first replay frame, 13-bit end frame
 Detection 3         12-position shift into the record
 Queue selection     Oldest record from the order bits
-Queue issue         One-hot field select, size and lane lookup
+Queue issue         One-hot field select, size and lane lookup by record
 Estimate 1          Record to carrier lookup
-Estimate 2          State check, 10-bit length add, state decode
-Removal             Lowest cancelled carrier, then the state recheck and decode
-Estimator read      Claim decode to the combinational grant; staging compare; sample select
+Estimate 2          Estimating check, list tail lookup and link write
+Removal             Registered candidates, lowest record or carrier, then the recheck
+Estimator read      Claim decode to the combinational grant, staging compare, sample select
 ==================  ===========================================================================
 
 Synthesis with the slow corner, a 1.1025 late derate and 30 ps of
 uncertainty met the 1.0 GHz clock with 200 ps allowed at each port, by the
-synthesis estimate of the layout. The latest path runs from the carrier
-register of the estimate stage through the carrier state lookup into the
-configuration drop counter. The count is an estimate until the layout is
-timed with the macros' own views.
+synthesis estimate of the layout, with 11 ps to spare. The latest path runs
+from the carrier register of the decision stage through the list tail compare
+into a head register. The count is an estimate until the layout is timed with
+the macros' own views.

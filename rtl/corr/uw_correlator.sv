@@ -9,7 +9,7 @@ module uw_correlator
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [METRIC_BITS-1:0] detect_threshold,
-  input  logic [CARRIERS-1:0]    carrier_busy,
+  input  logic [CARRIERS-1:0]    detect_hold,
 
   // Live samples
   input  logic                   live_valid,
@@ -320,7 +320,7 @@ module uw_correlator
     .clk              (clk),
     .rst_n            (rst_n),
     .detect_threshold (detect_threshold),
-    .carrier_busy     (carrier_busy),
+    .detect_hold     (detect_hold),
     .sum_valid        (write_enable),
     .sum_carrier      (stage4_carrier),
     .sum_warm         (stage4_warm),

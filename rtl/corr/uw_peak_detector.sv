@@ -9,7 +9,7 @@ module uw_peak_detector
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [METRIC_BITS-1:0] detect_threshold,
-  input  logic [CARRIERS-1:0]    carrier_busy,
+  input  logic [CARRIERS-1:0]    detect_hold,
 
   // Completed sum of the live sample
   input  logic                   sum_valid,
@@ -152,7 +152,7 @@ module uw_peak_detector
 
   logic accept;
 
-  assign accept = stage7_found && !carrier_busy[stage7_carrier];
+  assign accept = stage7_found && !detect_hold[stage7_carrier];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -115,7 +115,7 @@ module ingress
   // Input stage and carrier map
   // ==========================================================================
 
-  logic [11:0]          tick_frame_full;
+  logic [12:0]          tick_frame_full;
   logic [15:0]          tick_sample;
   logic                 tick_jump;
   logic [8:0]           tick_history;

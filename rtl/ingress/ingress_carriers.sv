@@ -18,7 +18,7 @@ module ingress_carriers
   // Tick stage
   input  logic                         tick,
   input  logic [4:0]                   tick_slot,
-  input  logic [11:0]                  tick_frame,
+  input  logic [12:0]                  tick_frame,
   input  logic                         tick_jump,
   input  logic [8:0]                   tick_history,
   input  logic                         owner_valid,
@@ -136,14 +136,14 @@ module ingress_carriers
   // Running replay
   logic [CARRIERS-1:0] active;
   logic [CARRIERS-1:0] abort;
-  logic [4:0]          playing    [CARRIERS];
-  logic [7:0]          lag        [CARRIERS];
-  logic [11:0]         remaining  [CARRIERS];
+  logic [4:0]          playing     [CARRIERS];
+  logic [7:0]          lag         [CARRIERS];
+  logic [11:0]         remaining   [CARRIERS];
   logic [1:0]          played_size [CARRIERS];
 
-  // Detection hold-off, to the last sample of the burst on air
+  // Detection hold-off and the sample that ends it
   logic [CARRIERS-1:0] hold;
-  logic [11:0]         hold_frame [CARRIERS];
+  logic [12:0]         hold_frame [CARRIERS];
   logic [2:0]          hold_lane  [CARRIERS];
 
   // Burst fields by record
@@ -229,12 +229,12 @@ module ingress_carriers
   logic [4:0]  detect_record_2;
   logic [1:0]  detect_size_2;
   logic [7:0]  detect_age_2;
-  logic [11:0] detect_now_2;
+  logic [12:0] detect_now_2;
   logic [11:0] detect_offset_2;
   logic [8:0]  history_span;
   logic [8:0]  first_frame;
-  logic [11:0] end_step;
-  logic [11:0] end_frame;
+  logic [12:0] end_step;
+  logic [12:0] end_frame;
   logic [2:0]  end_lane;
 
   always_ff @(posedge clk) begin
@@ -247,42 +247,45 @@ module ingress_carriers
     end
   end
 
-  // The offset is the peak lane plus 2 * length + 1 samples
+  // The hold ends 2 * length + 48 samples after the peak, with the peak
+  // lane in the offset. A UW whose window still holds data of this burst
+  // peaks before that sample, and the first UW of a burst sent right after
+  // this one peaks on it.
   always_ff @(posedge clk) begin
     detect_carrier_2 <= detect_carrier_1;
     detect_record_2  <= free_index;
     detect_size_2    <= map_size[2*detect_carrier_1 +: 2];
     detect_age_2     <= tick_frame[7:0] - detect_frame_1;
     detect_now_2     <= tick_frame;
-    detect_offset_2  <= {1'b0, map_length[LEN_BITS*detect_carrier_1 +: LEN_BITS], 1'b1}
-                        + {9'd0, detect_lane_1};
+    detect_offset_2  <= {1'b0, map_length[LEN_BITS*detect_carrier_1 +: LEN_BITS], 1'b0}
+                        + 12'd48 + {9'd0, detect_lane_1};
   end
 
   always_comb begin
     case (detect_size_2)
       2'd0: begin
         history_span = 9'd48;
-        end_step     = detect_offset_2;
+        end_step     = {1'b0, detect_offset_2};
         end_lane     = 3'd0;
       end
       2'd1: begin
         history_span = 9'd24;
-        end_step     = {1'b0, detect_offset_2[11:1]};
+        end_step     = {2'b0, detect_offset_2[11:1]};
         end_lane     = {2'd0, detect_offset_2[0]};
       end
       2'd2: begin
         history_span = 9'd12;
-        end_step     = {2'b0, detect_offset_2[11:2]};
+        end_step     = {3'b0, detect_offset_2[11:2]};
         end_lane     = {1'b0, detect_offset_2[1:0]};
       end
       default: begin
         history_span = 9'd6;
-        end_step     = {3'b0, detect_offset_2[11:3]};
+        end_step     = {4'b0, detect_offset_2[11:3]};
         end_lane     = detect_offset_2[2:0];
       end
     endcase
     first_frame = detect_now_2[8:0] - {1'b0, detect_age_2} - history_span;
-    end_frame   = detect_now_2 - {4'd0, detect_age_2} + end_step;
+    end_frame   = detect_now_2 - {5'd0, detect_age_2} + end_step;
   end
 
   // Normalized statistic joins the queue
@@ -325,11 +328,11 @@ module ingress_carriers
 
   logic        compare_valid;
   logic [4:0]  compare_carrier;
-  logic [11:0] compare_frame;
+  logic [12:0] compare_frame;
   logic [2:0]  compare_lane;
-  logic [11:0] compare_end_frame;
+  logic [12:0] compare_end_frame;
   logic [2:0]  compare_end_lane;
-  logic [11:0] compare_distance;
+  logic [12:0] compare_distance;
   logic        compare_passed;
   logic        hold_release;
 
@@ -352,8 +355,8 @@ module ingress_carriers
   // The end read for a sample in the two cycles after a detection is the
   // previous burst's, so such a sample releases nothing.
   assign compare_distance = compare_frame - compare_end_frame;
-  assign compare_passed   = ((compare_distance != 12'd0) && !compare_distance[11])
-                            || ((compare_distance == 12'd0) && (compare_lane > compare_end_lane));
+  assign compare_passed   = ((compare_distance != 13'd0) && !compare_distance[12])
+                            || ((compare_distance == 13'd0) && (compare_lane > compare_end_lane));
   assign hold_release     = compare_valid && compare_passed
                             && !(hold_valid_2 && (detect_carrier_2 == compare_carrier))
                             && !(hold_valid_3 && (detect_carrier_3 == compare_carrier));
@@ -540,22 +543,22 @@ module ingress_carriers
   // Replay lookup, tick stage
   // ==========================================================================
 
-  logic        read_own;
-  logic [4:0]  read_carrier;
-  logic [4:0]  read_slot;
-  logic [2:0]  read_lane;
-  logic [8:0]  read_frame;
-  logic [8:0]  read_history;
-  logic        read_active;
-  logic        read_ready;
-  logic [4:0]  read_playing;
-  logic [7:0]  read_lag;
-  logic [1:0]  read_played_size;
-  logic [4:0]  read_head;
-  logic [8:0]  read_where;
-  logic [2:0]  read_start_lane;
-  logic [1:0]  read_size;
-  logic [11:0] read_remaining;
+  logic                read_own;
+  logic [4:0]          read_carrier;
+  logic [4:0]          read_slot;
+  logic [2:0]          read_lane;
+  logic [8:0]          read_frame;
+  logic [8:0]          read_history;
+  logic                read_active;
+  logic                read_ready;
+  logic [4:0]          read_playing;
+  logic [7:0]          read_lag;
+  logic [1:0]          read_played_size;
+  logic [4:0]          read_head;
+  logic [8:0]          read_where;
+  logic [2:0]          read_start_lane;
+  logic [1:0]          read_size;
+  logic [11:0]         read_remaining;
   logic [LEN_BITS-1:0] read_length;
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ module ingress_input
   // Tick
   output logic                   tick,
   output logic [4:0]             tick_slot,
-  output logic [11:0]            tick_frame,
+  output logic [12:0]            tick_frame,
   output logic [15:0]            tick_sample,
   output logic                   tick_jump,
   output logic [8:0]             tick_history,
@@ -74,14 +74,14 @@ module ingress_input
   logic [4:0]  expected_slot;
   logic        slot_jump;
   logic        slot_wrap;
-  logic [11:0] frame_next;
+  logic [12:0] frame_next;
   logic [8:0]  history_next;
 
   always_comb begin
     expected_slot = tick_slot + 5'd1;
     slot_jump     = aligned && (input_slot != expected_slot);
     slot_wrap     = aligned && (input_slot <= tick_slot);
-    frame_next    = tick_frame + {11'd0, slot_wrap};
+    frame_next    = tick_frame + {12'd0, slot_wrap};
 
     // Frames since the last reset or jump, held at 256
     if (slot_jump) begin
@@ -99,7 +99,7 @@ module ingress_input
       tick         <= 1'b0;
       tick_jump    <= 1'b0;
       tick_slot    <= 5'd0;
-      tick_frame   <= 12'd0;
+      tick_frame   <= 13'd0;
       tick_history <= 9'd0;
     end else begin
       tick      <= input_valid;

@@ -76,7 +76,7 @@ module corr_timing_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .detect_threshold (detect_threshold),
-    .carrier_busy     (carrier_busy),
+    .detect_hold      (carrier_busy),
     .live_valid       (live_valid),
     .live_carrier     (live_carrier),
     .live_size        (live_size),

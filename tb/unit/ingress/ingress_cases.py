@@ -122,6 +122,8 @@ class Bench:
         self.hooks = []
         self.job_info = {}
         self.replay_checks = 0
+        self.held_jobs = set()
+        self.held_estimates = []
 
     # ------------------------------------------------------------------
     # Scenario helpers
@@ -326,7 +328,10 @@ class Bench:
             self.job_info[record] = (carrier, size, frame, lane)
             estimate = (record, self.random.randrange(1 << 16), self.random.randrange(1 << 14),
                         self.random.randrange(1 << 10))
-            self.at(cycle + 255, "est", estimate)
+            if len(self.jobs) in self.held_jobs:
+                self.held_estimates.append(estimate)
+            else:
+                self.at(cycle + 255, "est", estimate)
             count = 1 << size
             peak = frame * count + lane
             for symbol in range(24):
@@ -752,14 +757,14 @@ def back_check(bench):
                                                                     previous["lag"]))
             previous = burst
 
-    # Detection hold from detect_valid + 2 to two cycles after the first
-    # live sample past the end of the burst on air. Every later burst of a
-    # chain is detected while its carrier is still busy.
+    # Detection hold from detect_valid + 2 to two cycles after the live
+    # sample that can first reveal the UW of a burst sent right after. Every
+    # later burst of a chain is detected while its carrier is still busy.
     for carrier, peaks in bench.chains:
         size = 3 if carrier == WIDE else 0
         for order, peak in enumerate(peaks):
             reveal = bench.live_cycles.get((carrier, peak + 1))
-            past = bench.live_cycles.get((carrier, peak + 2 * CHAIN_LENGTH + 2))
+            past = bench.live_cycles.get((carrier, peak + 2 * CHAIN_LENGTH + unit.HOLD_EXTRA + 1))
             if reveal is None or past is None:
                 failures.append("back: carrier %d burst at %d not seen on air" % (carrier, peak))
                 continue
@@ -804,11 +809,11 @@ def case_back_disable():
     bench.carrier(6, quarter, True, 2, CHAIN_LENGTH)
     for carrier in fillers:
         bench.carrier(6, carrier, True, 0, CHAIN_LENGTH)
-        bench.burst(carrier, 38)
+        bench.burst(carrier, 60)
 
     # The fillers' jobs go first, so the chain's jobs follow each other
     # every 256 cycles while each replay takes about 660 cycles.
-    chain(bench, quarter, 4 * 40 + 1, 6)
+    chain(bench, quarter, 4 * 62 + 1, 6)
     bench.burst(quarter, 4 * 420 + 1)
     state = {"disabled": None, "enabled": None, "waiting": 0, "removed": None}
 
@@ -837,6 +842,63 @@ def case_back_disable():
                               % (counts, state, len(aborted)))
     return bench, {"state": state, "drop_config": counts["drop_config"],
                    "occurrences": dict(sorted(bench.model.occurrences.items()))}
+
+
+def start_ahead(model, carrier):
+    """True when the tick of the next cycle starts the carrier's list head
+    two cycles later, as far as the tick stage can tell."""
+    owner_carrier, owner_lane = model.owner
+    return bool(model.tick and model.owner_valid and not model.tick_jump
+                and owner_carrier == carrier and model.ready[carrier]
+                and not model.active[carrier] and not model.cancel[carrier]
+                and owner_lane == model.lane[carrier])
+
+
+def case_coincide():
+    """An estimate joining a list as its head starts, and a removal held back."""
+    bench = Bench("coincide", seed=37)
+    bench.record_ports = False
+    narrow = 1
+    fillers = [slot for slot in range(2, 32) if slot % 4][:16]
+    bench.carrier(6, WIDE, True, 3, CHAIN_LENGTH)
+    bench.carrier(6, narrow, True, 0, CHAIN_LENGTH)
+    for carrier in fillers:
+        bench.carrier(6, carrier, True, 0, CHAIN_LENGTH)
+        bench.burst(carrier, 60)
+
+    # The narrow pair queues behind the fillers, so its second burst waits
+    # through the whole replay of the first. The wide chain follows.
+    chain(bench, narrow, 62, 2)
+    chain(bench, WIDE, 8 * 170 + 3, 6)
+
+    # Jobs 21 and 24 are the wide chain's third and sixth bursts. Their
+    # estimates are held until a head is about to start, the second one
+    # until the list behind that head is not empty.
+    bench.held_jobs = {21, 24}
+    state = {"joined": [], "disabled": None}
+
+    def hook(b, cycle, inputs, out):
+        model = b.model
+        if start_ahead(model, WIDE):
+            listed = len(model.waiting(WIDE))
+            if b.held_estimates and (not state["joined"] or listed >= 2):
+                b.at(cycle + 1, "est", b.held_estimates.pop(0))
+                state["joined"].append((cycle + 3, listed))
+            elif (state["disabled"] is None and model.ready[narrow]
+                  and not model.removal_held and model.job_counter < 240):
+                state["disabled"] = cycle + 1
+                b.carrier(cycle + 1, narrow, False)
+    bench.hooks.append(hook)
+    run(bench, 16000)
+
+    occurrences = bench.model.occurrences
+    if ([listed for _, listed in state["joined"]] != [1, 2] or state["disabled"] is None
+            or occurrences.get("push and pop together", 0) != 2
+            or not occurrences.get("removal held back by a decision")
+            or bench.model.counts["drop_config"] != 1):
+        bench.failures.append("coincide: %s, occurrences %s, counts %s"
+                              % (state, occurrences, bench.model.counts))
+    return bench, {"state": state, "occurrences": dict(sorted(occurrences.items()))}
 
 
 # ----------------------------------------------------------------------------
@@ -909,6 +971,7 @@ CASES = {
     "records": case_records,
     "back": case_back,
     "back_disable": case_back_disable,
+    "coincide": case_coincide,
     "mixed_1": lambda: case_mixed(1),
     "mixed_2": lambda: case_mixed(2),
     "mixed_3": lambda: case_mixed(3),
