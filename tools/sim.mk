@@ -1,0 +1,44 @@
+# ============================================================================
+# sim.mk
+# Simulator rules for unit benches and reset check
+# ============================================================================
+
+SIM         ?= poppy
+SIM_THREADS ?= 2
+SIM_BUILD   ?= build/sim
+SIM_OPTIONS := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# A run passes only on exit status 0, and its last lines are shown
+define sim_run
+	@mkdir -p $(dir $(2))
+	$(SIM) sim $(SIM_OPTIONS) $(1) > $(2) 2>&1; status=$$?; tail -n 3 $(2); exit $$status
+endef
+
+.PHONY: sim-unit-cfg sim-unit-fab sim-xcheck
+
+# ----------------------------------------------------------------------------
+# Configuration registers
+# ----------------------------------------------------------------------------
+
+$(SIM_BUILD)/cfg/vectors.hex: tb/unit/cfg/make_vectors.py model/regs.py rtl/common/wasaga_pkg.sv
+	@mkdir -p $(@D)
+	python3 tb/unit/cfg/make_vectors.py --seed 1 --count 4000 > $@
+
+sim-unit-cfg: $(SIM_BUILD)/cfg/vectors.hex
+	$(call sim_run,-f tb/unit/cfg/config_regs.f --top tb_config_regs +vectors=$<,$(SIM_BUILD)/cfg/tb_config_regs.log)
+
+# ----------------------------------------------------------------------------
+# Fabric pass-through
+# ----------------------------------------------------------------------------
+
+sim-unit-fab:
+	$(call sim_run,-f tb/unit/cfg/fabric_pipe.f --top tb_fabric_pipe --seed 7,$(SIM_BUILD)/fab/tb_fabric_pipe.log)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check of the whole block
+# ----------------------------------------------------------------------------
+
+XCHECK_CYCLES ?= 30000
+
+sim-xcheck:
+	$(call sim_run,-f tb/xcheck/files.f --top tb_xcheck --seed 1 +cycles=$(XCHECK_CYCLES),$(SIM_BUILD)/xcheck/tb_xcheck.log)
