@@ -1,0 +1,168 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout and checks of the block
+# ============================================================================
+
+DESIGN         := wasaga_demod
+BUILD          ?= build/$(DESIGN)
+THREADS        ?= 8
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+MACROS         := fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
+SDC            := constraints/func.sdc
+CONSTRAINTS    := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+GRADE  := $(BUILD)/grade
+SYNTH  := $(BUILD)/1_synth
+FLOOR  := $(BUILD)/2_floorplan
+PLACE  := $(BUILD)/3_place
+EQ     := $(BUILD)/eq
+STAMPS := $(BUILD)/stamps
+LOGS   := $(BUILD)/logs
+
+include tools/flow.mk
+-include tools/sim.mk
+
+.PHONY: all grade synth floorplan place floorplan-check early equivalence ci-flow picture clean FORCE
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the sums of a stage's inputs and is rewritten only when they
+# change, so that a stage is redone for new content, never for a new date.
+# $(call stamp,FILES)
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ============================================================================
+# Grade and sources
+# ============================================================================
+
+# Derived from the installed kit on every run, kept only when it changed
+$(GRADE)/kit.tcl $(GRADE)/constraints.tcl &: FORCE
+	@mkdir -p $(GRADE).new
+	@tclsh flow/grade.tcl $(PLATFORM_DIR) $(GRADE).new $(MACROS) > /dev/null
+	@mkdir -p $(GRADE)
+	@for file in kit.tcl constraints.tcl; do \
+	    cmp -s $(GRADE).new/$$file $(GRADE)/$$file || mv $(GRADE).new/$$file $(GRADE)/$$file; \
+	done
+	@rm -rf $(GRADE).new
+
+grade: $(GRADE)/kit.tcl
+
+# Sources as design.json lists them once it names more than the top and the
+# package, else every file under rtl/ with the package first. FILE_LIST
+# names another list.
+FILE_LIST ?=
+
+$(BUILD)/files.f: FORCE
+	@mkdir -p $(@D)
+	@if [ -n "$(FILE_LIST)" ]; then \
+	    cp $(FILE_LIST) $@.new; \
+	elif python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@.new 2>/dev/null \
+	    && [ $$(wc -l < $@.new) -gt 2 ]; then \
+	    :; \
+	else \
+	    { echo rtl/common/wasaga_pkg.sv; find rtl -name '*.sv' ! -name wasaga_pkg.sv | sort; } > $@.new; \
+	fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_INPUTS := tools/synth.tcl tools/flow.mk flow/settings.tcl $(CONSTRAINTS) $(GRADE)/kit.tcl $(GRADE)/constraints.tcl
+
+$(STAMPS)/1_synth.sha: $(BUILD)/files.f $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(BUILD)/files.f $(SYNTH_INPUTS) $$(grep -v '^#' $(BUILD)/files.f))
+
+$(SYNTH)/$(DESIGN).v: $(STAMPS)/1_synth.sha
+	$(call run_synth,$(SYNTH))
+	@cat $(SYNTH)/counts.txt
+
+synth: $(SYNTH)/$(DESIGN).v
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+STAGE_INPUTS := flow/open.tcl flow/settings.tcl tools/flow.mk tools/stage.tcl $(CONSTRAINTS) $(GRADE)/kit.tcl $(GRADE)/constraints.tcl
+
+# $(call layout_stage,NAME,SCRIPT,INPUT,DIR)
+define layout_stage
+$(STAMPS)/$(1).sha: $(2) $(3) $(STAGE_INPUTS) FORCE
+	$$(call stamp,$(2) $(3) $(STAGE_INPUTS))
+
+$(4)/$(1).odb: $(STAMPS)/$(1).sha
+	$$(call run_stage,$(2),$(3),$(4)/$(1))
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(SYNTH)/$(DESIGN).v,$(FLOOR)))
+$(eval $(call layout_stage,2_2_macros,flow/macros.tcl,$(FLOOR)/2_1_floorplan.odb,$(FLOOR)))
+$(eval $(call layout_stage,2_3_pins,flow/pins.tcl,$(FLOOR)/2_2_macros.odb,$(FLOOR)))
+$(eval $(call layout_stage,2_4_power,flow/power_grid.tcl,$(FLOOR)/2_3_pins.odb,$(FLOOR)))
+$(eval $(call layout_stage,2_5_scan,flow/scan_swap.tcl,$(FLOOR)/2_4_power.odb,$(FLOOR)))
+$(eval $(call layout_stage,3_1_global,flow/global_place.tcl,$(FLOOR)/2_5_scan.odb,$(PLACE)))
+$(eval $(call layout_stage,3_2_stitch,flow/scan_stitch.tcl,$(PLACE)/3_1_global.odb,$(PLACE)))
+$(eval $(call layout_stage,3_3_detail,flow/detail_place.tcl,$(PLACE)/3_2_stitch.odb,$(PLACE)))
+
+# Timing, constraint, macro and supply checks of the placed design, and its
+# netlist. The stage fails when a check fails.
+$(STAMPS)/3_4_report.sha: flow/report.tcl $(PLACE)/3_3_detail.odb $(STAGE_INPUTS) FORCE
+	$(call stamp,flow/report.tcl $(PLACE)/3_3_detail.odb $(STAGE_INPUTS))
+
+$(PLACE)/3_4_report.v: $(STAMPS)/3_4_report.sha
+	$(call run_stage,flow/report.tcl,$(PLACE)/3_3_detail.odb,$(PLACE)/3_4_report)
+	@cat $(PLACE)/timing.txt $(PLACE)/area.txt $(PLACE)/checks.txt
+
+floorplan: $(FLOOR)/2_5_scan.odb
+
+place: $(PLACE)/3_4_report.v
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+floorplan-check: $(PLACE)/3_4_report.v
+	python3 tests/floorplan_check.py --def $(PLACE)/3_3_detail.def --floorplan $(FLOOR)/2_5_scan.def \
+	    --settings flow/settings.tcl --kit $(GRADE)/kit.tcl
+
+early: $(PLACE)/3_4_report.v
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/3_3_detail.def
+
+$(EQ)/in/ref.v: $(STAMPS)/1_synth.sha
+	$(call run_reference,$(EQ)/in)
+
+equivalence: $(PLACE)/3_4_report.v $(EQ)/in/ref.v
+	$(call run_equivalence,$(EQ),$(PLACE)/3_4_report.v,$(SYNTH)/stages)
+
+ci-flow: place
+	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equivalence
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# Drawn at full size, then shrunk to a small palette image
+doc/layout_placed.png: $(PLACE)/3_3_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen GRADE_DIR=$(GRADE) STAGE_IN=$(PLACE)/3_3_detail.def IMAGE=$(PLACE)/layout_placed.png \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture.log; exit 1; }
+	convert $(PLACE)/layout_placed.png -resize 75% -colors 32 PNG8:$@
+
+picture: doc/layout_placed.png
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,197 @@
+..
+   ============================================================================
+   floorplan.rst
+   Outline, regions, macros, pins and supply grid
+   ============================================================================
+
+==================================
+Wasaga-DEMOD floorplan
+==================================
+
+1 Outline
+=========
+
+The core is a rectangle 1.6 times as wide as it is tall, with the long side
+east to west, sized so that cells and macros fill half of it. The area is
+taken from synthesis, with every flip-flop counted at the size of its scan
+twin, because the scan swap comes after the outline is fixed. The width is
+then rounded to whole sites (0.054 um) and the height to an even number of
+rows (0.27 um), so that every row pair shares its rails. A margin of 1.08 um
+separates the core from the die edge, where the pins stand.
+
+The outline is derived from the synthesis figures in the following table.
+The flow recomputes it on every run and writes the figures to
+``2_floorplan/floorplan.txt``. The outline is frozen with the RTL.
+
+==============================  ============  =====================================
+Figure                          Value         Origin
+==============================  ============  =====================================
+Cells after synthesis           103,624       21,238 flip-flops, 92 clock gates
+Cell area at synthesis          14,895 um2    Liberty area
+Scan swap                       +1,548 um2    21,232 flip-flops, 0.073 um2 each
+Cell area counted               16,443 um2
+Macro area                      8,235 um2     8 x 702.2, 9 x 234.1, 5 x 102.1
+Core area                       49,318 um2    (16,443 + 8,235) / 0.50, rounded
+Core width x height             281.016 x     5,204 sites by 650 rows
+                                175.500 um
+Die width x height              283.176 x     core and a 1.08 um margin
+                                177.660 um
+Utilization at the floorplan    50.0 %        cells and macros over the core
+==============================  ============  =====================================
+
+The outline is larger than the plan's 228 x 143 um because the RTL holds
+about 21,200 flip-flops against the 13,500 planned, and 104,000 cells
+against 54,500. Note that the cell count excludes taps and the buffers that
+placement adds.
+
+2 Regions
+=========
+
+The core is divided from west to east in data-flow order. The regions are
+shares of the core width W and are listed in the following table.
+
+==========  ==============  ======================  ================================================
+Region      Share of W      x span in this run      Contents
+==========  ==============  ======================  ================================================
+Input       0 to 0.45       0 to 126.5 um           burst buffer rows, u_ingress, u_cfg, chn\_ and
+                                                    cfg\_ pins, fabric stage bands
+Correlator  0.45 to 0.75    126.5 to 210.8 um       correlator rows, u_timing macro, u_freq
+Tracking    0.75 to 1.0     210.8 to 281.0 um       tracking column, u_farrow, u_track, u_egress,
+                                                    dec\_ pins
+==========  ==============  ======================  ================================================
+
+Only macros and the fabric stages are fixed to a region. The placer
+arranges the logic of each unit around its macros and pins.
+
+3 Macros
+========
+
+3.1 Rows and orientation
+------------------------
+
+Macros are found by their master name and unit, ordered by their index, and
+placed by script. Every macro has its signal pins on one vertical edge,
+which is the west edge in R0. A row is therefore built of pairs that face
+each other over a shared channel of 12.96 um, with the backs of neighbouring
+pairs abutting. In the north rows the macros are also flipped vertically, so
+that the clock and control pins at the top of a macro face the middle band
+from both rows.
+
+The placement of each macro group is given in the following table.
+
+=================  =====  ===================================================================
+Group              Count  Placement
+=================  =====  ===================================================================
+Burst buffers      8      u_ingress, fakeram_256x64. A north row of four and a south row of
+                          four, flush with the core's north, south and west edges, each row
+                          as two pairs (R180 and MX north, MY and R0 south)
+Correlator sums    9      u_corr, fakeregfile_64x64. Slices 0 to 4 west to east in a north
+                          row from 0.45 W, slices 5 to 8 east to west in a south row ending
+                          under slice 4, so that each partial-sum shift passes between
+                          neighbours. Rows flush with the core edges, pins facing channels
+Timing statistic   1      u_timing, fakeregfile_32x46. Middle band of the correlator region,
+                          8.64 um below mid-height to leave the clock spine free
+Tracking state     all    u_track, fakeregfile_32x46. One column, one channel east of 0.75 W,
+                          centred on mid-height, pins facing east to the tracking logic
+=================  =====  ===================================================================
+
+The tracking unit holds four state macros in this run, against five in the
+plan. The column takes whatever count the RTL has.
+
+3.2 Keep-outs
+-------------
+
+Each macro carries a 2.16 um keep-out on every side. Rows are cut around
+the macro and its keep-out before the taps are placed, so no cell can stand
+there. The channels between facing macros keep 8.64 um of rows, which end in
+taps on both sides. A macro's x is on the site grid, and its y puts its M4
+pins on the M4 tracks.
+
+3.3 Fabric stage bands
+----------------------
+
+The fabric bus runs north to south on M5 over the burst buffer rows. The
+257 registers of stage one are held in a band of 6.48 um just south of the
+north buffer row, and the 257 of stage two in a band just north of the
+south row, both over the x span of the fabric pins (0.12 to 0.42 W). Region
+constraints hold them there. A register belongs to stage one when its D
+input is reached from a fab_in\_ port, and to stage two otherwise.
+
+4 Pins
+======
+
+Pins are placed by script, four tracks apart on M4 along the west and east
+edges and on M5 along the north and south edges. Clock pins are on the
+trunk layers, M6 on the west edge and M7 on the north and south edges. The
+pins are grouped as in the following table.
+
+========  ====================================================================================
+Edge      Pins
+========  ====================================================================================
+West      chn\_ around clk_core and rst_core_n, centred on mid-height
+East      dec\_, centred on mid-height
+South     clk_cfg, rst_cfg_n and cfg\_ from the west end, fab_out\_ over the fabric span,
+          scan_en, scan_mode, scan_in and scan_out at the east end
+North     rst_fab_n and clk_fab just west of the fabric span, fab_in\_ over the span
+========  ====================================================================================
+
+Each fab_in\_ pin is at exactly the x of the fab_out\_ pin of the same bit.
+
+5 Supply grid
+=============
+
+The supply grid is listed layer by layer in the following table. Signals
+are routed on M2 to M7, and M8 and M9 carry supply only.
+
+=====  ==========  ===========  ==========  ===================================================
+Layer  Direction   Width (um)   Pitch (um)  Use
+=====  ==========  ===========  ==========  ===================================================
+M1     horizontal  0.018        0.54        rails on the rows
+M2     horizontal  0.018        0.54        rails on the rows
+M5     vertical    0.12         2.16        over each macro, crossing its M4 supply stripes
+M6     horizontal  0.288        5.4         over each macro, joining M5 to M7
+M7     vertical    0.288        5.4         core straps, via stacks down to the M2 rails
+M8     horizontal  1.6          21.6        mesh
+M9     vertical    1.6          21.6        mesh and the block's supply pins
+=====  ==========  ===========  ==========  ===================================================
+
+VDD and VSS alternate at half the pitch. At this M7 pitch each net crosses
+even the narrowest macro (6.08 um), so every macro grid reaches the core
+grid. The M6 straps stay over the macros and leave M6 elsewhere to the clock
+spine. Cuts between M6 and M7 are spread to 0.34 by 0.08 um, and between M8
+and M9 to 0.114 um, as the kit's deck requires. Taps stand 25 um apart, and
+at both ends of every row piece.
+
+6 Scan chains
+=============
+
+After the floorplan every flip-flop but those of the reset synchronizers is
+swapped for its scan twin (DFFHQNx* to SDFHx*, which keep the D and QN pins).
+After global placement the chains are stitched by location. The flip-flops
+of each clock domain are cut into as many strips of equal count, west to
+east, as the domain has chains. Each chain runs north through the west half
+of its strip and back south through the east half, snaking across 5.4 um
+bands, so that it starts and ends near the scan pins. SDFHx1 has only a QN
+output, so the data inverts at every stage of a chain.
+
+The chains of this run are given in the following table.
+
+==========  ========  ======  ======================
+Domain      Chains    Ports   Length
+==========  ========  ======  ======================
+clk_core    14        0-13    1,436 or 1,437
+clk_cfg     1         14      608
+clk_fab     1         15      514
+==========  ========  ======  ======================
+
+7 Checks
+========
+
+The continuous integration runs the floorplan check
+(``tests/floorplan_check.py``) on the placed design and the flow's
+settings. It holds the design to the aspect ratio and the starting
+utilization (50 % within one point), the rows, orientation, order and
+channels of every macro group, the fabric bands, the keep-outs, the pin
+edges and the fabric bit alignment, the signal and supply layers, and the
+count, balance and completeness of the scan chains. It was shown to fail on
+a placed DEF in which one dec\_ pin had been moved to the north edge.
