@@ -14,8 +14,15 @@ Wasaga-DEMOD design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Findings R1 to R11 come from that review.
 R12 to R16 were found while the budgets of the specification were derived
-from the kit and checked against the unit chapters. Each finding is listed in the following table with its failing
-case, its severity, the fix and the test or run that covers it.
+from the kit and checked against the unit chapters, and R16 gives the
+figures of the first block synthesis.
+
+The runs named below are those of the verification document
+(doc/verification.rst). The clock report, the trunk report and the sign-off
+checks need the routed layout, which has not been made yet, so the findings
+that rest on them alone are still unchecked. Each finding is listed in the
+following table with its failing case, its severity, the fix and the test or
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +39,8 @@ case, its severity, the fix and the test or run that covers it.
        offset is interpolated a quarter symbol off.
      - high
      - The imaginary part accumulates (-1)^k Re{x(k) x*(k-1)}, with x(k-1)
-       from a 32-stage delay line of 6-bit samples.
+       from a 32-entry register array that keeps the previous quantized
+       sample of each carrier.
      - delays run (fractional delays 0, 0.25 and 0.5 symbol on a 1-slot and
        an 8-slot carrier)
    * - R2
@@ -64,7 +72,7 @@ case, its severity, the fix and the test or run that covers it.
        against the 14 required.
      - medium
      - NCO phase, loop integrator and next sine and cosine per carrier in
-       flip-flops. The loop takes 12 of the 14 cycles with no macro read in
+       flip-flops. The loop takes 10 of the 14 cycles with no macro read in
        it.
      - frequency run (four 8-slot carriers with frequency offsets, compared
        bit for bit with the model)
@@ -93,9 +101,10 @@ case, its severity, the fix and the test or run that covers it.
        replay the new slots enter the old burst's interpolator history.
      - medium
      - Busy status and a configuration generation per carrier. A disable
-       removes the queued job and ends the replay with dec_last, a write that
-       touches a busy carrier is refused and flagged, and the generation is
-       checked at replay start.
+       removes the queued and waiting bursts and ends the replay with
+       dec_last, a write that touches a busy carrier is refused and flagged,
+       and the generation is checked when an estimate returns and at replay
+       start.
      - reconfigure run (disable and resize with a queued job and with a
        running replay)
    * - R8
@@ -148,10 +157,14 @@ case, its severity, the fix and the test or run that covers it.
        gated register then sits seven stages from the pin, at 340 ps at SS
        derated, and a macro clock pin at 349 ps, against 350 ps.
      - high
-     - The gate cell is ICGx4 (42 ps at 12.3 fF), which drives up to four
-       leaf buffers directly. The budget becomes 317 ps for registers and
-       332 ps for macros. A group of more than about 120 registers, such as
-       a wide pipeline stage of u_track, is split over several gates.
+     - Open. The budget takes ICGx4 (42 ps at 12.3 fF), which drives up to
+       four leaf buffers directly and gives 317 ps for registers and 332 ps
+       for macros. The clock_gate wrapper of the RTL uses
+       ICGx1_ASAP7_75t_L, so the 340 ps and 349 ps of the failing case
+       apply, and on the larger outline of the first block synthesis the
+       limit is not expected to hold. ICGx4 in clock_gate is the
+       alternative. A group of more than about 120 registers, such as a wide
+       pipeline stage of u_track, is split over several gates.
      - clock report (insertion at SS), sign-off transition check
    * - R13
      - The clk_cfg and clk_core trees share no cell. At FF a short
@@ -172,9 +185,10 @@ case, its severity, the fix and the test or run that covers it.
        a count. A 1-slot carrier loses its next burst in the same way once
        about eight jobs wait ahead.
      - high
-     - None in this version, because a carrier holds one burst from
-       detection to the end of its replay. The guard time needed is a limit
-       of the specification, given in the ingress chapter (section 5.1).
+     - Fixed. Detection is held off only while the burst is on air
+       (detect_hold), and a later burst of the carrier waits in the
+       carrier's list behind the replay ahead of it, as the ingress chapter
+       gives (sections 5.1 and 6.1).
      - workload run (two 8-slot bursts 80 symbols apart). No run sends a
        burst inside the guard time.
    * - R15
@@ -190,13 +204,12 @@ case, its severity, the fix and the test or run that covers it.
      - stream run (gaps of 1 to 5 cycles), compared with the model, which
        loses the same interpolant
    * - R16
-     - The five units synthesized alone have 51,410 cells and 13,399
-       registers against 36,500 and 9,500 planned. The block projects to
-       about 69,000 cells, and the planned 228 x 143 um core would start at
-       about 58 % utilization.
+     - The first synthesis of the block, at EQ_TAPS = 4, has 103,624 cells
+       and 21,238 flip-flops against 54,500 and 13,500 planned. The planned
+       228 x 143 um core would start at about 76 % utilization.
      - medium
-     - The outline is computed from the first synthesis, about 246 x 154 um
-       by projection, and EQ_TAPS is set to 3 by the size rule. The clock
-       budget for that outline (327 ps, 342 ps for macros) needs the root and
-       spine at double width.
+     - The flow computes the outline from each synthesis at 50 %
+       utilization, 281.0 x 175.5 um for that run, and EQ_TAPS is set to 3
+       by the size rule. The clock budget has not been derived for that
+       outline, and its root and spine segments need double width.
      - floorplan check (utilization), clock report

@@ -12,14 +12,16 @@ Wasaga-DEMOD documents
 ==========
 
 Wasaga-DEMOD is the MF-TDMA burst demodulator of one sub-band. Its documents
-are listed in the following table.
+are listed in the following table. The tools of the flow and the step each
+one runs are given in tools/README.rst.
 
 ==========================  =====================================================================
 Document                    Content
 ==========================  =====================================================================
 specification.rst           The block specification with its floorplan, clocking and budgets,
                             followed by the unit chapters
-spec/ingress.rst            Input, burst buffer, records, estimate queue and replay
+spec/ingress.rst            Input, burst buffer, records, detection hold-off, estimate queue,
+                            waiting lists and replay
 spec/corr.rst               UW correlator
 spec/timing.rst             Timing estimator
 spec/freq.rst               Frequency estimator
@@ -28,10 +30,12 @@ spec/track.rst              Derotator, equalizer and phase loop
 spec/egress.rst             Soft output and header
 spec/cfg.rst                Configuration registers and fabric pass-through
 interface.rst               Ports, registers and transfer timing
-floorplan.rst               Outline from the first synthesis, placement of macros and pins
+floorplan.rst               Outline from synthesis, regions, macros, pins, supply grid and
+                            scan chains
 verification.rst            Testbench runs and their checks
 integration.rst             Notes for placing the block in the chip
 design_review.rst           Review findings and the runs that cover them
+layout_placed.png           Picture of the placed layout, drawn by make picture
 ==========================  =====================================================================
 
 The unit chapters are included in the specification and are not read on

@@ -16,7 +16,7 @@ eight instances, one for each sub-band, and each instance is independent of
 the others. An instance abuts its channelizer on its west edge and drives
 its decoder from its east edge. The fabric's forward-link bus passes through
 every instance from north to south. The ports, registers and transfer timing
-are specified in the interface document (doc/interface.rst), and the frozen
+are specified in the interface document (doc/interface.rst), and the
 outline is given in the floorplan chapter (doc/floorplan.rst).
 
 2 Pins
@@ -122,23 +122,38 @@ them from clk_cfg or from a clock in phase with it.
 6 Traffic limits
 ================
 
-Two limits of the block bear on the traffic that the system may send. A
-carrier holds one burst from its detection to the end of its replay, so the
-guard time between two bursts of one carrier must cover the replay lag,
-which grows with the estimate queue. The ingress chapter of the
-specification gives the rule (section 5.1). Gaps in chn_valid are allowed,
-but gaps close together can cost a symbol of a burst, as the farrow chapter
-gives (section 7).
+Detection on a carrier is held off while its burst is on air, and a later
+burst waits behind the replay of the one before, so bursts of one carrier
+may follow each other with no guard time, each with its preamble. The
+limits that bear on the traffic the system may send are given in the
+following table, with the section of the specification chapter that gives
+the exact rule.
+
+===================================  ==================================================  ===============
+Traffic                              Outcome                                             Rule
+===================================  ==================================================  ===============
+Bursts of one carrier back to back   The replay lag grows until a burst is dropped for   ingress, 6.1
+without a preamble                   age and counted.
+Many UWs ending together             Jobs start every 256 cycles, and a burst whose      ingress, 7.1
+                                     first frame has left the buffer is dropped and
+                                     counted. Of 32 one-slot UWs in one frame 24 or 25
+                                     are served.
+More than 32 bursts held at once     The 32 records are shared by all carriers, and a    ingress, 5.1
+                                     detection that finds none free is dropped and
+                                     counted.
+Gaps in chn_valid close together     The older of two waiting interpolants is lost, so   farrow, 7
+                                     the burst is one symbol short.
+===================================  ==================================================  ===============
 
 7 Fabric pass-through
 =====================
 
 The fabric bus crosses the instance through two register stages on clk_fab,
 with no connection to the rest of the block. A word taken at clk_fab edge E
-leaves after edge E + 1. The bus is cut into three segments of about 46 um
-by the two stages, so each fab_in\_ pin drives about 8 fF of wire and one
-register input. The chip's driver must keep that transition within the
-70 ps data limit.
+leaves after edge E + 1. Stage one lies just inside the north buffer row, so
+each fab_in\_ pin drives 45 to 52 um of M5 (8 to 9 fF) and one register
+input. The chip's driver must keep that transition within the 70 ps data
+limit.
 
 8 Power
 =======

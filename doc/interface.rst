@@ -139,10 +139,11 @@ Each reset acts on its own domain alone, as the following table gives.
 ==========  ===============================================================================
 Reset       Effect while asserted
 ==========  ===============================================================================
-rst_core_n  Burst state, the estimate queue, the burst records, the pipelines and the
-            counters are cleared. Samples are ignored and dec_valid is low. The
-            configuration registers keep their values, and AXI accesses continue.
-            BUSY and the counters read 0 from the first clk_core edge in reset.
+rst_core_n  Burst state, the estimate queue, the waiting lists, the detection hold-off,
+            the burst records, the pipelines and the counters are cleared. Samples
+            are ignored and dec_valid is low. The configuration registers keep their
+            values, and AXI accesses continue. BUSY and the counters read 0 from the
+            first clk_core edge in reset.
 rst_cfg_n   Every register returns to its reset value, which disables every carrier and
             sets every generation to 0. cfg_awready, cfg_wready, cfg_arready, cfg_bvalid
             and cfg_rvalid are low, and a transfer or response that was pending is dropped.
@@ -250,8 +251,8 @@ and ignore writes.
 Offset           Register            Access   Reset          Contents
 ===============  ==================  =======  =============  ======================================
 0x000            ID                  RO       0x5744_0001    Block identifier
-0x004            THRESHOLD           RW       0x0000_012C    Detection threshold
-0x008            LOOP                RW       0x0000_2673    Loop and output shifts
+0x004            THRESHOLD           RW       0x0000_0104    Detection threshold
+0x008            LOOP                RW       0x0000_2884    Loop and output shifts
 0x00C            STATUS              RW1C     0x0000_0000    Sticky status
 0x010            BUSY                RO       core           Busy status of every carrier
 0x020            COUNT_DETECT        RO       core           Detections accepted into a record
@@ -264,17 +265,18 @@ Offset           Register            Access   Reset          Contents
 0x100 + 4 * c    CARRIER[c]          RW, RO   0x0000_0000    Map entry of carrier c, c = 0 to 31
 ===============  ==================  =======  =============  ======================================
 
-The fields of the registers are listed in the following table. The counters
-are 16 bits wide, saturate at 0xFFFF and are cleared by rst_core_n, and
-their upper 16 bits read 0.
+The fields of the registers are listed in the following table. The reset
+values of THRESHOLD and LOOP are the THRESHOLD_RESET and \*_SHIFT_RESET
+parameters of wasaga_pkg. The counters are 16 bits wide, saturate at 0xFFFF
+and are cleared by rst_core_n, and their upper 16 bits read 0.
 
 =============  ======  ================  ======  =======  ===================================================
 Register       Bits    Field             Access  Reset    Description
 =============  ======  ================  ======  =======  ===================================================
-THRESHOLD      12:0    detect_threshold  RW      300      A UW peak is detected when its metric is at least this
-LOOP           3:0     loop_kp_shift     RW      3        Phase loop proportional gain, as a right shift
-LOOP           7:4     loop_ki_shift     RW      7        Phase loop integral gain, as a right shift
-LOOP           11:8    lms_mu_shift      RW      6        Equalizer step size, as a right shift
+THRESHOLD      12:0    detect_threshold  RW      260      A UW peak is detected when its metric is at least this
+LOOP           3:0     loop_kp_shift     RW      4        Phase loop proportional gain, as a right shift
+LOOP           7:4     loop_ki_shift     RW      8        Phase loop integral gain, as a right shift
+LOOP           11:8    lms_mu_shift      RW      8        Equalizer step size, as a right shift
 LOOP           15:12   soft_shift        RW      2        Right shift from tracked to soft symbols
 STATUS         0       map_refused       RW1C    0        Set when a CARRIER write was refused
 BUSY           31:0    carrier_busy      RO      core     Bit c is CARRIER[c].busy
@@ -283,7 +285,7 @@ CARRIER[c]     0       enable            RW      0        Carrier is enabled
 CARRIER[c]     2:1     size              RW      0        The carrier has 1 << size slots
 CARRIER[c]     13:4    length            RW      0        Data symbols in each burst
 CARRIER[c]     18:16   generation        RO      0        Advanced by every disable, modulo 8
-CARRIER[c]     31      busy              RO      core     A job queued, an estimate pending or a replay running
+CARRIER[c]     31      busy              RO      core     A burst detected and not yet replayed, or a replay running
 =============  ======  ================  ======  =======  ===================================================
 
 6.2 Access rules
@@ -398,31 +400,31 @@ Access during rst_cfg_n                      Not accepted. Readies are low until
 8.2 Map changes against traffic
 -------------------------------
 
-A carrier is busy from its detection, while its job is queued or its
-estimate is pending, until its replay ends. A refused map write changes
-nothing in the core. The outcomes of a change made at edge E against a
-carrier's own traffic are given in the following table.
+A carrier is busy from the detection of a burst until the end of its
+replay, and as long as any later burst of it waits for its estimate or its
+replay. A refused map write changes nothing in the core. The outcomes of a
+change made at edge E against a carrier's own traffic are given in the
+following table.
 
 ==========================================  ============================================================
 Case                                        Outcome
 ==========================================  ============================================================
-Disable against a queued job                The job is removed and counted in COUNT_DROP_CONFIG.
-Disable against an estimate in progress     The estimate completes. The burst is then dropped at the
-                                            generation check before its replay and counted in
-                                            COUNT_DROP_CONFIG.
+Disable against a queued burst              The burst is removed and counted in COUNT_DROP_CONFIG.
+Disable against an estimate in progress     The estimate completes, and the burst is dropped and
+                                            counted in COUNT_DROP_CONFIG when it returns.
+Disable against a waiting burst             The burst is removed in its list order and counted in
+                                            COUNT_DROP_CONFIG. Its replay does not start.
 Disable against a running replay            The replay ends at the next symbol, which is flagged as last
                                             (dec_last). If no data symbol was output, nothing is output
                                             and the record is freed.
-Disable and re-enable before replay start   The generation differs from the one stored at detection, so
-                                            the burst is dropped and counted in COUNT_DROP_CONFIG.
 Enable, resize or slot overlap while busy   Refused (section 6.3).
-Detection from samples before the disable   Dropped, at detection or at the generation check before
-                                            its replay.
+Detection after the disable                 Ignored and not counted.
 ==========================================  ============================================================
 
-An enable is refused while the carrier is busy, so a carrier is disabled at
-most once while one of its bursts is pending. The 3-bit generation therefore
-cannot return to a pending burst's value before that burst is dropped.
+An enable is refused while the carrier is busy, so all bursts of a carrier
+in the block share one generation, and a carrier is disabled at most once
+while any of them is pending. The 3-bit generation therefore cannot return
+to a pending burst's value before that burst is dropped.
 
 8.3 Buffer macros
 -----------------
@@ -441,34 +443,61 @@ Replay read       4         Slot s of frame f - L in the cycle in which slot s o
 Estimator read    27 free   Granted in a cycle that the write and the replay reads leave free
 ================  ========  ==========================================================================
 
-The write and the replay reads never fall in one cycle, so neither waits.
-The estimator holds its request until the grant. A sample that is still in
-the staging registers is returned from them, so a read always returns the
-sample as written. A replay starts only when its first frame is still in the
-buffer, and otherwise the burst is dropped and counted in COUNT_DROP_AGE.
+In an unbroken stream the write and the replay reads never meet on one
+macro, so neither waits. A slot jump can bring them together, and the read
+then wins. The word that is not written belongs to the frame of the jump,
+which no replay uses. The estimator holds its request until the grant. A
+sample that is still in the staging registers is returned from them, so a
+read always returns the sample as written. A replay starts only when its
+first frame is still in the buffer, and otherwise the burst is dropped and
+counted in COUNT_DROP_AGE.
 
 8.4 Tracking macros
 -------------------
 
-The tracking state of each carrier (equalizer taps, delay line and burst
-fields) is held in five one-read one-write macros. Each symbol reads its
-carrier's word once on entry and writes it once at the merge stage. Symbols
+The equalizer state of each carrier is held in five one-read one-write
+macros at the carrier's address. Tap k lies in macro k modulo 3 and
+delay-line entry k in macro 3 + (k modulo 2), so that all five macros hold
+state at every EQ_TAPS. No burst fields are stored in them, because the
+record, the symbol number and the last flag travel with each symbol.
+
+Each symbol reads all five macros once on entry, writes the delay line three
+cycles later and writes the merged taps at the end of its pass. Symbols
 arrive at most every second cycle, so each port is used in at most half of
 the cycles. A read of the address written in the same cycle returns the old
-word. On an 8-slot carrier the next symbol is read before the previous one is
-written, and the merge stage then applies its update on top of the word
-written for the same carrier, so no update is lost. The LMS update from symbol
-n applies from symbol n + 2 on an 8-slot carrier and from symbol n + 1 on
-the other sizes.
+word, and a write in the read cycle or the next one is forwarded into the
+read data. Written taps are also forwarded to every symbol of the carrier
+that is still on its way to the merge, so no update is lost. The state
+updates of symbol n are therefore used as given in the following table.
 
-8.5 Estimate queue and records
-------------------------------
+=============  ============================  ====================================
+Update         8-slot carrier                1, 2 and 4-slot carriers
+=============  ============================  ====================================
+LMS taps       from symbol n + 1             from symbol n + 1
+Delay line     from symbol n + 1             from symbol n + 1
+Rotation       from symbol n + 2             from symbol n + 1
+=============  ============================  ====================================
+
+The rotation is held in flip-flops, not in the macros, and an 8-slot
+carrier's next symbol arrives before the rotation of symbol n is written.
+
+8.5 Estimate queue and waiting lists
+------------------------------------
 
 The estimate jobs are served in arrival order, one started every 256 cycles.
+A detection holds off further detection on its carrier while its burst is on
+air, until the carrier's sample index passes n_peak + 2 L + 48 for a data
+length L. A later burst of the carrier is detected as usual. After its
+estimate it waits in its carrier's list and is replayed once the replay
+ahead of it has ended. If its first replay frame has left the buffer by then,
+it is dropped and counted in COUNT_DROP_AGE. Bursts sent back to back without
+a preamble make each replay lag grow, until one of them is dropped in this
+way.
+
 A detection with no free burst record is dropped and counted in
-COUNT_DROP_RECORD, and detection on its carrier is held off until its burst
-ends. A new burst's replay starts no earlier than the end of the carrier's
-previous replay.
+COUNT_DROP_RECORD, and it holds off detection on its carrier in the same way.
+The 32 records are shared by all carriers, and a burst holds its record from
+detection until its first data symbol is output or it is dropped.
 
 9 Fabric pass-through
 =====================

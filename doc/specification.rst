@@ -66,15 +66,16 @@ A burst passes through the block in six steps.
    reaches the threshold at a local maximum, u_ingress allocates a burst
    record, stores the UW position, the timing statistic and the carrier's
    configuration generation in it, and queues an estimate job. Further
-   detection on that carrier is held off until the burst ends.
+   detection on that carrier is held off while the burst is on air.
 3. Estimation. u_freq takes the jobs in arrival order, one every 256 cycles.
    It reads the 24 UW samples from the buffer and returns the fractional
    delay, the frequency offset and the phase of the burst into its record.
-4. Replay. u_ingress checks that the first frame the replay needs is still in
-   the buffer and that the generation is unchanged, and otherwise drops the
-   burst and counts it. The replay then runs a fixed number of frames behind
-   the input, reading slot s of the old frame in the cycle in which slot s of
-   the new frame arrives.
+4. Replay. An estimated burst waits in its carrier's list until the replay
+   ahead of it has ended. u_ingress then checks that the first frame the
+   replay needs is still in the buffer and that the generation is unchanged,
+   and otherwise drops the burst and counts it. The replay runs a fixed
+   number of frames behind the input, reading slot s of the old frame in the
+   cycle in which slot s of the new frame arrives.
 5. Symbol release. u_farrow forms one interpolant a symbol and holds it until
    the release position of its carrier, so that symbols reach the back end
    at most every second cycle.
@@ -111,7 +112,7 @@ table.
 ==================  =======  ===============================================================
 Parameter           Value    Note
 ==================  =======  ===============================================================
-EQ_TAPS             4        Equalizer taps, 3 to 5, set after the first synthesis
+EQ_TAPS             3        Equalizer taps, 3 to 5, set by the size rule (section 7.1)
 SLOTS, CARRIERS     32       Slots a frame, carriers a sub-band
 RECORDS             32       Burst records
 UW_SYMBOLS          24       UW length in symbols
@@ -122,8 +123,9 @@ STAT_BITS           23       Timing statistic sums, I and Q
 SYMBOL_BITS         10       Interpolant and tracked symbol, I and Q
 ==================  =======  ===============================================================
 
-EQ_TAPS is the parameter that moves the size most, by about 3,000 cells a
-tap. It changes neither the throughput nor the number of macros.
+EQ_TAPS is the parameter that moves the size most, by about 3,000 cells and
+444 flip-flops a tap. It changes neither the throughput nor the number of
+macros.
 
 1.5 Units
 ---------
@@ -135,7 +137,8 @@ listed in the following table in data-flow order.
 Instance   Module               Function                                                        Macros
 =========  ===================  ==============================================================  =====================
 u_ingress  ingress              Input register, carrier map, buffer writes and reads, burst     8 x fakeram_256x64
-                                records, estimate queue, replay, drop counters
+                                records, detection hold-off, estimate queue, waiting lists,
+                                replay, drop counters
 u_corr     uw_correlator        Transposed UW partial sums per carrier and sample phase,        9 x fakeregfile_64x64
                                 peak metric and threshold
 u_timing   timing_estimator     Squared-magnitude timing statistic per carrier                  1 x fakeregfile_32x46
@@ -174,11 +177,17 @@ clk_fab     1.111 ns  north edge, by fab_in  Fabric pass-through only
 
 The chip's clock generator divides clk_core by two to make clk_cfg and
 delivers it on its own pin, with its rising edges on every other rising edge
-of clk_core. The constraints
-declare clk_cfg as generated from clk_core, so paths between the two domains
-are timed as synchronous and have no synchronizer. The clk_cfg edge may
-arrive at its pin from 0 to 50 ps after the clk_core edge at its pin, and the
-constraints apply this window as source latency of clk_cfg, early and late.
+of clk_core. The clk_cfg edge may arrive at its pin from 0 to 50 ps after
+the clk_core edge at its pin.
+
+The constraints (constraints/func.sdc) declare clk_cfg as a clock on its own
+pin with twice the period of clk_core and its first edge at time 0, so the
+paths between the two domains are timed as synchronous and have no
+synchronizer. The pin window is applied as source latency of clk_cfg, 0 ps
+early and 50 ps late. clk_cfg is not declared as a clock generated from
+clk_core, because the sign-off tool rejects a source latency on a generated
+clock. The sign-off configuration (signoff/wasaga_demod.toml) lists the two
+clocks as related (related_clocks), because they come from one source.
 Inside the block the clk_cfg tree is padded at its root until its mean
 register arrival lies within 30 ps of that of clk_core.
 
@@ -227,9 +236,10 @@ following table.
 Reset       Effect inside the block
 ==========  ============================================================================
 rst_core_n  Every core register is cleared, including the burst records, the estimate
-            queue, the busy status and the counters. The correlator warm-up and the
-            first update of each timing statistic start again after the release. The
-            configuration registers keep their values.
+            queue, the waiting lists, the hold-off, the busy status and the counters.
+            The correlator warm-up and the first update of each timing statistic
+            start again after the release. The configuration registers keep their
+            values.
 rst_cfg_n   The u_cfg registers return to their reset values. The core sees every
             carrier disabled from the next clk_core cycle and handles each carrier that
             was enabled as disabled. Other core state is kept.
@@ -315,6 +325,7 @@ chn\_ pin sample to tick and live\_         1        Input register in u_ingress
 live sample to detect pulse                8        LIVE_TO_DETECT, reports the peak sample
 live sample to updated statistic           8        Same cycle as a detect of the same sample
 detect pulse to carrier_busy high          2
+detect pulse to detect_hold high           2
 job_valid to est_valid                     255      JOB_TO_ESTIMATE
 job start to job start                     256      JOB_PERIOD, while jobs wait
 est_read_grant to est_read_valid           4        Samples return in grant order
@@ -421,32 +432,40 @@ writes the term alone.
 4.5 Tracking state
 ------------------
 
-Each carrier has one 230-bit word across the five tracking macros. The
-equalizer taps take macros 0 to 2 (a 138-bit tap word) and the delay line
-macros 3 and 4 (a 92-bit line word), because the line is written back six
-cycles before the taps. The fields are given in the following table, with
+The equalizer state of a carrier lies at the carrier's address in the five
+tracking macros. The taps are held in macros 0 to 2 and the delay line in
+macros 3 and 4, because the line is written back six cycles before the
+taps. Tap k is placed in macro k modulo 3 from bit 20 (k div 3), and
+delay-line entry k (the symbol k + 1 back) in macro 3 + (k modulo 2) from
+bit 16 (k div 2), each with I in its lower half and Q in its upper half.
+Spreading the fields in this way keeps all five macros in use at every
+EQ_TAPS. The bits used in each macro are given in the following table, with
 EQ_TAPS written T.
 
-======================  ======  ==========================  =======  =======  =======
-Field                   Macros  Width                       T = 3    T = 4    T = 5
-======================  ======  ==========================  =======  =======  =======
-Equalizer taps          0 to 2  10-bit I and Q, T taps      60       80       100
-Equalizer delay line    3, 4    8-bit I and Q, T - 1        32       48       64
-======================  ======  ==========================  =======  =======  =======
+=====  ====================================  =======  =======  =======
+Macro  Contents                              T = 3    T = 4    T = 5
+=====  ====================================  =======  =======  =======
+0      taps 0 and 3, 10-bit I and Q          20       40       40
+1      taps 1 and 4                          20       20       40
+2      tap 2                                 20       20       20
+3      delay-line entries 0 and 2, 8-bit     16       32       32
+       I and Q
+4      delay-line entries 1 and 3            16       16       32
+=====  ====================================  =======  =======  =======
 
-Every size fits, and no burst fields are stored, because the record, the
-symbol number and the last flag travel with each symbol. The tracking
-chapter gives the bit positions. A symbol reads its carrier's word once on
-entry and writes each part once. A symbol that arrives before the write of
-the carrier's previous symbol takes the written word through forwarding, so
-no update is lost.
+Every size fits the 46-bit word, and no burst fields are stored, because the
+record, the symbol number and the last flag travel with each symbol. A
+symbol reads its carrier's words once on entry and writes the delay line and
+the taps once each. A symbol that arrives before the write of the carrier's
+previous symbol takes the written word through forwarding, so no update is
+lost.
 
 4.6 Flip-flop state
 -------------------
 
-The state that must close its update within a symbol or a sample, and the
-burst records, are held in flip-flops rather than in macros. They are listed
-in the following table.
+The per-carrier state that is read or updated with every sample or symbol,
+and the burst records, are held in flip-flops rather than in macros. They
+are listed in the following table.
 
 ========================================  =================  ============
 State                                     Bits               Flip-flops
@@ -455,9 +474,10 @@ NCO phase, loop integrator, next sine     14 + 18 + 16,      1,536
 and cosine                                32 carriers
 Farrow history, three 16-bit samples      48, 32 carriers    1,536
 Symbol holding registers                  20, 32 carriers    640
+Farrow burst timing, sign and fraction    9, 32 carriers     288
 Timing statistic previous samples         12, 32 carriers    384
 Burst records                             64, 32 records     2,048
-Total                                                        6,144
+Total                                                        6,432
 ========================================  =================  ============
 
 The phase loop is kept out of the macros so that no macro read latency lies
@@ -651,38 +671,63 @@ Core at 1.6 to 1, long side east-west                        228 x 143 um
 ===========================================================  ===============
 
 This planned core of 228 x 143 um is used for the budgets of sections 8 and
-9. The outline computed from the first synthesis and frozen with the RTL is
-given in the floorplan chapter (doc/floorplan.rst), and it replaces the
+9. The flow computes the outline from each synthesis of the block, as the
+floorplan chapter (doc/floorplan.rst) gives, and that outline replaces the
 planned one.
 
 7.3 Unit syntheses
 ------------------
 
-The unit chapters give the figures of the units synthesized alone, listed in
-the following table against the plan. They are estimates until the block's
-synthesis replaces them.
+Five units were synthesized alone, each at the slow corner with the 1.1025
+late derate, and their chapters give the results. They are listed in the
+following table against the plan.
 
 =========  ============  ============  ==============  ==============
 Unit       Planned       Planned       Synthesized     Synthesized
            cells         registers     cells           registers
 =========  ============  ============  ==============  ==============
-u_ingress  13,000        4,100         24,074          6,137
+u_ingress  13,000        4,100         36,639          8,312
 u_corr     7,000         1,300         7,780           2,066
 u_timing   2,500         600           2,630           757
 u_farrow   7,000         2,600         11,617          3,487
 u_freq     7,000         900           5,309           952
-Sum        36,500        9,500         51,410          13,399
+Sum        36,500        9,500         63,975          15,574
 =========  ============  ============  ==============  ==============
 
-These five units alone exceed the plan's 50,000 cells. The tracking chapter
-estimates 4,030 registers at EQ_TAPS = 4, u_egress has 160, u_cfg 608 and
-u_fab 514. With the other units at their planned cell counts the block comes
-to about 69,000 cells and 18,700 registers, about 66,000 cells at
-EQ_TAPS = 3. By the rule of section 7.1 EQ_TAPS is then 3. The same area
-derivation as section 7.2 gives a core of about 37,800 um2, or about
-246 x 154 um at 1.6 to 1.
+These five units alone exceed the plan's 50,000 cells. The u_ingress figures
+are those of the unit with its waiting lists and the on-air hold-off. The
+u_farrow run predates the burst timing registers, which add 288 flip-flops.
+The other units were not synthesized alone. The tracking chapter estimates
+3,586 flip-flops at EQ_TAPS = 3, and u_egress has 160, u_cfg 608 and u_fab
+514.
 
-7.4 Cells added after synthesis
+7.4 Block synthesis
+-------------------
+
+The first synthesis of the whole block was made at EQ_TAPS = 4, before the
+waiting lists and the on-air hold-off were added to u_ingress and the burst
+timing registers to u_farrow. Its figures and the outline that the flow
+derived from them are given in the following table, from the floorplan
+chapter.
+
+==============================  =====================================
+Figure                          Value
+==============================  =====================================
+Cells                           103,624
+Flip-flops                      21,238
+Clock gates                     92
+Core at 50 % utilization        281.0 x 175.5 um
+==============================  =====================================
+
+The count is about twice the 50,000 cells of the rule of section 7.1, and
+one tap moves it by about 3 %, so EQ_TAPS is set to 3, the smallest value
+allowed. The RTL has changed since that run. EQ_TAPS = 3 removes about
+3,000 cells and 444 flip-flops, the u_ingress unit synthesis has grown from
+24,074 cells and 6,137 registers to the figures of section 7.3, and u_farrow
+has 288 more flip-flops. The figures and the outline of this section are
+therefore replaced by the next synthesis of the block.
+
+7.5 Cells added after synthesis
 -------------------------------
 
 Synthesis does not count the cells that the clock tree and the hold repair
@@ -691,14 +736,15 @@ add. They are estimated in the following table.
 =========================================================  ===========
 Item                                                       Cells
 =========================================================  ===========
-Clock tree, clk_core (section 8.5)                         about 550
+Clock tree, clk_core (section 8.5), ICGx4 gates            about 550
+Stage below the gates, ICGx1 gates                         about 110
 Clock trees, clk_cfg and clk_fab                           about 60
 Hold cells on macro inputs, 1,642 timed pins, one each     about 1,640
 Hold cells on short clk_cfg to clk_core paths              a few hundred
 =========================================================  ===========
 
-About 2,500 cells must therefore be added to the synthesized count when it
-is compared with 50,000.
+About 2,500 cells, or 2,600 with ICGx1 gates, must therefore be added to the
+synthesized count when it is compared with 50,000.
 
 8 Floorplan and clock structure
 ===============================
@@ -786,11 +832,14 @@ and buffers. Macro clock pins hang on the same tree as the registers, each
 from a leaf buffer of its own, because one macro clock pin (25 fF) loads a
 leaf buffer as much as 54 register clock pins.
 
-The clock gate cell must drive four leaf buffers within the 45 ps limit, so
-the gate is ICGx4 (42 ps at 12.3 fF). ICGx1 reaches 45 ps at 3.5 fF, which
-is a single buffer input, and would add one stage under every gate. A gate
-drives at most four leaf buffers, about 120 registers, so a larger group is
-split over several gates.
+The budget below takes a gate cell that drives four leaf buffers within the
+45 ps limit, which ICGx4 does (42 ps at 12.3 fF). The clock_gate wrapper in
+the RTL instantiates ICGx1_ASAP7_75t_L, which reaches 45 ps at 3.5 fF, a
+single buffer input. With it the tree builder must place one buffer below
+every gate, and a matching stage on every free branch. The choice of gate
+cell is open (review finding R12), and section 8.5 gives the cost of each.
+A gate serves at most four leaf buffers, about 120 registers, so a larger
+group is split over several gates.
 
 No trunk segment at single width is longer than 100 um. The root buffer
 drives the spine to a pair of spine buffers at x = 0.44 W (100 um), and the
@@ -814,7 +863,8 @@ and input transition of each stage. Wire delays are Elmore delays from the
 layer resistance and capacitance of the kit (M6 and M7 about 12 ohm/um and
 0.16 fF/um, M2 and M3 about 41 ohm/um and 0.17 fF/um) with the via stack at
 each end. Cells are derated by 1.1025 and wires by 1.05. The chip delivers
-the clock at the pin with a 30 ps transition.
+the clock at the pin with a 30 ps transition. The gate cell is taken as
+ICGx4.
 
 =============  =======  ==============  ======  ======  ======  ========  ==========  ==========
 Stage          Cell     Wire            Load    Cell    Wire    Derated   Cumulative  Transition
@@ -831,22 +881,33 @@ Leaf net       ..       28 um, M2, M3   ..      ..      3 ps    3 ps      317 ps
 A leaf buffer drives 30 register clock pins (13.9 fF) and its net. A macro
 clock pin has a BUFx24 leaf of its own and arrives at 332 ps. The insertion
 delay of clk_core is therefore budgeted at 332 ps against the 350 ps limit.
-With ICGx1 as the gate cell the extra stage below every gate brings the same
-path to 340 ps for registers and 349 ps for macros. The trunk transitions of
-44 and 45 ps rest on Elmore delays, which overstate a distributed wire, and
-the sign-off transition check on the routed trunk decides.
+The trunk transitions of 44 and 45 ps rest on Elmore delays, which overstate
+a distributed wire, and the sign-off transition check on the routed trunk
+decides.
 
-For the outline projected in section 7.3 (about 246 x 154 um) the same tree
-gives 327 ps to a register and 342 ps to a macro clock pin, and its root and
-spine segments of 108 um reach 49 ps. Those two segments are then routed at
-double width, which halves their resistance.
+The ICGx1 gate of the RTL adds a stage below every gate and on every free
+branch. That stage costs 23 ps to a register and 17 ps to a macro clock pin,
+which brings the same paths to 340 ps and 349 ps, 1 ps inside the limit on
+the planned outline.
+
+The budget grows with the outline. For a core of about 246 x 154 um the tree
+with ICGx4 gives 327 ps to a register and 342 ps to a macro clock pin, and
+its root and spine segments of 108 um reach 49 ps unless they are routed at
+double width, which halves their resistance. With ICGx1 the same core comes
+to about 350 ps to a register, at the limit, and 359 ps to a macro clock
+pin, over it. The outline of the first block synthesis (281.0 x 175.5 um) is
+larger still, with root and spine segments of about 124 um, and the budget
+has not been derived for it. With ICGx1 the limit is not expected to hold
+there, and ICGx4 in clock_gate is the alternative. The clock report of the
+routed layout decides.
 
 The tree has about 445 leaf buffers (about 407 for registers and 38 for
 macro clock pins), 111 gates or matching buffers, 16 taps, 4 ribs, 2 spine
-buffers and the root buffer. Its trunk wire is estimated at 4,250 um (root
-and spine 270 um, ribs 410 um, tap nets 1,340 um and gate nets 2,220 um). The
-5 % that may lie below M6 is thus about 210 um, which must cover the
-lower-layer stubs at the 710 trunk pins.
+buffers and the root buffer. With ICGx1 gates about 111 buffers are added
+below the gates and on the free branches. Its trunk wire is estimated at
+4,250 um (root and spine 270 um, ribs 410 um, tap nets 1,340 um and gate
+nets 2,220 um). The 5 % that may lie below M6 is thus about 210 um, which
+must cover the lower-layer stubs at the 710 trunk pins.
 
 8.6 Clock skew budget
 ---------------------
@@ -937,14 +998,15 @@ result is held against the 1.0 % share.
 ========================
 
 There are 16 scan chains, balanced within each domain, as given in the
-following table.
+following table. The chain lengths are those of the placed run of the
+floorplan chapter, made from the first block synthesis.
 
 ==========  ======  =================  =====================
 Domain      Chains  Scan ports         Registers a chain
 ==========  ======  =================  =====================
-clk_core    14      scan_in[13:0]      about 870
-clk_cfg     1       scan_in[14]        about 610
-clk_fab     1       scan_in[15]        about 520
+clk_core    14      scan_in[13:0]      1,436 or 1,437
+clk_cfg     1       scan_in[14]        608
+clk_fab     1       scan_in[15]        514
 ==========  ======  =================  =====================
 
 Scan flip-flops are swapped in after the floorplan and stitched by location
@@ -987,15 +1049,19 @@ Many UWs end in one frame          Jobs start every 256 cycles (8 frames). A bur
                                    starts is dropped and counted (COUNT_DROP_AGE). Of 32
                                    one-slot bursts 25 are served, or 24 at some phases of
                                    the job counter.
-Next burst on a busy carrier       A carrier holds one burst from detection to the end of       ingress, 5.1
-                                   its replay. A burst whose UW ends before then is not
-                                   detected and not counted.
+Next burst of a carrier            Detection is held off while the previous burst is on air.    ingress, 5.1,
+                                   A later burst waits in its carrier's list behind the         6.1, 7.2
+                                   replay ahead of it. Bursts sent back to back without a
+                                   preamble make the replay lag grow until one is dropped
+                                   for age (COUNT_DROP_AGE).
 No free burst record               The detection is dropped and counted                         ingress, 5.1
-                                   (COUNT_DROP_RECORD).
+                                   (COUNT_DROP_RECORD), and detection on its carrier is held
+                                   off while the burst is on air.
 Disable or generation change       A queued or waiting burst is removed and counted             ingress, 8
                                    (COUNT_DROP_CONFIG), an estimating one is dropped when its
                                    estimate returns, and a running replay ends with
-                                   replay_abort at its next sample.
+                                   replay_abort at its next sample. Detection on the carrier
+                                   is ignored until those bursts are gone.
 Disable during a replay            The last interpolant carries dec_last. A burst with no       farrow, 6
                                    data symbol yet gives no output.                             egress, 4
 Map write touching a busy or       Refused, STATUS.map_refused set, response OKAY.              cfg, 2
@@ -1038,6 +1104,10 @@ cover what the command does not measure:
 * the SLVT share of the cells,
 * the floorplan check of utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers.
+
+So far the layout has been taken to a placed and scan-stitched database
+(floorplan chapter). Routing, the clock and trunk reports and sign-off have
+not been run.
 
 .. include:: spec/ingress.rst
 

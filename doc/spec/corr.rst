@@ -142,7 +142,7 @@ Cycle  Work                                                                 Regi
 4      macro write, magnitudes of the completed sum                         41
 5      metric, carrier history read                                         46
 6      threshold and local maximum compares, carrier history written        31
-7      detect_hold sampled, detect outputs registered                      31
+7      detect_hold sampled, detect outputs registered                       31
 8      detect_valid high
 =====  ===================================================================  =================
 

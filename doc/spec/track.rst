@@ -244,20 +244,23 @@ takes precedence over a loop write to the same carrier in the same cycle.
 6.1 Word map
 ------------
 
-The taps occupy macros 0 to 2 and the delay line macros 3 and 4, laid out as
-in the following table. Bits above the fields are written as zero.
+The taps occupy macros 0 to 2 and the delay line macros 3 and 4. Tap k is
+placed in macro k mod 3 and delay-line entry k in macro 3 + (k mod 2), so
+that every one of the five macros holds state at each EQ_TAPS from 3 to 5.
+The layout is given in the following table. Bits above the fields are
+written as zero.
 
-===========  ============================  ===============================================
-Macros       Word                          Field
-===========  ============================  ===============================================
-0 to 2       bits 46m to 46m + 45 of the   tap k: I in bits 20k to 20k + 9, Q in
-             138-bit tap word              20k + 10 to 20k + 19, k = 0 to EQ_TAPS - 1
-3 and 4      bits 46m to 46m + 45 of the   entry k (the symbol k + 1 back): I in bits
-             92-bit line word              16k to 16k + 7, Q in 16k + 8 to 16k + 15,
-                                           k = 0 to EQ_TAPS - 2
-===========  ============================  ===============================================
+===========  ===============================================================
+Macro        Field
+===========  ===============================================================
+0 to 2       tap k with k mod 3 = m: I in bits 20j to 20j + 9 and Q in
+             20j + 10 to 20j + 19 of macro m, where j = k div 3
+3 and 4      delay-line entry k (the symbol k + 1 back) with k mod 2 = m - 3:
+             I in bits 16j to 16j + 7 and Q in 16j + 8 to 16j + 15 of
+             macro m, where j = k div 2
+===========  ===============================================================
 
-The tap word uses 60, 80 or 100 bits and the line word 32, 48 or 64 bits at
+The taps use 60, 80 or 100 bits and the delay line 32, 48 or 64 bits at
 EQ_TAPS = 3, 4 or 5. The record, index and last flag travel with each symbol,
 so no burst fields are stored.
 
