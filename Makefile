@@ -22,6 +22,7 @@ LOGS   := $(BUILD)/logs
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/scan.mk
 
 .PHONY: all grade synth floorplan place floorplan-check early equivalence ci-flow picture clean FORCE
 .DELETE_ON_ERROR:
