@@ -24,7 +24,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: all grade synth floorplan place floorplan-check early equivalence ci-flow picture clean FORCE
+.PHONY: all grade synth floorplan place floorplan-check early equivalence ci-flow ci picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -151,6 +151,15 @@ ci-flow: place
 	$(MAKE) --no-print-directory floorplan-check
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equivalence
+
+# The test of every landing: locked limits, design and testbench checks,
+# then the flow through placement with its checks
+CI_CHECKS ?= lock,design,bench
+
+ci:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 4 --out build/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
 
 # ============================================================================
 # Picture
