@@ -33,6 +33,7 @@ interface.rst               Ports, registers and transfer timing
 floorplan.rst               Outline from synthesis, regions, macros, pins, supply grid and
                             scan chains
 verification.rst            Testbench runs and their checks
+scan_check.rst              Shift simulation through every scan chain
 integration.rst             Notes for placing the block in the chip
 design_review.rst           Review findings and the runs that cover them
 layout_placed.png           Picture of the placed layout, drawn by make picture

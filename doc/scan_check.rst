@@ -4,11 +4,12 @@
    Shift simulation of the scan chains
    ============================================================================
 
-2 Scan shift check
-==================
+==================================
+Wasaga-DEMOD scan shift check
+==================================
 
-2.1 Design
-----------
+1 Design
+========
 
 The scan shift check simulates a stitched gate-level netlist in shift mode
 and flushes a pattern through all 16 chains at once. It runs in two steps.
@@ -43,8 +44,8 @@ change 20 ps after the clock edge. Every gate, buffer and clock gate has zero
 delay, so this keeps a stage on a deeper or gated clock from taking its
 neighbour's new value.
 
-2.2 Chain trace
----------------
+2 Chain trace
+=============
 
 The trace starts at scan_in[c] and follows each net through buffers and
 inverters to the SI pin of the next scan flip-flop, then on from its QN,
@@ -63,8 +64,8 @@ The trace fails on any of the following:
 - a chain report that does not list exactly the chains of the scan_in bus
 - a scan flip-flop that is in no chain
 
-2.3 Pattern and rule
---------------------
+3 Pattern and rule
+==================
 
 F is the length of the longest chain, and the run has 2F + 32 shifts. The
 bit shifted into scan_in[c] is given in the following table.
@@ -86,8 +87,8 @@ which always covers the whole 0011 segment and the walking one. Any
 mismatch fails the chain. The bench then ends with an error, and otherwise
 prints the line PASS scan shift.
 
-2.4 Running
------------
+4 Running
+=========
 
 The check is run from the project root with
 
@@ -113,8 +114,8 @@ makes the trace fail. The check fails when a file or cell model is missing,
 when the trace cannot read a line of the report or netlist, when the run
 times out, and when the log lacks the PASS line.
 
-2.5 Results
------------
+5 Results
+=========
 
 The check passed on the placed netlist and on a netlist written from the
 clock tree stage's DEF of the same run, which adds clock buffers and cloned
@@ -160,8 +161,8 @@ Inverter added on a link of chain 14           Trace finds chain 14 inverted, an
 Polarity of chain 15 flipped in the header     Chain 15 fails with all 2,329 bits wrong.
 =============================================  ============================================
 
-2.6 Not covered
----------------
+6 Not covered
+=============
 
 The check covers shifting alone. No ATPG patterns are generated or run, and
 no capture cycle is simulated, so the D paths, the functional enables of
