@@ -90,6 +90,8 @@
       "+test=delays",
       "+test=frequency",
       "+test=simultaneous",
+      "+test=back_to_back",
+      "+test=queue_order",
       "+test=reconfigure",
       "+test=reset_core",
       "+test=reset_cfg",

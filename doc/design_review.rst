@@ -189,8 +189,8 @@ run that covers it.
        (detect_hold), and a later burst of the carrier waits in the
        carrier's list behind the replay ahead of it, as the ingress chapter
        gives (sections 5.1 and 6.1).
-     - workload run (two 8-slot bursts 80 symbols apart). No run sends a
-       burst inside the guard time.
+     - back_to_back run (8-slot and 1-slot bursts queued behind the running
+       replay, and a 1-slot chain without preamble that ends in an age drop)
    * - R15
      - A gap in chn_valid stops the release positions while the replay
        samples already read keep their fixed latency, so two carriers can

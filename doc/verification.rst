@@ -87,6 +87,21 @@ frequency       6,600  Four 8-slot carriers at full load with frequency offsets 
 simultaneous   16,600  32 one-slot carriers. Six bursts are served first, then 26 UWs   R3, R6
                        end in one frame. The bursts that are served match the model,
                        and the rest are dropped and counted in COUNT_DROP_AGE.
+back_to_back   27,000  Bursts sent back to back, so that each UW ends while the         R14
+                       carrier's previous burst is still replayed. An 8-slot carrier
+                       on lane 2 sends three after the 32-symbol preamble, five jobs
+                       behind, and another carrier's estimate arrives while the
+                       second waits. After a backlog of 23 jobs a 1-slot carrier sends
+                       two after the preamble, and another sends a chain without
+                       preamble whose lag grows from 249 frames by 3 a burst, until
+                       the burst at 258 is dropped for age. One more burst follows the
+                       drop. Carriers 25 and 26 are disabled while their second burst
+                       waits, which cuts the replay and removes the waiting burst.
+                       Slots 8 and 24 then pass to a 2-slot carrier whose peak is on
+                       lane 1.
+queue_order    11,300  Fifteen 1-slot bursts take records 0 to 14. Two more arrive      none
+                       between the release of records 0 and 1, take records 0 and 15,
+                       and are queued behind the rest in arrival order.
 reconfigure     9,400  A disable with a job queued, then a resize to 4 slots. A         R7
                        disable with the estimate running, then a resize refused
                        because the carrier is busy. Three replays cut short by a
@@ -96,8 +111,9 @@ reconfigure     9,400  A disable with a job queued, then a resize to 4 slots. A 
                        change on an enabled carrier), with STATUS.map_refused read,
                        cleared and read again.
 reset_core      7,800  rst_core_n during a replay (at 0.3 of a period) and while one    R8
-                       estimate runs and another waits (at 0.8). A burst starts with
-                       the first sample taken after each release. AXI reads continue
+                       estimate runs and another waits (at 0.8). The two symbols that
+                       leave before the first reset stand. A burst starts with the
+                       first sample taken after each release. AXI reads continue
                        during the reset, and the counters read 0 after it.
 reset_cfg       8,000  rst_cfg_n while a write waits for its handshake (pin falling     R8
                        before an even edge) and while a read waits (before an odd
@@ -105,10 +121,14 @@ reset_cfg       8,000  rst_cfg_n while a write waits for its handshake (pin fall
                        release latency, and the carriers are enabled again.
 reset_fab       3,800  rst_fab_n for 3, 8 and 20 cycles at three phases, with fabric    R8
                        traffic and an 8-slot carrier running.
-stream          6,400  Register reset values, SLVERR on unmapped addresses, byte        none
+stream          9,000  Register reset values, SLVERR on unmapped addresses, byte        none
                        strobes, response backpressure, gaps of 1 to 5 cycles in
                        chn_valid during bursts and replays, and three slot jumps
-                       (forward, backward, and one inside a burst).
+                       (forward, backward, and one inside a burst). Two writes offer
+                       the address or the data channel first. An 8-slot burst at
+                       amplitude 80 clips at the input. Three bursts at amplitude 10
+                       are found with THRESHOLD at 90, and their timing statistic
+                       needs a normalizing shift below 4.
 =============  ======  ===============================================================  ==========
 
 The fabric pass-through carries traffic and is checked in every run. The
@@ -134,9 +154,10 @@ Output rate                dec_valid is never high in two consecutive cycles (a 
 Registers at the end       After the drain every register that the model reports is read over AXI
                            and compared in all 32 bits, and an unmapped read answers 0 with SLVERR.
 Configuration transfers    Each write or read is accepted at exactly its stated edge, address and data
-                           at the same edge. The response comes one clk_cfg cycle later, stays valid
-                           until taken, and carries the stated code. Reads compare the data under a
-                           mask.
+                           at the same edge unless one is offered first. A channel offered first is
+                           accepted first, and its ready stays low until the write commits. The
+                           response comes one clk_cfg cycle later, stays valid until taken, and
+                           carries the stated code. Reads compare the data under a mask.
 Reset of clk_cfg           While fewer than three clk_cfg edges have seen rst_cfg_n high, and from the
                            moment the pin falls, cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and
                            cfg_rvalid are low.
@@ -205,8 +226,10 @@ table.
 ====  ==========  ============================================================================
 Kind  Event       Fields
 ====  ==========  ============================================================================
-1     write       Address, data and byte strobes (mask) accepted at the edge. The write valids
-                  rise after edge minus lead, so a lead above 2 holds the write across a reset.
+1     write       Address, data and byte strobes (mask bits 3 to 0) accepted at the edge. The
+                  write valids rise after edge minus lead, so a lead above 2 holds the write
+                  across a reset. Mask bits 5 and 4 at 1 or 2 offer the address or the data
+                  channel alone after edge minus lead, and the other one after edge minus 2.
                   Response code and the clk_cfg cycles that cfg_bready stays low.
 2     read        Address accepted at the edge, expected data under the mask, response code,
                   and the clk_cfg cycles that cfg_rready stays low. Not passed to the model.
@@ -257,11 +280,102 @@ delays         Every burst is served, an 8-slot header leaves before the first 1
                in samples, modulo one sample) within 1/8 sample
 frequency      Both bursts of every carrier are served
 simultaneous   All 32 UWs are detected, 1 to 4 bursts are dropped for age and the rest are served
+back_to_back   Every burst is detected. At least nine bursts whose UW ends during the carrier's
+               previous replay have their estimate before that replay ends. The lags along the
+               chain grow by exactly 3 frames, and only the last one exceeds 255 and is dropped
+               for age. The disables remove exactly the waiting bursts of carriers 25 and 26, and
+               the 2-slot peak is on lane 1
+queue_order    Every burst is served, the two late bursts take records 0 and 15, and their
+               estimates come in arrival order
 reconfigure    At least two bursts are dropped for configuration, STATUS.map_refused is set at
                the end, carriers 0, 1, 2, 3 and 5 give 3, 2, 1, 1 and 1 bursts, and those of
                carriers 0 and 5 are each closed by dec_last
 reset_core     Carrier 0 gives at least 3 bursts and carrier 1 at least 1
 reset_cfg      Carrier 0 gives at least 2 bursts and carrier 1 at least 1
 reset_fab      All three bursts are served
-stream         Three slot jumps are counted, and carriers 0 and 2 give at least 2 bursts each
+stream         Three slot jumps are counted, and carriers 0, 1 and 2 give 3, 1 and 3 bursts
 =============  ==================================================================================
+
+1.8 Coverage and mutants
+------------------------
+
+Line and branch coverage and the mutant check are taken over all runs
+together with
+
+.. code-block:: sh
+
+   signoff run signoff/wasaga_demod.toml --only coverage,mutants -j 3
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic, and a mutant counts as caught when a run fails or hangs. The bars are
+26 of 30 and 14 of 20, and 90 % of the lines and of the branches. The
+results of the rounds are given in the following table. Each round after
+the first added stimulus or checks for the survivors and uncovered points of
+the round before. Round 3 counts without the excluded points given below.
+
+=====  =====  ============  ============  ==============  ====================================
+Round  Runs   All mutants   Control       Lines           Branches
+=====  =====  ============  ============  ==============  ====================================
+1      10     26 of 30      16 of 20      1,974 of 1,991  768 of 784
+2      11     28 of 30      19 of 20      1,983 of 1,991  772 of 784
+3      11     28 of 30      19 of 20      1,983 of 1,989  773 of 777
+=====  =====  ============  ============  ==============  ====================================
+
+Most drawn mutants act on one carrier or one record of an unrolled loop, so
+each survivor of round 1 was answered on that carrier or record. The
+survivors and the stimulus that catches them are listed in the following
+table.
+
+======  ===================================================  =================================================
+Mutant  Change                                               Caught by
+======  ===================================================  =================================================
+14      Record 15 also taken as oldest when record 0 is      queue_order (records 0 and 15 queued together,
+        queued before it                                     record 0 first)
+21      Statistic shift of u_normalize held at 4 or more     stream (weak bursts, whose header timing changes)
+91      Hold-off end of carrier 26 taken from every          back_to_back (carrier 26 sends a second burst
+        detection                                            while later detections end further on)
+93      Head lane of carrier 8 reloaded from the refill      back_to_back (2-slot carrier 8 with its peak
+        record in every cycle                                on lane 1)
+102     removal_waiting of carrier 25 inverted               back_to_back (waiting bursts of carriers 25 and
+                                                             26 removed by a disable)
+======  ===================================================  =================================================
+
+Three mutants survive every round because no input can show them. They are
+listed in the following table.
+
+======  ===================================================  =================================================
+Mutant  Change                                               Reason
+======  ===================================================  =================================================
+3       The entry write of loop_sine for carrier 22 also     Carrier 22 can have one slot only, so the loop
+        enables the loop write                               write of symbol 0 replaces the word 50 cycles
+                                                             before symbol 1 reads it.
+11      Bit 0 of the stage 12 carrier held at 1 in the       The symbol at stage 12 is 2 cycles behind the
+        refresh compare of stage 13                          writer. The release positions never put an even
+                                                             carrier c 2 cycles after carrier c + 1, nor one
+                                                             carrier 2 cycles after itself.
+104     gen of one carrier follows the map except at its     gen differs from the map only after a disable and
+        own detection                                        a new enable, which the map refuses while the
+                                                             carrier is busy, and cancel acts on nothing of a
+                                                             carrier that is not busy.
+======  ===================================================  =================================================
+
+Three uncovered points are excluded in signoff/wasaga_demod.toml, each with
+its reason. The negative saturation of est_freq cannot be reached, because
+the lag weights are positive and sum to 2^14 and no phase difference is
+below -2^17. The tap refresh of state_merge and the missed delay line write
+of u_track need two symbols of one carrier 2 to 7 cycles apart, while one
+carrier's release positions are at least 8 cycles apart.
+
+The points that stay uncovered are listed in the following table.
+
+=====================================  ==================================================================
+Point                                  Reason
+=====================================  ==================================================================
+freq_estimator, positive saturation    Needs all eight lag differences within a few units of 2^-18 cycle
+                                       of half a cycle, which no detectable burst gives.
+ingress_counter, saturation            Needs 65,535 events of one counter, more than any run holds.
+sync_reset, scan_mode bypass           scan_mode is held at 0 by the functional bench. The bypass is a
+                                       test-mode path.
+ingress_carriers, push and pop of one  An estimate returning in the cycle in which the only waiting burst
+carrier in one cycle                   of its carrier leaves. No run aligns the two.
+=====================================  ==================================================================

@@ -14,7 +14,6 @@ ROOT = Path(__file__).resolve().parent.parent
 SLOTS = 32
 PREAMBLE_SYMBOLS = 32
 UW_SYMBOLS = 24
-HEAD_SYMBOLS = PREAMBLE_SYMBOLS + UW_SYMBOLS
 ROLL_OFF = 0.35
 PULSE_SPAN = 8
 AMPLITUDE = 40.0
@@ -96,9 +95,9 @@ def unique_word():
     return symbols
 
 
-def preamble():
+def preamble(count=PREAMBLE_SYMBOLS):
     return [complex(1, 1) if k % 2 == 0 else complex(-1, -1)
-            for k in range(PREAMBLE_SYMBOLS)]
+            for k in range(count)]
 
 
 def rrc(t, roll_off=ROLL_OFF):
@@ -141,21 +140,22 @@ class Burst:
     phase: float = 0.0
     amplitude: float = AMPLITUDE
     seed: int = 1
+    preamble: int = PREAMBLE_SYMBOLS
 
     # Carrier sample that holds UW symbol 23 at zero delay
     @property
     def uw_end(self):
-        return self.start + 2 * (HEAD_SYMBOLS - 1)
+        return self.start + 2 * (self.preamble + UW_SYMBOLS - 1)
 
     @property
     def end(self):
-        return self.start + 2 * (HEAD_SYMBOLS + self.length)
+        return self.start + 2 * (self.preamble + UW_SYMBOLS + self.length)
 
     def symbols(self):
         rng = random.Random(self.seed)
         data = [complex(rng.choice((1, -1)), rng.choice((1, -1)))
                 for _ in range(self.length)]
-        return preamble() + unique_word() + data
+        return preamble(self.preamble) + unique_word() + data
 
     def samples(self):
         peak = rrc(0.0)
@@ -310,7 +310,8 @@ class Case:
         if lane is not None:
             while n % (1 << size) != lane:
                 n += 1
-        burst = Burst(carrier, size, n - 2 * (HEAD_SYMBOLS - 1), length,
+        head = options.get('preamble', PREAMBLE_SYMBOLS) + UW_SYMBOLS
+        burst = Burst(carrier, size, n - 2 * (head - 1), length,
                       seed=self.seed * 1000 + len(self.bursts) + 1, **options)
         self.bursts.append(burst)
         return burst
@@ -332,15 +333,22 @@ class Case:
 
     # Configuration traffic
 
-    def write(self, edge, address, data, strobe=0xF, lead=2, response=OKAY, ready_delay=0):
+    # first='address' or 'data' offers that channel after edge - lead and
+    # the other after edge - 2
+    def write(self, edge, address, data, strobe=0xF, lead=2, response=OKAY, ready_delay=0,
+              first=None):
         if edge % 2:
             raise ValueError(f'write at odd edge {edge}: clk_cfg rises on even edges only')
+        order = {None: 0, 'address': 1, 'data': 2}[first]
+        if order and lead < 4:
+            raise ValueError(f'write at edge {edge}: the first channel needs a lead of 4 or more')
         byte_mask = sum(0xFF << (8 * lane) for lane in range(4) if strobe >> lane & 1)
         stored = data
         if address in self.shadow:
             stored = (self.shadow[address] & ~byte_mask) | (data & byte_mask)
             self.shadow[address] = stored
-        event = Event(edge, 'write', address, data, strobe, lead, response, ready_delay, stored)
+        event = Event(edge, 'write', address, data, strobe | order << 4, lead, response, ready_delay,
+                      stored)
         self.events.append(event)
         return event
 

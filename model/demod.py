@@ -4,7 +4,7 @@
 # ============================================================================
 """Cycle model of wasaga_demod for the testbench's expected results.
 
-run(stimulus, events) -> {'outputs', 'status', 'drops', 'jobs', 'lost_symbols'}
+run(stimulus, events) -> {'outputs', 'status', 'drops', 'jobs', 'log', 'lost_symbols'}
 
 stimulus  one (valid, i8, q8, slot) per clk_core edge, sampled at that edge
 events    (edge, kind, payload) with kind
@@ -20,7 +20,10 @@ edge k and edge k samples. outputs holds
 (edge, carrier, soft_i, soft_q, first, last, header) for every cycle with
 dec_valid high, in edge order. status maps register offsets to their values
 after the last edge. drops lists (edge, kind, carrier, record) and jobs lists
-(edge, record, carrier, size, peak_frame, peak_lane, stat_i, stat_q).
+(edge, record, carrier, size, peak_frame, peak_lane, stat_i, stat_q). log is
+the ingress unit's record of acceptances, estimates, replay starts, ends and
+drops, each as (edge, kind, carrier, record, ...), with the lag after a start
+or an age drop.
 lost_symbols counts interpolants that the interpolator's single pending
 register could not keep; the outputs of a burst that lost one are not exact.
 
@@ -221,11 +224,24 @@ class System:
         return self._result()
 
     def _core_reset(self, edge):
-        """Pipelines and queues empty; symbols not yet out are lost."""
+        """Pipelines and queues empty. Symbols already out stand, the rest are lost."""
+        for burst in self._bursts_in_flight():
+            self._output(burst, cut=True)
         self.correlator.reset()
         self.statistic.reset()
         self._clear_pipelines()
         self.pending_outputs = [entry for entry in self.pending_outputs if entry[0] < edge]
+
+    def _bursts_in_flight(self):
+        """Bursts with a replay or an interpolant still inside the core."""
+        entries = list(self.writes.values()) + list(self.release.held.values())
+        if self.release.pending is not None:
+            entries.append(self.release.pending)
+        bursts = list(self.active.values()) + [entry["burst"] for entry in entries]
+        unique = {}
+        for burst in bursts:
+            unique.setdefault(id(burst), burst)
+        return list(unique.values())
 
     # ------------------------------------------------------------------
     # Correlator, timing statistic and estimator
@@ -351,10 +367,13 @@ class System:
                 and len(burst.released) + len(burst.lost) == burst.symbols_made):
             self._output(burst)
 
-    def _output(self, burst):
+    def _output(self, burst, cut=False):
         # A lost interpolant never reaches the tracking unit. The model then
         # tracks the symbols that were released, which is exact only without
         # losses, and the result reports how many were lost.
+        # A burst cut by a core reset is tracked over the symbols released so
+        # far, which gives the same values because tracking is causal. Its
+        # outputs from the reset edge on are dropped with the pipelines.
         symbols = farrow_model.interpolate_burst(burst.samples, burst.timing, burst.length,
                                                  burst.abort_at)
         registers = self.configuration.registers
@@ -368,6 +387,8 @@ class System:
         header = burst.header if burst.header is not None else 0
         words = egress_model.burst_outputs(tracked, registers.soft_shift, header)
         for offset, (soft_i, soft_q, first, last, word) in enumerate(words):
+            if cut:
+                last = kept[UW_SYMBOLS + offset][3]
             edge = edges[UW_SYMBOLS + offset] + SYMBOL_TO_TRACKED + TRACKED_TO_OUTPUT
             self.pending_outputs.append((edge, burst.carrier, soft_i, soft_q,
                                          1 if first else 0, 1 if last else 0, word))
@@ -404,7 +425,7 @@ class System:
             if kind in ("drop_config", "drop_age", "drop_record"):
                 self.drops.append((edge, kind, carrier, record))
         return {"outputs": self.outputs, "status": status, "drops": self.drops,
-                "jobs": self.jobs, "lost_symbols": self.lost_symbols}
+                "jobs": self.jobs, "log": list(unit.log), "lost_symbols": self.lost_symbols}
 
 
 def run(stimulus, events):

@@ -78,3 +78,27 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+# The eight lag weights are positive and sum to 2^14, and each phase
+# difference is at least -2^17, so the weighted sum never falls below -2^31
+# and the rounded frequency never below -32768.
+[[coverage.exclude]]
+module = "freq_estimator"
+text   = ["if (freq_rounded[16] && !freq_rounded[15]) begin"]
+reason = "negative saturation needs a weighted sum below -2^31, which the weights and the 18-bit differences cannot reach"
+
+# Stage k holds the symbol that entered k cycles ago, and the release
+# positions of one carrier are at least 8 cycles apart.
+[[coverage.exclude]]
+module = "state_merge"
+text   = ["taps_i <= refresh ? tap_write_i : previous_i;", "taps_q <= refresh ? tap_write_q : previous_q;"]
+reason = "a refresh needs a symbol of the writing carrier 2 to 7 cycles behind the merge stage, closer than one carrier's release positions"
+
+[[coverage.exclude]]
+module = "tracking"
+text   = ["line_state <= line_missed ? line_write_flat : line_read_flat;"]
+reason = "a missed delay line write needs a symbol of the writing carrier 2 or 3 cycles behind it, closer than one carrier's release positions"

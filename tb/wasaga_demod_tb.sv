@@ -376,11 +376,15 @@ module wasaga_demod_tb;
   logic [31:0] carrier_enabled;
   logic [1:0]  carrier_size [0:31];
 
+  // A write with order 1 (address) or 2 (data) offers that channel after
+  // edge target - lead and the other one after edge target - 2
   task automatic axi_write(input int target, input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input int lead, input logic [1:0] response,
-                           input int ready_delay, input bit exact);
+                           input int ready_delay, input bit exact, input logic [1:0] order);
     bit address_done;
     bit data_done;
+    int address_cycle;
+    int data_cycle;
     int accept_cycle;
     int deadline;
 
@@ -388,33 +392,41 @@ module wasaga_demod_tb;
       wait_cycle(target - lead);
     deadline = (exact ? target : cycle) + 64;
     @(negedge clk_core);
-    cfg_awvalid = 1'b1;
+    cfg_awvalid = (order != 2'd2);
     cfg_awaddr  = address;
-    cfg_wvalid  = 1'b1;
+    cfg_wvalid  = (order != 2'd1);
     cfg_wdata   = data;
     cfg_wstrb   = strobe;
     cfg_bready  = (ready_delay == 0);
 
     // Address and data
-    address_done = 1'b0;
-    data_done    = 1'b0;
-    accept_cycle = -1;
+    address_done  = 1'b0;
+    data_done     = 1'b0;
+    address_cycle = -1;
+    data_cycle    = -1;
     while (!(address_done && data_done)) begin
       @(posedge clk_cfg);
+      if (address_done && cfg_awready)
+        fail($sformatf("write %03h: cfg_awready high while the address is held", address));
+      if (data_done && cfg_wready)
+        fail($sformatf("write %03h: cfg_wready high while the data is held", address));
       if (cfg_awvalid && cfg_awready) begin
-        address_done = 1'b1;
-        accept_cycle = cycle;
+        address_done  = 1'b1;
+        address_cycle = cycle;
       end
       if (cfg_wvalid && cfg_wready) begin
-        data_done = 1'b1;
-        if (accept_cycle != cycle)
-          fail($sformatf("write %03h: address and data accepted at different edges", address));
+        data_done  = 1'b1;
+        data_cycle = cycle;
       end
       @(negedge clk_core);
       if (address_done)
         cfg_awvalid = 1'b0;
       if (data_done)
         cfg_wvalid = 1'b0;
+      if (order != 2'd0 && cycle >= target - 2) begin
+        cfg_awvalid = !address_done;
+        cfg_wvalid  = !data_done;
+      end
       if (cycle > deadline && !(address_done && data_done)) begin
         fail($sformatf("write %03h for edge %0d never accepted", address, target - START));
         cfg_awvalid = 1'b0;
@@ -422,6 +434,11 @@ module wasaga_demod_tb;
         return;
       end
     end
+    accept_cycle = (address_cycle > data_cycle) ? address_cycle : data_cycle;
+    if (order == 2'd0 && address_cycle != data_cycle)
+      fail($sformatf("write %03h: address and data accepted at different edges", address));
+    if ((order == 2'd1 && address_cycle >= data_cycle) || (order == 2'd2 && data_cycle >= address_cycle))
+      fail($sformatf("write %03h: channel offered first was not accepted first", address));
     if (exact && accept_cycle != target)
       fail($sformatf("write %03h accepted at edge %0d, due at edge %0d",
                      address, accept_cycle - START, target - START));
@@ -535,7 +552,7 @@ module wasaga_demod_tb;
         fail($sformatf("event %0d at edge %0d overlaps the transfer before it", n, target - START));
       if (kind == 1)
         axi_write(target, events[base + 2][11:0], events[base + 3], events[base + 4][3:0], lead,
-                  events[base + 6][1:0], int'(events[base + 7]), 1'b1);
+                  events[base + 6][1:0], int'(events[base + 7]), 1'b1, events[base + 4][5:4]);
       else
         axi_read(target, events[base + 2][11:0], events[base + 3], events[base + 4], lead,
                  events[base + 6][1:0], int'(events[base + 7]), 1'b1);

@@ -119,6 +119,33 @@ def full_load_window(outputs, mask):
     return total_cycles, total_symbols
 
 
+# Detection, estimate, replay start or age drop, and replay end of each
+# burst of a carrier, in detection order, from the ingress unit's log
+def replay_history(result, carrier):
+    history = []
+    open_records = {}
+    for entry in result['log']:
+        edge, kind, owner, record = entry[:4]
+        if owner != carrier:
+            continue
+        if kind == 'accept':
+            item = {'detect': edge, 'record': record, 'estimate': None, 'start': None,
+                    'drop': None, 'lag': None, 'end': None}
+            history.append(item)
+            open_records[record] = item
+        elif kind == 'estimate' and record in open_records:
+            open_records[record]['estimate'] = edge
+        elif kind in ('start', 'drop_age') and record in open_records:
+            item = open_records[record]
+            item['start' if kind == 'start' else 'drop'] = edge
+            item['lag'] = entry[4]
+            if kind == 'drop_age':
+                del open_records[record]
+        elif kind == 'end' and record in open_records:
+            open_records.pop(record)['end'] = edge
+    return history
+
+
 def expect_bursts(result, served):
     counts = bursts_by_carrier(result['outputs'])
     for carrier, count in served.items():
@@ -266,6 +293,121 @@ def simultaneous():
         require(1 <= dropped <= 4, f'{dropped} bursts dropped for age')
         require(served + dropped == 32, f'{served} served and {dropped} dropped of 32')
         case.notes.append(f'{served} served, {dropped} dropped for age')
+
+    return case, intent
+
+
+@run
+def back_to_back():
+    # Bursts sent back to back on an 8-slot and two 1-slot carriers, so that
+    # each UW ends while the carrier's previous burst is still replayed
+    case = Case('back_to_back', edges=27000, seed=83, esn0_db=18.0)
+    backlog = [carrier for carrier in range(32) if carrier % 4 and carrier not in (1, 2)]
+    setup(case, [(0, 3, 40), (1, 0, 24), (2, 0, 16)] + [(carrier, 0, 16) for carrier in backlog])
+
+    # 8-slot carrier five jobs behind, then two bursts after the 32-symbol
+    # preamble. A 1-slot burst detected just after the second one has its
+    # estimate while that burst waits.
+    for index, carrier in enumerate(backlog[:5]):
+        case.burst_ending(carrier, 0, 3744, 16, delay=0.25 * (index % 4), phase=0.3 + index)
+    fast = case.burst_ending(0, 3, 3840, 40, lane=2, delay=0.3, freq=0.008, phase=0.4)
+    fast = case.burst_after(fast, 0, 40, delay=0.1, freq=0.008, phase=1.0)
+    case.burst_ending(backlog[5], 0, case.uw_end_edge(fast) + 8, 16, delay=0.6, phase=2.2)
+    case.burst_after(fast, 0, 40, delay=0.4, freq=0.008, phase=2.0)
+
+    # Backlog of 23 jobs, with both 1-slot carriers last. Carriers 25 and 26
+    # end a frame later, so that their first replay runs long, and send a
+    # second burst after the preamble. Each is disabled while that burst
+    # waits, carrier 26 so that its removal is held over the two cycles in
+    # which the queue is frozen before a job.
+    frame = 260
+    for index, carrier in enumerate(backlog):
+        first = case.burst_ending(carrier, 0, 32 * (frame + (carrier in (25, 26))), 16,
+                                  delay=(index % 4) * 0.25, phase=0.7 * index)
+        if carrier in (25, 26):
+            case.burst_after(first, 0, 16, delay=0.1, phase=0.3 * index)
+    case.disable(15400, 25, 0, 16)
+    case.disable(16124, 26, 0, 16)
+    case.burst_ending(0, 3, 32 * (frame + 2), 40, lane=5, delay=0.5, freq=0.008, phase=0.4)
+    single = case.burst_ending(1, 0, 32 * (frame + 2), 24, delay=0.4, freq=0.005, phase=0.3)
+    case.burst_after(single, 0, 24, delay=0.8, freq=0.005, phase=1.3)
+
+    # Carrier 2 without preamble from a lag of 249 frames: 252, 255, then a
+    # drop at 258, and one more burst after the preamble
+    chain = [case.burst_ending(2, 0, 32 * (frame + 3), 16, delay=0.2, freq=-0.004, phase=2.0)]
+    for index in range(3):
+        chain.append(case.burst_after(chain[-1], 0, 16, preamble=0, delay=0.2, freq=-0.004,
+                                      phase=0.5 * index))
+    case.burst_after(chain[-1], 0, 16, delay=0.6, freq=-0.004, phase=2.5)
+
+    # Slots 8 and 24 go to a 2-slot carrier whose peak is on lane 1
+    case.disable(14200, 0, 3, 40)
+    case.enable(14210, 8, 1, 16)
+    case.burst_ending(8, 1, 16200, 16, lane=1, delay=0.1, freq=0.006, phase=1.9)
+
+    def intent(result):
+        status = result['status']
+        require(status[C.COUNT_DETECT] == len(case.bursts),
+                f'{status[C.COUNT_DETECT]} detections, {len(case.bursts)} bursts sent')
+        require(status[C.COUNT_DROP_RECORD] == 0, 'bursts dropped for lack of a record')
+        require(status[C.COUNT_DROP_AGE] == 1, f'{status[C.COUNT_DROP_AGE]} bursts dropped for age')
+        lanes = [job[5] for job in result['jobs'] if job[2] == 8]
+        require(lanes == [1], f'2-slot peaks on lanes {lanes}')
+        removed = [drop[2] for drop in result['drops'] if drop[1] == 'drop_config']
+        require(removed == [25, 26], f'bursts removed by a disable on carriers {removed}')
+        expect_bursts(result, {carrier: 1 for carrier in backlog[6:]}
+                      | {carrier: 2 for carrier in backlog[:6]} | {0: 4, 1: 2, 2: 4, 8: 1})
+
+        # Every later burst waits for the replay before it, after its UW has
+        # ended during that replay
+        queued = 0
+        for carrier in (0, 1, 2, 25, 26):
+            sent = [burst for burst in case.bursts if burst.carrier == carrier]
+            history = replay_history(result, carrier)
+            require(len(history) == len(sent), f'carrier {carrier}: {len(history)} detections')
+            running = None
+            for burst, item in zip(sent, history):
+                if running is not None and case.uw_end_edge(burst) < running['end']:
+                    require(item['estimate'] < running['end'],
+                            f'carrier {carrier}: estimate at edge {item["estimate"]} after the '
+                            f'replay ended at edge {running["end"]}')
+                    queued += 1
+                if item['start'] is not None:
+                    running = item
+        require(queued >= 9, f'{queued} bursts queued behind a running replay')
+
+        # The lag grows by three frames along the chain until the age check fails
+        lags = [item['lag'] for item in replay_history(result, 2)[:len(chain)]]
+        require(all(later == earlier + 3 for earlier, later in zip(lags, lags[1:])),
+                f'lags along the chain {lags}')
+        require(lags[-1] > 255 >= lags[-2], f'lags along the chain {lags}')
+        case.notes.append(f'{queued} bursts queued behind a replay, chain lags {lags}')
+
+    return case, intent
+
+
+@run
+def queue_order():
+    # Records are taken lowest first and freed in replay order, so a burst
+    # can hold a lower record than one queued before it. Fifteen bursts take
+    # records 0 to 14, and two more arrive after record 0 is freed and
+    # before record 1 is, so they take records 0 and 15.
+    case = Case('queue_order', edges=11300, seed=89, esn0_db=18.0)
+    setup(case, [(carrier, 0, 16) for carrier in range(1, 18)])
+    frame = 120
+    for carrier in range(1, 16):
+        case.burst_ending(carrier, 0, 32 * frame, 16, delay=0.1 * (carrier % 5), phase=0.5 * carrier)
+    for carrier in (16, 17):
+        case.burst_ending(carrier, 0, 32 * (frame + 72), 16, delay=0.2, phase=1.5 + carrier)
+
+    def intent(result):
+        status = result['status']
+        expect_bursts(result, {carrier: 1 for carrier in range(1, 18)})
+        require(status[C.COUNT_DROP_AGE] == 0 and status[C.COUNT_DROP_RECORD] == 0, 'bursts dropped')
+        late = [replay_history(result, carrier)[0] for carrier in (16, 17)]
+        require([item['record'] for item in late] == [0, 15],
+                f'late bursts in records {[item["record"] for item in late]}')
+        require(late[0]['estimate'] < late[1]['estimate'], 'late jobs out of arrival order')
 
     return case, intent
 
@@ -429,7 +571,7 @@ def reset_fab():
 
 @run
 def stream():
-    case = Case('stream', edges=6400, seed=79, esn0_db=18.0)
+    case = Case('stream', edges=9000, seed=79, esn0_db=18.0)
 
     # Registers after reset, and addresses that answer SLVERR
     edge = 0
@@ -458,20 +600,32 @@ def stream():
     for gap_edge, length in ((700, 1), (905, 1), (1100, 5), (1311, 1), (1500, 2), (1663, 1)):
         case.stream.gap(gap_edge, length)
 
+    # Writes whose address or data channel comes first and is held
+    case.write(2000, C.carrier_address(31), C.carrier_word(0, 0, 100), lead=8, first='address')
+    case.read(2020, C.carrier_address(31), C.carrier_word(0, 0, 100), mask=0x7FFF_FFFF)
+    case.write(2040, C.THRESHOLD, (C.THRESHOLD_RESET & ~0xFF) | 0x20, lead=5, first='data')
+    case.read(2060, C.THRESHOLD, (C.THRESHOLD_RESET & ~0xFF) | 0x20)
+
     # Slot jumps forward and back in quiet time, then one inside a burst
     case.stream.jump(2200, 20)
     case.stream.jump(2400, 3)
     case.burst_ending(1, 1, 3300, 24, delay=0.5, phase=0.8)
     case.burst_ending(0, 3, 3500, 24, delay=0.1, phase=2.8)
     case.stream.jump(3380, 9)
-    case.burst_ending(0, 3, 4700, 24, delay=0.9, phase=1.8)
+    # A burst strong enough to clip, then weak ones found at a low threshold
+    case.burst_ending(0, 3, 4700, 24, delay=0.9, phase=1.8, amplitude=80.0)
     case.burst_ending(2, 2, 4800, 24, delay=0.2, phase=0.8)
+    case.write(6300, C.THRESHOLD, 90)
+    for carrier, size in ((0, 3), (1, 1), (2, 2)):
+        case.burst_ending(carrier, size, 6600 + 40 * carrier, 24, delay=0.1 + 0.3 * carrier,
+                          freq=-0.006, phase=0.4 + carrier, amplitude=10.0)
+    case.write(6800, C.THRESHOLD, (C.THRESHOLD_RESET & ~0xFF) | 0x20)
 
     def intent(result):
         status = result['status']
         require(status[C.COUNT_SLOT_JUMP] == 3, f'{status[C.COUNT_SLOT_JUMP]} slot jumps counted of 3')
         counts = bursts_by_carrier(result['outputs'])
-        require(counts.get(0, 0) >= 2 and counts.get(2, 0) >= 2, f'bursts out per carrier {counts}')
+        require(counts == {0: 3, 1: 1, 2: 3}, f'bursts out per carrier {counts}')
 
     return case, intent
 
