@@ -102,3 +102,53 @@ reason = "a refresh needs a symbol of the writing carrier 2 to 7 cycles behind t
 module = "tracking"
 text   = ["line_state <= line_missed ? line_write_flat : line_read_flat;"]
 reason = "a missed delay line write needs a symbol of the writing carrier 2 or 3 cycles behind it, closer than one carrier's release positions"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Responses are OKAY (00) or SLVERR (10), never EXOKAY or DECERR
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low bit is 0"
+
+# Registers are word-aligned and their fields fit in the low 16 bits
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]",
+          "cfg_wstrb[2]", "cfg_wstrb[3]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "registers are 32-bit words at word-aligned addresses, and every writable field lies in bits 15 to 0, so the two low address bits and the upper data half and its strobes are not used"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_sync_core.first_stage", "u_sync_core.second_stage"]
+modes  = ["func"]
+reason = "two-stage reset synchronizer of clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_sync_cfg.first_stage", "u_sync_cfg.second_stage"]
+modes  = ["func"]
+reason = "two-stage reset synchronizer of clk_cfg"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n"]
+to     = ["u_sync_fab.first_stage", "u_sync_fab.second_stage"]
+modes  = ["func"]
+reason = "two-stage reset synchronizer of clk_fab"
+
+# The synchronized reset is asserted through the synchronizer's clear and
+# released on a clock edge, so its users see an asynchronous assertion only
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n", "rst_fab_n"]
+modes  = ["func"]
+reason = "the synchronizer output is asserted asynchronously by design, so that the handshake outputs fall at once and no transfer completes in the edge on which reset takes hold; registers take it as a synchronous reset and clock gates as an enable term, which hold it through the following edges, and its release comes two edges after the pin on the domain's own clock"
