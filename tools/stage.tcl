@@ -4,9 +4,26 @@
 # ============================================================================
 
 # The report stage ends on placement, supplies and constraints alone:
-# placed timing is reported, and closed only after the clock tree.
-if {[file tail $::env(STAGE_SCRIPT)] eq "report.tcl"} {
-    check_run {placement power_grid clocked timed}
+# placed timing is reported, and closed only after the clock tree. From the
+# tree on, port delays count from a register pin, and the 22 AXI inputs that
+# the RTL leaves unread can no longer be timed, so those stages end on
+# setup, hold and limits instead of 'timed'.
+switch [file tail $::env(STAGE_SCRIPT)] {
+    report.tcl {
+        check_run {placement power_grid clocked timed}
+    }
+    cts.tcl - global_route.tcl {
+        check_run {placement power_grid clocked setup hold limits}
+    }
+    detail_route.tcl {
+        check_run {placement power_grid routed}
+    }
+    finish.tcl {
+        check_run {placement power_grid clocked setup hold limits routed}
+    }
+    clock_report.tcl {
+        check_run {clocked}
+    }
 }
 
 source $::env(STAGE_SCRIPT)
