@@ -16,6 +16,9 @@ GRADE  := $(BUILD)/grade
 SYNTH  := $(BUILD)/1_synth
 FLOOR  := $(BUILD)/2_floorplan
 PLACE  := $(BUILD)/3_place
+CTS    := $(BUILD)/4_cts
+ROUTE  := $(BUILD)/5_route
+FINAL  := $(BUILD)/final
 EQ     := $(BUILD)/eq
 STAMPS := $(BUILD)/stamps
 LOGS   := $(BUILD)/logs
@@ -24,7 +27,8 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: all grade synth floorplan place floorplan-check early equivalence ci-flow ci picture clean FORCE
+.PHONY: all grade synth floorplan place cts route layout floorplan-check early equivalence ci-flow ci picture \
+        clock-report slvt-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -131,6 +135,50 @@ floorplan: $(FLOOR)/2_5_scan.odb
 place: $(PLACE)/3_4_report.v
 
 # ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+# The stages after placement also read both corners and the clock tree walk
+TREE_INPUTS := flow/corners.tcl flow/clock_nets.tcl
+
+# $(call tree_stage,NAME,SCRIPT,INPUT,DIR)
+define tree_stage
+$(STAMPS)/$(1).sha: $(2) $(3) $(STAGE_INPUTS) $(TREE_INPUTS) FORCE
+	$$(call stamp,$(2) $(3) $(STAGE_INPUTS) $(TREE_INPUTS))
+
+$(4)/$(1).odb: $(STAMPS)/$(1).sha
+	$$(call run_stage,$(2),$(3),$(4)/$(1))
+endef
+
+$(eval $(call tree_stage,4_1_cts,flow/cts.tcl,$(PLACE)/3_3_detail.odb,$(CTS)))
+$(eval $(call tree_stage,5_1_global,flow/global_route.tcl,$(CTS)/4_1_cts.odb,$(ROUTE)))
+$(eval $(call tree_stage,5_2_detail,flow/detail_route.tcl,$(ROUTE)/5_1_global.odb,$(ROUTE)))
+$(eval $(call tree_stage,$(DESIGN),flow/finish.tcl,$(ROUTE)/5_2_detail.odb,$(FINAL)))
+
+# Cell layouts and LEFs as the grade set-up found them
+KIT_VALUE = $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' $(GRADE)/kit.tcl)
+GDS_LEFS  = $(call KIT_VALUE,grade_tech_lef) $(call KIT_VALUE,grade_cell_lef(LVT)) \
+            $(call KIT_VALUE,grade_cell_lef(SLVT)) $(call KIT_VALUE,grade_macro_lefs)
+GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+
+# The fake memories have no layout, and stay empty cells in the GDS
+$(STAMPS)/gds.sha: $(FINAL)/$(DESIGN).odb flow/gds_merge.py FORCE
+	$(call stamp,$(FINAL)/$(DESIGN).def flow/gds_merge.py $(GDS_CELLS))
+
+$(FINAL)/$(DESIGN).gds: $(STAMPS)/gds.sha
+	python3 flow/gds_merge.py --def $(FINAL)/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	    --allow-empty 'fake.*' --out $@ > $(LOGS)/gds_merge.log 2>&1 || { tail -20 $(LOGS)/gds_merge.log; exit 1; }
+	@tail -1 $(LOGS)/gds_merge.log
+
+cts: $(CTS)/4_1_cts.odb
+
+route: $(ROUTE)/5_2_detail.odb
+
+layout: $(FINAL)/$(DESIGN).gds
+	@cat $(FINAL)/timing.txt
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -147,6 +195,28 @@ $(EQ)/in/ref.v: $(STAMPS)/1_synth.sha
 equivalence: $(PLACE)/3_4_report.v $(EQ)/in/ref.v
 	$(call run_equivalence,$(EQ),$(PLACE)/3_4_report.v,$(SYNTH)/stages)
 
+# Skew, insertion delay, clock transition and trunk layers of the routed
+# layout, and the share of SLVT cells. Each fails on a missed limit.
+clock-report: $(FINAL)/$(DESIGN).odb
+	$(call run_stage,flow/clock_report.tcl,$(FINAL)/$(DESIGN).odb,$(FINAL)/clock_report)
+
+slvt-check: $(FINAL)/$(DESIGN).odb
+	python3 tests/slvt_check.py --def $(FINAL)/$(DESIGN).def
+
+# From a clean checkout to GDS, then the sign-off command and the own checks.
+# Every part runs, and the target fails if any part failed.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) --no-print-directory layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in clock-report slvt-check scan-check sim-xcheck; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 ci-flow: place
 	$(MAKE) --no-print-directory floorplan-check
 	$(MAKE) --no-print-directory early
@@ -154,11 +224,11 @@ ci-flow: place
 
 # The test of every landing: locked limits, design and testbench checks,
 # then the flow through placement with its checks
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 4 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 
 # ============================================================================
@@ -172,7 +242,13 @@ doc/layout_placed.png: $(PLACE)/3_3_detail.odb flow/picture.tcl
 	    || { tail -20 $(LOGS)/picture.log; exit 1; }
 	convert $(PLACE)/layout_placed.png -resize 75% -colors 32 PNG8:$@
 
-picture: doc/layout_placed.png
+doc/layout_routed.png: $(FINAL)/$(DESIGN).odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen GRADE_DIR=$(GRADE) STAGE_IN=$(FINAL)/$(DESIGN).def IMAGE=$(FINAL)/layout_routed.png \
+	    openroad -no_splash -exit flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+	convert $(FINAL)/layout_routed.png -resize 75% -colors 32 PNG8:$@
+
+picture: doc/layout_placed.png doc/layout_routed.png
 
 clean:
 	rm -rf $(BUILD)

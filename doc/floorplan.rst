@@ -19,28 +19,29 @@ then rounded to whole sites (0.054 um) and the height to an even number of
 rows (0.27 um), so that every row pair shares its rails. A margin of 1.08 um
 separates the core from the die edge, where the pins stand.
 
-The outline is derived from the synthesis figures in the following table.
-The flow recomputes it on every run and writes the figures to
-``2_floorplan/floorplan.txt``. The outline is frozen with the RTL.
+The outline is derived from the synthesis figures in the following table,
+which are those of run 001-placement (EQ_TAPS = 3). The flow recomputes it
+on every run and writes the figures to ``2_floorplan/floorplan.txt``. The
+outline is frozen with the RTL.
 
 ==============================  ============  =====================================
 Figure                          Value         Origin
 ==============================  ============  =====================================
-Cells after synthesis           103,624       21,238 flip-flops, 92 clock gates
-Cell area at synthesis          14,895 um2    Liberty area
-Scan swap                       +1,548 um2    21,232 flip-flops, 0.073 um2 each
-Cell area counted               16,443 um2
-Macro area                      8,235 um2     8 x 702.2, 9 x 234.1, 5 x 102.1
-Core area                       49,318 um2    (16,443 + 8,235) / 0.50, rounded
-Core width x height             281.016 x     5,204 sites by 650 rows
-                                175.500 um
-Die width x height              283.176 x     core and a 1.08 um margin
-                                177.660 um
+Cells after synthesis           100,235       20,794 flip-flops, 92 clock gates
+Cell area at synthesis          14,367 um2    Liberty area
+Scan swap                       +1,515 um2    20,788 flip-flops, 0.073 um2 each
+Cell area counted               15,883 um2
+Macro area                      8,338 um2     8 x 702.2, 9 x 234.1, 6 x 102.1
+Core area                       48,403 um2    (15,883 + 8,338) / 0.50, rounded
+Core width x height             278.370 x     5,155 sites by 644 rows
+                                173.880 um
+Die width x height              280.530 x     core and a 1.08 um margin
+                                176.040 um
 Utilization at the floorplan    50.0 %        cells and macros over the core
 ==============================  ============  =====================================
 
 The outline is larger than the plan's 228 x 143 um because the RTL holds
-about 21,200 flip-flops against the 13,500 planned, and 104,000 cells
+about 20,800 flip-flops against the 13,500 planned, and 100,000 cells
 against 54,500. Note that the cell count excludes taps and the buffers that
 placement adds.
 
@@ -53,10 +54,10 @@ shares of the core width W and are listed in the following table.
 ==========  ==============  ======================  ================================================
 Region      Share of W      x span in this run      Contents
 ==========  ==============  ======================  ================================================
-Input       0 to 0.45       0 to 126.5 um           burst buffer rows, u_ingress, u_cfg, chn\_ and
+Input       0 to 0.45       0 to 125.3 um           burst buffer rows, u_ingress, u_cfg, chn\_ and
                                                     cfg\_ pins, fabric stage bands
-Correlator  0.45 to 0.75    126.5 to 210.8 um       correlator rows, u_timing macro, u_freq
-Tracking    0.75 to 1.0     210.8 to 281.0 um       tracking column, u_farrow, u_track, u_egress,
+Correlator  0.45 to 0.75    125.3 to 208.8 um       correlator rows, u_timing macro, u_freq
+Tracking    0.75 to 1.0     208.8 to 278.4 um       tracking column, u_farrow, u_track, u_egress,
                                                     dec\_ pins
 ==========  ==============  ======================  ================================================
 
@@ -95,8 +96,8 @@ Tracking state     all    u_track, fakeregfile_32x46. One column, one channel ea
                           centred on mid-height, pins facing east to the tracking logic
 =================  =====  ===================================================================
 
-The tracking unit holds four state macros in this run, against five in the
-plan. The column takes whatever count the RTL has.
+The tracking unit holds five state macros, as planned. The column takes
+whatever count the RTL has.
 
 3.2 Keep-outs
 -------------
@@ -179,7 +180,7 @@ The chains of this run are given in the following table.
 ==========  ========  ======  ======================
 Domain      Chains    Ports   Length
 ==========  ========  ======  ======================
-clk_core    14        0-13    1,436 or 1,437
+clk_core    14        0-13    1,404 or 1,405
 clk_cfg     1         14      608
 clk_fab     1         15      514
 ==========  ========  ======  ======================

@@ -1,0 +1,264 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, trunk layers and timing repair
+# ============================================================================
+
+source flow/open.tcl
+source flow/corners.tcl
+source flow/clock_nets.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set reports $::env(REPORTS)
+set clock_ports {clk_core clk_cfg clk_fab}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the macros on a tree of their own, clocked
+# well before the registers. They are taken off here and hung on the
+# register tree once it stands.
+set macro_pins {}
+foreach port $clock_ports {
+    foreach iterm [dict get [clock_tree $port] sinks] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins [list $iterm $port]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The bound keeps 20 ps of the 80 ps skew limit for routing, and the slew
+# aim keeps 5 ps under the 45 ps clock limit.
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 60 \
+    -max_slew 40 \
+    -sink_clustering_size 48 \
+    -sink_clustering_max_diameter 60 \
+    -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# A macro clock pin loads 25 fF, as much as 40 flip-flops, so each pin
+# gets a buffer of its own beside it. The buffer hangs on the net that
+# drives the nearest ungated leaf buffer, which puts the macro at the
+# registers' depth, and that net's driver is sized up for the added load.
+# Two pins on one buffer, or the buffers on a net without the larger
+# driver, broke the 45 ps clock slew limit.
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach port $clock_ports {
+    set leaf_drivers($port) {}
+    foreach net [dict get [clock_tree $port] free_leaves] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend leaf_drivers($port) [list [$driver getInst] {*}[center [[$driver getInst] getBBox]]]
+        }
+    }
+}
+
+set macro_buffer_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set macro_parent_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set macro_buffer_gap  [expr {round(1.5 * $macro_halo * $dbu)}]
+foreach pair $macro_pins {
+    lassign $pair iterm port
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance Inf
+    foreach candidate $leaf_drivers($port) {
+        lassign $candidate leaf dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+    $iterm connect $parent
+    [[$parent getFirstOutput] getInst] swapMaster $macro_parent_cell
+
+    # Outside the pin edge, in the channel that the pins face
+    lassign [center [$inst getBBox]] mx my
+    set x [expr {$x < $mx ? $x - $macro_buffer_gap : $x + $macro_buffer_gap}]
+    set name [string map {\\ "" [ _ ] _ . _ / _} [iterm_name $iterm]]
+    insert_buffer -buffer_cell [$macro_buffer_cell getName] -load_pins [get_pins [iterm_name $iterm]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkmacro_$name -net_name clkmacro_$name
+    puts [format "cts: %s on %s beside %s" [iterm_name $iterm] [$parent getName] [$best getName]]
+}
+
+# The buffers load the nets above the leaves, so the tree is evened out
+# again for slew and skew.
+estimate_parasitics -placement
+repair_clock_tree -max_slew 40 -max_skew 60
+
+# ----------------------------------------------------------------------------
+# Trunk layers
+# ----------------------------------------------------------------------------
+
+# Every clock net that drives a buffer or a gate is held to the trunk
+# layers; leaf nets keep the full signal range.
+set trunk_nets {}
+foreach port $clock_ports {
+    lappend trunk_nets {*}[dict get [clock_tree $port] trunk]
+}
+set_net_routing -layers [join $grade_trunk_layers -] [get_nets [lmap net $trunk_nets { $net getName }]]
+puts "cts: [llength $trunk_nets] trunk nets on [join $grade_trunk_layers -]"
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the mean register arrival of each clock
+set clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# clk_cfg balanced to clk_core
+# ----------------------------------------------------------------------------
+
+proc mean_latency {port scene} {
+    set sinks {}
+    foreach iterm [dict get [clock_tree $port] sinks] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    set lates [lmap entry [sink_latencies $port $sinks $scene] { lindex $entry 2 }]
+    expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}
+}
+
+# Worst hold slack at the fast corner from one clock to the other
+proc cross_hold {from to} {
+    set_mode fast
+    set worst Inf
+    foreach path [find_timing_paths -path_delay min -scenes ff -from [get_clocks $from] -to [get_clocks $to] \
+            -group_path_count 1 -endpoint_path_count 1] {
+        set worst [sta::time_sta_ui [$path slack]]
+    }
+    set_mode slow
+    return $worst
+}
+
+# The divided clock enters 0 to 50 ps after clk_core, so configuration
+# paths into clk_core lose hold when its tree runs early, and status paths
+# into clk_cfg lose it when its tree runs late. Buffers are added at the
+# clk_cfg root until the worst fast-corner hold slack of the two directions
+# is as even as one buffer step allows.
+set pad_cell BUFx4_ASAP7_75t_L
+set pad_count 0
+set pad_step 0.0
+for {set round 0} {$round < 16} {incr round} {
+    set into_core [cross_hold clk_cfg clk_core]
+    set into_cfg  [cross_hold clk_core clk_cfg]
+    set shift [expr {($into_cfg - $into_core) / 2}]
+    if {$shift <= $pad_step / 2} {
+        break
+    }
+    set before [mean_latency clk_cfg ff]
+    incr pad_count
+    insert_buffer -buffer_cell $pad_cell -net [[[$block findBTerm clk_cfg] getNet] getName] \
+        -buffer_name clkpad_clk_cfg_$pad_count -net_name clkpad_clk_cfg_$pad_count
+    estimate_parasitics -placement
+    set pad_step [expr {[mean_latency clk_cfg ff] - $before}]
+}
+
+set channel [open [file join $reports cts_balance.txt] w]
+foreach scene {ss ff} {
+    set core_mean [mean_latency clk_core $scene]
+    set cfg_mean  [mean_latency clk_cfg $scene]
+    puts $channel [format "%-28s %8.1f" "clk_core_mean_${scene}_ps" $core_mean]
+    puts $channel [format "%-28s %8.1f" "clk_cfg_mean_${scene}_ps" $cfg_mean]
+    puts $channel [format "%-28s %8.1f" "clk_cfg_offset_${scene}_ps" [expr {$cfg_mean - $core_mean}]]
+}
+puts $channel [format "%-28s %8d" pad_buffers $pad_count]
+puts $channel [format "%-28s %8.1f" hold_cfg_to_core_ff_ps $into_core]
+puts $channel [format "%-28s %8.1f" hold_core_to_cfg_ff_ps $into_cfg]
+close $channel
+
+# ----------------------------------------------------------------------------
+# Port buffers and the scan enable
+# ----------------------------------------------------------------------------
+
+# The functional SDC holds scan_en and scan_mode at 0, which hides their
+# nets from port buffering and repair, while sign-off holds every net to
+# the slew limit. Both are let free for these two steps.
+foreach mode {slow fast} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+set_mode slow
+buffer_ports
+repair_design
+foreach mode {slow fast} {
+    set_mode $mode
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+set_mode slow
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# SLVT is free here alone. Setup is repaired at the slow corner first, so
+# that hold buffers see the final data paths.
+unset_dont_use $slvt_cells
+set_dont_use $layout_dont_use
+
+repair_timing -setup -setup_margin 10
+repair_design
+repair_timing -hold -hold_margin 5
+
+set_dont_use [concat $layout_dont_use $slvt_cells]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    if {[string match $slvt_cells [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+puts [format "cts: SLVT %d of %d cells, %.1f%%" $slvt $cells $slvt_share]
+if {$slvt_share > 25.0} {
+    error [format "cts: SLVT share %.1f%% is over the 25%% limit" $slvt_share]
+}
+
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -scenes ss -group_path_count 3 -format summary > [file join $reports cts_setup.txt]
+report_checks -path_delay min -scenes ff -group_path_count 3 -format summary > [file join $reports cts_hold.txt]
+
+save_stage

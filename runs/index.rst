@@ -1,0 +1,35 @@
+..
+   ============================================================================
+   index.rst
+   Table of the layout runs
+   ============================================================================
+
+==================================
+Wasaga-DEMOD runs
+==================================
+
+1 Runs
+======
+
+The runs that decided something are listed in the following table, each
+with its record. Every run used the RTL of commit 37736df (EQ_TAPS = 3).
+Setup is read at the slow corner and hold at the fast one, on placement
+estimates before routing and on extracted wires after it. Cell area counts
+standard cells and taps without fill.
+
+===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
+Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow         DRC         Cell (um2)  Util.
+===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
+001  placement      37736df  placed    0.0       0.0       -47.0      not routed       not routed  18,602      55.7 %
+002  clock-tree     37736df  tree      0.0       0.0       5.1        not routed       not routed  19,646      57.9 %
+003  routed         37736df  GDS       45.9      0.0       6.7        0 (1,865 first)  11          19,745      58.1 %
+004  signoff-full1  37736df  sign-off  met       met       met        as run 003       as run 003  19,745      58.1 %
+005  port-buffers   37736df  GDS       34.1      0.0       6.2        0 (1,231 first)  11          19,794      58.2 %
+===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
+
+The placed hold figure of run 001 is taken with ideal clocks, where the 50
+ps source latency of clk_cfg falls on the capture edge alone. The DRC
+column counts the router's markers, all of which lie between abutting
+macros (see run 003). Run 004 is the whole sign-off of run 003, which met
+setup and hold in all 42 slack items on its own extraction and passed the
+kit's DRC deck.
