@@ -152,3 +152,15 @@ scheme = "other"
 from   = ["rst_core_n", "rst_cfg_n", "rst_fab_n"]
 modes  = ["func"]
 reason = "the synchronizer output is asserted asynchronously by design, so that the handshake outputs fall at once and no transfer completes in the edge on which reset takes hold; registers take it as a synchronous reset and clock gates as an enable term, which hold it through the following edges, and its release comes two edges after the pin on the domain's own clock"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis merged or moved
+# ----------------------------------------------------------------------------
+
+# The queue's order matrix holds each pair of records twice, once inverted,
+# and synthesis keeps one half; the job registers and the issue carrier are
+# shared with the carrier lists. Equivalence checking proves the netlist
+# equal to the RTL with registers free.
+[[retimed]]
+registers = ["u_ingress.u_queue.*", "u_ingress.u_carriers.estimating", "u_ingress.issue_carrier", "u_ingress.select"]
+reason    = "synthesis joins the complementary halves of the queue's order matrix and shares the job and issue registers with the carrier lists; the flow's equivalence check proves the netlist equal to the RTL with registers free"
