@@ -118,4 +118,13 @@ check of it is in build/signoff/run006 (see section 6).
 6 Electrical check of the last layout
 =====================================
 
-RUN006
+``signoff run --only electrical`` (out build/signoff/run006) on the layout
+with the routed repair passed every item, in both modes at every corner.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1016 s
+
+Slack, routing and the constraint audit were not run again on this
+layout. The routed picture (doc/layout_routed.png) is drawn from
+the layout before this last repair.

@@ -12,7 +12,8 @@ Wasaga-DEMOD runs
 ======
 
 The runs that decided something are listed in the following table, each
-with its record. Every run used the RTL of commit 37736df (EQ_TAPS = 3).
+with its record. Run 000 compared synthesis at each EQ_TAPS, and every
+later run used the RTL of commit 37736df (EQ_TAPS = 3).
 Setup is read at the slow corner and hold at the fast one, on placement
 estimates before routing and on extracted wires after it. Cell area counts
 standard cells and taps without fill.
@@ -20,6 +21,7 @@ standard cells and taps without fill.
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow         DRC         Cell (um2)  Util.
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
+000  size           37736df  synth     none      none      none       not routed       not routed  14,367      50.0 %
 001  placement      37736df  placed    0.0       0.0       -47.0      not routed       not routed  18,602      55.7 %
 002  clock-tree     37736df  tree      0.0       0.0       5.1        not routed       not routed  19,646      57.9 %
 003  routed         37736df  GDS       45.9      0.0       6.7        0 (1,865 first)  11          19,745      58.1 %
