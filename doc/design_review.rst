@@ -18,9 +18,11 @@ from the kit and checked against the unit chapters, and R16 gives the
 figures of the first block synthesis.
 
 The runs named below are those of the verification document
-(doc/verification.rst). The clock report, the trunk report and the sign-off
-checks need the routed layout, which has not been made yet, so the findings
-that rest on them alone are still unchecked. Each finding is listed in the
+(doc/verification.rst) and the layout runs of runs/index.rst. The clock and
+trunk figures come from the clock report of the routed layout of run 005.
+The whole sign-off run (run 004, on the layout of run 003) was stopped in
+its constraint audit, so its clock, constraint and exception checks have no
+result yet. Each finding is listed in the
 following table with its failing case, its severity, the fix and the test or
 run that covers it.
 
@@ -128,8 +130,9 @@ run that covers it.
      - clk_cfg is padded to within 30 ps of clk_core's mean register arrival.
        The pin window (0 to 50 ps) is given in the integration notes and
        applied as source latency of clk_cfg.
-     - clock report (both insertion delays and their difference), sign-off
-       hold on clk_cfg to clk_core paths
+     - clock report, run 005: clk_cfg mean register arrival 11.8 ps after
+       clk_core's; hold at FF +6.2 ps after repair, and sign-off hold met in
+       run 004
    * - R10
      - Counting only the spine and H-tree (about 840 um on M6 and M7) leaves
        out the tree builder's nets from the taps to about 200 leaf buffers
@@ -138,7 +141,8 @@ run that covers it.
      - high
      - The trunk is every clock net that drives a buffer or a clock gate. All
        of it is routed on M6 and M7, and only the leaf nets are free.
-     - trunk report on the routed layout
+     - trunk report of run 005: 97.6 % of clk_core's trunk length on M6 and
+       M7 (clk_cfg 96.2 %, clk_fab 97.3 %)
    * - R11
      - A uniform H-tree puts 6 of its 16 taps on the burst-buffer or
        correlator rows. Gated branches carry one stage more (about 45 ps
@@ -149,8 +153,10 @@ run that covers it.
        the macro rows, every gate at one depth on a tap net with the free
        branches matched, gated nets listed to the tree builder, and a
        stage-by-stage budget in the specification.
-     - clock report (skew at most 80 ps, insertion at most 350 ps, 420 ps
-       for clk_cfg)
+     - clock report of run 005: skew 33.2 ps, insertion 286 to 319 ps to
+       registers and up to 316 ps to macros. The planned spine and ribs are
+       not built; the tree builder's own tree with its trunk held to M6 and
+       M7 meets the limits, so the fix stands as planned but unbuilt
    * - R12
      - The clock gate cell ICGx1 reaches the 45 ps clock transition limit at
        3.5 fF, one buffer input, so every gate needs a buffer below it. A
@@ -165,7 +171,9 @@ run that covers it.
        limit is not expected to hold. ICGx4 in clock_gate is the
        alternative. A group of more than about 120 registers, such as a wide
        pipeline stage of u_track, is split over several gates.
-     - clock report (insertion at SS), sign-off transition check
+     - clock report of run 005: with ICGx1 the tree builder's tree reached
+       319 ps at most and 40.5 ps of clock transition, inside both limits on
+       the frozen outline
    * - R13
      - The clk_cfg and clk_core trees share no cell. At FF a short
        configuration path needs about 100 ps of hold (30 ps of tree

@@ -117,9 +117,13 @@ times out, and when the log lacks the PASS line.
 5 Results
 =========
 
-The check passed on the placed netlist and on a netlist written from the
+The check passed on the placed netlist, on a netlist written from the
 clock tree stage's DEF of the same run, which adds clock buffers and cloned
-clock gates. The chains of the placed netlist are given in the following table.
+clock gates, and on the routed netlist of run 005. The routed netlist drives
+each scan_out port through an output buffer, which the first trace did not
+follow; the trace now takes a port net that a buffer drives as the chain's
+end, and it still fails on a copy of the routed netlist with the link into
+scan_out[3] cut. The chains of the placed netlist are given in the following table.
 
 ======  =========  ======  ========  ==============  ==========
 Chain   Clock      Length  Inverted  Bits compared   Mismatches

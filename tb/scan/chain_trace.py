@@ -88,6 +88,10 @@ def next_stage(net, cells, loads, aliases):
             continue
         seen.add(net)
         ports += [(port, inverted) for port in aliases.get(net, [])]
+
+        # An output buffer drives the port net itself
+        if net.startswith("scan_out["):
+            ports.append((net, inverted))
         for name, pin in loads.get(net, []):
             cell, pins = cells[name]
             if SCAN_CELL.match(cell) and pin == "SI":
