@@ -897,9 +897,11 @@ double width, which halves their resistance. With ICGx1 the same core comes
 to about 350 ps to a register, at the limit, and 359 ps to a macro clock
 pin, over it. The outline of the first block synthesis (281.0 x 175.5 um) is
 larger still, with root and spine segments of about 124 um, and the budget
-has not been derived for it. With ICGx1 the limit is not expected to hold
+has not been derived for it. With ICGx1 the limit was not expected to hold
 there, and ICGx4 in clock_gate is the alternative. The clock report of the
-routed layout decides.
+routed layout of run 005 decided otherwise: on the frozen outline
+(278.4 x 173.9 um core) the tree builder's tree with ICGx1 reached 319 ps at
+most to a register and 316 ps to a macro clock pin, with 33 ps of skew.
 
 The tree has about 445 leaf buffers (about 407 for registers and 38 for
 macro clock pins), 111 gates or matching buffers, 16 taps, 4 ribs, 2 spine
@@ -1105,9 +1107,10 @@ cover what the command does not measure:
 * the floorplan check of utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers.
 
-So far the layout has been taken to a placed and scan-stitched database
-(floorplan chapter). Routing, the clock and trunk reports and sign-off have
-not been run.
+The layout has been routed to GDS (runs/index.rst). The clock and trunk
+report of the routed layout of run 005 met every clock limit, and the one
+whole sign-off run (run 004) is recorded with its misses in the README and
+in signoff/pending.
 
 .. include:: spec/ingress.rst
 
