@@ -99,3 +99,13 @@ max    = 2.0
 [[goal]]
 figure = "bench_cycles_per_estimate"
 max    = 256
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Frozen at RTL freeze: core 278.370 x 173.880 um at 50 % utilization,
+# 1.6:1 with the long side east-west, die 280.530 x 176.040 um
+[[goal]]
+figure = "die_area_um2"
+max    = 49385

@@ -18,7 +18,7 @@ The whole sign-off run of the current layout (run 009 in runs/) ended
 block is still **not complete for hand-off**: the trunk share of clk_cfg on
 M6 and M7, which the sign-off command does not measure and the project's
 clock report does, is 94.6 % against the 95 % target. That and the other
-open items are listed below; signoff/pending is empty.
+open items are listed below and stand in signoff/pending.
 
 The targets are compared with measured results in the following table. Every
 figure comes from the RTL of commit 9a994fa (EQ_TAPS = 3, with the fixes for
