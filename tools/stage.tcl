@@ -27,4 +27,14 @@ switch [file tail $::env(STAGE_SCRIPT)] {
     }
 }
 
+# Two steps of the layout scripts have no OpenROAD command, and are given
+# here in this tool's own commands
+proc hold_net_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+proc rebalance_clock_trees {max_slew max_skew} {
+    repair_clock_tree -max_slew $max_slew -max_skew $max_skew
+}
+
 source $::env(STAGE_SCRIPT)
