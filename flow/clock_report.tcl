@@ -47,6 +47,59 @@ proc layer_lengths {net} {
     return $lengths
 }
 
+# Stages from the clock port to a sink, with the late arrival at each
+# stage's input and output pin, split into wire and cell delay
+proc clock_path_lines {port kind sink} {
+    set stages {}
+    set iterm $sink
+    while {1} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"
+                    && [lsearch -exact {A CLK} [[$candidate getMTerm] getName]] >= 0} {
+                set input $candidate
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set stages [linsert $stages 0 [list $inst $input $driver]]
+        set iterm $input
+    }
+    lassign [clock_arrival [get_ports $port] $port ss] port_early port_late
+    set lines {}
+    set previous $port_late
+    set depth 0
+    foreach stage $stages {
+        lassign $stage inst input output
+        set in_late [lindex [clock_arrival [get_pins [iterm_name $input]] $port ss] 1]
+        set out_late [lindex [clock_arrival [get_pins [iterm_name $output]] $port ss] 1]
+        set length 0
+        dict for {layer value} [layer_lengths [$input getNet]] {
+            incr length $value
+        }
+        lappend lines [format "%-9s %-8s %2d %-28s %8.1f %8.1f %8.1f %8.1f" $port $kind [incr depth] \
+            [[$inst getMaster] getName] [expr {$length / double($::dbu)}] \
+            [expr {$in_late - $previous}] [expr {$out_late - $in_late}] [expr {$out_late - $port_late}]]
+        set previous $out_late
+    }
+    set sink_late [lindex [clock_arrival [get_pins [iterm_name $sink]] $port ss] 1]
+    set length 0
+    dict for {layer value} [layer_lengths [$sink getNet]] {
+        incr length $value
+    }
+    lappend lines [format "%-9s %-8s %2s %-28s %8.1f %8.1f %8s %8.1f" $port $kind "" \
+        [[[$sink getInst] getMaster] getName] [expr {$length / double($::dbu)}] \
+        [expr {$sink_late - $previous}] "" [expr {$sink_late - $port_late}]]
+    return $lines
+}
+
 proc stats {values} {
     if {![llength $values]} {
         return {0 0 0}
@@ -58,16 +111,31 @@ proc stats {values} {
 
 set failures {}
 set lines {}
+set net_lines {}
+set path_lines {}
+set layer_lines {}
+set report_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 foreach port {clk_core clk_cfg clk_fab} {
     set tree [clock_tree $port]
     set registers {}
     set macros {}
+    set latest(register) {}
+    set latest(macro) {}
     foreach entry [sink_latencies $port [dict get $tree sinks] ss] {
         lassign $entry iterm early late
-        if {[[[$iterm getInst] getMaster] isBlock]} {
+        set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "register"}]
+        if {$kind eq "macro"} {
             lappend macros $late
         } else {
             lappend registers $late
+        }
+        if {![llength $latest($kind)] || $late > [lindex $latest($kind) 1]} {
+            set latest($kind) [list $iterm $late]
+        }
+    }
+    foreach kind {register macro} {
+        if {[llength $latest($kind)]} {
+            lappend path_lines {*}[clock_path_lines $port $kind [lindex $latest($kind) 0]]
         }
     }
     lassign [stats $registers] register_min register_mean register_max
@@ -84,17 +152,41 @@ foreach port {clk_core clk_cfg clk_fab} {
         }
     }
 
-    # Trunk wire by layer
+    # Trunk wire by layer, per net and per clock
     set trunk_length 0
     set trunk_on_layers 0
+    set clock_layers {}
     foreach net [dict get $tree trunk] {
-        dict for {layer length} [layer_lengths $net] {
-            incr trunk_length $length
+        set net_length 0
+        set net_on_layers 0
+        set lengths [layer_lengths $net]
+        dict for {layer length} $lengths {
+            incr net_length $length
+            dict incr clock_layers $layer $length
             if {$layer in $grade_trunk_layers} {
-                incr trunk_on_layers $length
+                incr net_on_layers $length
             }
         }
+        incr trunk_length $net_length
+        incr trunk_on_layers $net_on_layers
+        set driver [$net getFirstOutput]
+        set driver_cell [expr {$driver eq "NULL" ? "port" : [[[$driver getInst] getMaster] getName]}]
+        set loads [expr {[llength [$net getITerms]] - ($driver eq "NULL" ? 0 : 1)}]
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [clock_stage [$iterm getInst]]} {
+                incr buffers
+            }
+        }
+        lappend net_lines [format "%-9s %-44s %-24s %5d %5d %8.2f %8.2f %8.2f" $port [$net getName] $driver_cell \
+            $loads $buffers [expr {$net_length / double($dbu)}] [expr {$net_on_layers / double($dbu)}] \
+            [expr {($net_length - $net_on_layers) / double($dbu)}]]
     }
+    set layer_line [format "%-9s" $port]
+    foreach layer $report_layers {
+        append layer_line [format " %8.1f" [expr {[dict exists $clock_layers $layer] ? [dict get $clock_layers $layer] / double($dbu) : 0.0}]]
+    }
+    lappend layer_lines $layer_line
     set share [expr {$trunk_length ? 100.0 * $trunk_on_layers / $trunk_length : 0.0}]
 
     lappend lines [format "%-9s %6d %5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %7.1f %7.1f %6d %9.1f %9.1f %6.1f" \
@@ -143,6 +235,35 @@ if {[llength $failures]} {
     }
 } else {
     puts $channel "PASS skew, insertion delay, clock transition, clk_cfg offset and trunk layers"
+}
+close $channel
+
+# Trunk nets one by one, and each clock's trunk wire by layer
+set channel [open [file join $::env(REPORTS) trunk_nets.txt] w]
+puts $channel "Trunk nets of each clock (nets that drive a buffer or a clock gate), routed wire in um."
+puts $channel ""
+puts $channel [format "%-9s %-44s %-24s %5s %5s %8s %8s %8s" clock net driver loads stages total_um m6m7_um below_um]
+foreach line $net_lines {
+    puts $channel $line
+}
+close $channel
+
+set channel [open [file join $::env(REPORTS) clock_paths.txt] w]
+puts $channel "Clock path to the latest register and macro of each clock: slow corner, grade derates, extracted"
+puts $channel "wires, late arrivals in ps. Wire is the delay from the previous stage's output to this input."
+puts $channel ""
+puts $channel [format "%-9s %-8s %2s %-28s %8s %8s %8s %8s" clock sink depth cell net_um wire_ps cell_ps total_ps]
+foreach line $path_lines {
+    puts $channel $line
+}
+close $channel
+
+set channel [open [file join $::env(REPORTS) trunk_layers.txt] w]
+puts $channel "Trunk wire of each clock by layer, routed, in um."
+puts $channel ""
+puts $channel [format "%-9s%s" clock [join [lmap layer $report_layers { format " %8s" $layer }] ""]]
+foreach line $layer_lines {
+    puts $channel $line
 }
 close $channel
 
