@@ -24,11 +24,12 @@ STAMPS := $(BUILD)/stamps
 LOGS   := $(BUILD)/logs
 
 include tools/flow.mk
+include tools/views.mk
 -include tools/sim.mk
 -include tools/scan.mk
 
 .PHONY: all grade synth floorplan place cts route layout floorplan-check early equivalence ci-flow ci picture \
-        clock-report slvt-check signoff clean FORCE
+        clock-report slvt-check views model-check model-check-fault signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -180,6 +181,75 @@ layout: $(FINAL)/$(DESIGN).gds
 	@cat $(FINAL)/timing.txt
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS      := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+VIEW_INPUTS := $(FINAL)/$(DESIGN).odb flow/open.tcl flow/settings.tcl tools/views.mk tools/view_stage.tcl \
+               $(CONSTRAINTS) $(GRADE)/kit.tcl $(GRADE)/constraints.tcl
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .v _physical.v .lef _ss.spef _tt.spef _ff.spef \
+                _func.sdc _shift.sdc _grade.tcl _ss_eol.lib _ff.lib _trunk_layers.txt)
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Netlists, abstract, parasitics and port constraints, and the constraints
+# that the models are written from
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN).lef \
+$(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_tt.spef $(VIEWS)/$(DESIGN)_ff.spef \
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_grade.tcl \
+$(VIEWS_WORK)/model_func.sdc &: flow/views.tcl $(VIEW_INPUTS)
+	$(call run_view,flow/views.tcl,$(FINAL)/$(DESIGN).odb,$(VIEWS_WORK)/views)
+
+# One session a corner. The timer's model lacks the derates on its
+# clock-to-output and clock tree arcs, which model_derate.py adds.
+MODEL_INPUTS := flow/views_model.tcl flow/model_derate.py $(VIEWS_WORK)/model_func.sdc $(VIEWS)/$(DESIGN)_grade.tcl \
+                $(VIEW_INPUTS)
+
+$(VIEWS)/$(DESIGN)_ss_eol.lib: $(MODEL_INPUTS) $(VIEWS)/$(DESIGN)_ss.spef
+	$(call run_view,flow/views_model.tcl,$(FINAL)/$(DESIGN).odb,$(VIEWS_WORK)/model_ss,ss)
+	python3 flow/model_derate.py --model $(VIEWS_WORK)/model_ss.lib --times $(VIEWS_WORK)/model_times_ss.txt --out $@
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(MODEL_INPUTS) $(VIEWS)/$(DESIGN)_ff.spef
+	$(call run_view,flow/views_model.tcl,$(FINAL)/$(DESIGN).odb,$(VIEWS_WORK)/model_ff,ff)
+	python3 flow/model_derate.py --model $(VIEWS_WORK)/model_ff.lib --times $(VIEWS_WORK)/model_times_ff.txt --out $@
+
+$(VIEWS)/$(DESIGN)_trunk_layers.txt: flow/views_trunk.tcl flow/clock_nets.tcl $(VIEW_INPUTS)
+	$(call run_view,flow/views_trunk.tcl,$(FINAL)/$(DESIGN).odb,$(VIEWS_WORK)/trunk)
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# Each model against the routed block's port timing at its corner, and
+# the same check on copies of the slow model with one fault each
+$(VIEWS_WORK)/model_check_%.txt: tests/model_check.tcl $(VIEWS)/$(DESIGN)_%.spef $(MODEL_INPUTS)
+	$(call run_view,tests/model_check.tcl,$(FINAL)/$(DESIGN).odb,$(VIEWS_WORK)/model_check_$*,$*)
+
+MODEL_CHECK = python3 tests/model_check.py
+
+model-check: $(VIEWS)/$(DESIGN)_ss_eol.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS_WORK)/model_check_ss.txt $(VIEWS_WORK)/model_check_ff.txt
+	@status=0; \
+	$(MODEL_CHECK) --model $(VIEWS)/$(DESIGN)_ss_eol.lib --reference $(VIEWS_WORK)/model_check_ss.txt || status=1; \
+	$(MODEL_CHECK) --model $(VIEWS)/$(DESIGN)_ff.lib --reference $(VIEWS_WORK)/model_check_ff.txt || status=1; \
+	exit $$status
+
+model-check-fault: $(VIEWS)/$(DESIGN)_ss_eol.lib $(VIEWS_WORK)/model_check_ss.txt
+	@mkdir -p $(VIEWS_WORK)/faults
+	@status=0; \
+	for fault in arc group syntax; do \
+	    python3 tests/faults/model_fault.py --fault $$fault $(VIEWS)/$(DESIGN)_ss_eol.lib $(VIEWS_WORK)/faults/$$fault.lib; \
+	    if $(MODEL_CHECK) --model $(VIEWS_WORK)/faults/$$fault.lib --reference $(VIEWS_WORK)/model_check_ss.txt; then \
+	        echo "model check: fault $$fault not caught"; status=1; \
+	    else \
+	        echo "model check: fault $$fault caught"; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -204,16 +274,19 @@ clock-report: $(FINAL)/$(DESIGN).odb
 slvt-check: $(FINAL)/$(DESIGN).odb
 	python3 tests/slvt_check.py --def $(FINAL)/$(DESIGN).def
 
-# From a clean checkout to GDS, then the sign-off command and the own checks.
-# Every part runs, and the target fails if any part failed.
+# From a clean checkout to GDS and the hand-off views, then the sign-off
+# command and the own checks. The views come first, because the sign-off
+# run compares the committed ones with them. Every part runs, and the
+# target fails if any part failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) --no-print-directory layout
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-report slvt-check scan-check sim-xcheck; do \
+	for check in clock-report slvt-check scan-check sim-xcheck model-check; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -223,9 +296,9 @@ ci-flow: place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equivalence
 
-# The test of every landing: locked limits, design and testbench checks,
-# then the flow through placement with its checks
-CI_CHECKS ?= lock,design,bench,mutants
+# The test of every landing: locked limits, design, testbench, mutant and
+# coverage checks, then the flow through placement with its checks
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff lock

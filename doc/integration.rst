@@ -195,24 +195,49 @@ chain 14 on clk_cfg and chain 15 on clk_fab.
 10 Hand-off views
 =================
 
-The block is handed over with the views given in the following table. make
-builds them from the signed-off layout.
+The block is handed over with the views given in the following table.
+``make views`` builds them from the signed-off layout into
+build/wasaga_demod/views.
 
-=======================  ==================================================================
-View                     Content
-=======================  ==================================================================
-GDS                      Layout of the block, with the macro views merged
-LEF                      Outline, pins and obstructions, with the M9 supply pins
-Liberty                  End-of-life timing model of the block
-Netlist                  Verilog netlist of the routed block
-SPEF                     Extracted parasitics of the routed block
-SDC                      Constraints of each mode, func and shift
-Grade set-up script      The script that derives the grade's derates from the kit
-Trunk-layer report       Share of trunk wire length on M6 and M7 for each clock
-=======================  ==================================================================
+======================  ==============================  ===============================================
+View                    File                            Content
+======================  ==============================  ===============================================
+GDS                     wasaga_demod.gds                Layout of the block, with the macro views
+                                                        merged
+LEF                     wasaga_demod.lef                Outline, pins on their edges and layers, the
+                                                        M9 supply pins, and M1 to M9 closed over the
+                                                        whole block
+Liberty, set-up         wasaga_demod_ss_eol.lib         End-of-life timing model at SS
+Liberty, hold           wasaga_demod_ff.lib             Timing model at FF, capture clock aged
+Netlist                 wasaga_demod.v                  Verilog netlist of the routed block with its
+                                                        VDD and VSS connections
+Netlist with fill       wasaga_demod_physical.v         The same with the fill and tap cells
+SPEF                    wasaga_demod_ss.spef, _tt, _ff  Extracted parasitics at each sign-off corner
+SDC                     wasaga_demod_func.sdc,          Port constraints of each mode, with ideal
+                        wasaga_demod_shift.sdc          clocks, drivers and loads
+Grade set-up script     wasaga_demod_grade.tcl          Derates of each corner role and the transition
+                                                        limits, sourced by each SDC
+Trunk-layer report      wasaga_demod_trunk_layers.txt   Trunk wire length of each clock on each layer
+                                                        and its share on M6 and M7
+======================  ==============================  ===============================================
 
-The Liberty model is an end-of-life model. It is characterized at SS with the
-grade's derates, so it gives the timing of the block after 15 years of
-continuous duty, and the chip must time against it rather than against a
-fresh model. The macro figures in it rest on typical-only views derated by
-10 %, so they are estimates.
+The Liberty models carry the grade's derates of their corner, given in
+the specification's grade chapter, and name them in their header. The SS
+model is the end-of-life set-up view. It gives the timing of the block after
+15 years of continuous duty, and the chip must time against it rather than
+against a fresh model. The FF model is the hold view, with the capture
+clock slowed by aging. The macro figures in both rest on typical-only views
+derated by 10 %, so they are estimates.
+
+Both models are written from the functional mode with the clocks
+propagated from the clock pins, with no driving cell and no source latency.
+The chip's own clock transition and the clk_cfg window of section 3.2 are
+therefore timed at the chip. The models give the reset pins a set-up arc
+to their clock that stands for the block's maximum delay of one period,
+and the chip should time those pins as asynchronous, as section 4 gives.
+Each model agrees with static timing of the routed block at its corner
+within 2 ps, at a clock transition of 30 ps, a data transition of 20 ps and
+a load of 4 fF (``make model-check``).
+
+The kit has one set of extraction rules for its three corners, so the three
+SPEF files hold one extraction.

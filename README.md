@@ -109,11 +109,13 @@ OpenROAD, KLayout, Verilator and Python 3.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration test: locked limits, design, testbench and mutant checks, the flow through placement, the floorplan check, the early sign-off run and equivalence |
+| `make ci` | the continuous-integration test: locked limits, design, testbench, mutant and coverage checks, the flow through placement, the floorplan check, the early sign-off run and equivalence |
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
 | `make layout` | clock tree, routing, repair on extracted wires, fill and the merged GDS |
 | `make clock-report slvt-check scan-check sim-xcheck` | the project's own checks |
+| `make views` | the hand-off views of the routed layout in build/wasaga_demod/views: GDS, netlists, LEF abstract, SPEF, port constraints of both modes, timing models and the trunk-layer report |
+| `make model-check` | each timing model against static timing of the routed block at its corner (`make model-check-fault` runs it on damaged copies, which must fail) |
 | `make sim-unit-cfg sim-unit-fab sim-unit-track` | unit benches of the configuration registers, fabric pipe and tracking unit |
-| `make signoff` | the whole level from a clean build to GDS, then the sign-off run and the project's own checks |
+| `make signoff` | the whole level from a clean build to GDS and the hand-off views, then the sign-off run and the project's own checks |
 
 The test command is `make ci`.
