@@ -208,11 +208,19 @@ run that covers it.
        one in 5,000 with one-cycle gaps in 3 % of the cycles, and the burst
        reaches the decoder one symbol short.
      - medium
-     - None in this version. The loss is limited to the older of two
-       waiting interpolants, so dec_last survives, and it is given as a
-       limit in the farrow chapter (section 7).
-     - stream run (gaps of 1 to 5 cycles), compared with the model, which
-       loses the same interpolant
+     - Fixed. u_farrow takes the release positions from the ticks delayed
+       by 11 cycles, the latency from a tick to the write of its
+       interpolant, so a gap holds back the positions and the writes alike
+       and no interpolant waits past its successor's write (farrow chapter,
+       section 7). The pending register is left to aborts and to releases
+       skipped after a slot jump.
+     - stream run of the testbench (two 4-cycle gaps one tick apart while
+       two carriers replay, and gaps in 3 % of the cycles over the last
+       replays), which the old design fails on the bench's burst length
+       check with a burst of 23 symbols against 24. Its generator requires
+       that every burst not cut by a slot jump has all its data symbols,
+       and that release positions without the delay lose a data symbol
+       there; farrow unit runs farrow_gaps and farrow_runs
    * - R16
      - The first synthesis of the block, at EQ_TAPS = 4, has 103,624 cells
        and 21,238 flip-flops against 54,500 and 13,500 planned. The planned

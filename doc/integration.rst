@@ -146,8 +146,6 @@ Many UWs ending together             Jobs start every 256 cycles, and a burst wh
 More than 32 bursts held at once     The 32 records are shared by all carriers, and a    ingress, 5.1
                                      detection that finds none free is dropped and
                                      counted.
-Gaps in chn_valid close together     The older of two waiting interpolants is lost, so   farrow, 7
-                                     the burst is one symbol short.
 ===================================  ==================================================  ===============
 
 7 Fabric pass-through

@@ -178,7 +178,8 @@ the previous sample, which is normally slot 0 after slot 31. A sample whose
 index is not the previous index plus 1 (modulo 32) is a slot jump. It
 increments COUNT_SLOT_JUMP, and the stream realigns on the new index. A cycle
 with chn_valid low delays the whole pipeline by a cycle, because the replay of
-stored bursts follows the input slots.
+stored bursts follows the input slots. Gaps of any length and spacing cost no
+symbol.
 
 Carrier c of size k (1 << size slots) owns the slots c + j * 32 / k for
 j = 0 to k - 1, and c must be less than 32 / k. Sample n of the carrier is

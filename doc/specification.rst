@@ -334,9 +334,10 @@ Carrier c with k = 1 << size slots owns the slots c + j * 32 / k for lane j
 = 0 to k - 1. Its sample n in frame f and lane j is n = f * k + j, and the
 sample phase is n modulo 2.
 
-A held interpolant of carrier c is released in the tick whose position
-p = 32 * (tick_frame modulo 2) + tick_slot equals 2 * s for a slot s of
-carrier c. A k-slot carrier thus has k release positions every 64 ticks,
+A held interpolant of carrier c is released 11 cycles after the tick whose
+position p = 32 * (tick_frame modulo 2) + tick_slot equals 2 * s for a slot s
+of carrier c, which is when an interpolant completed at that tick would be
+written. A k-slot carrier thus has k release positions every 64 ticks,
 evenly spaced. No release is made in the cycle after a release. A slot jump
 can put two even positions on consecutive ticks, and the carrier of the
 second one then waits for its next release position. Two symbols therefore
@@ -366,7 +367,8 @@ job start to job start                     256      JOB_PERIOD, while jobs wait
 est_read_grant to est_read_valid           4        Samples return in grant order
 tick to its replay sample                  5
 completing replay sample to release        7        READY_LATENCY, at the earliest
-release tick to symbol_valid               1
+tick to its release position               11       TICK_DELAY, 5 to the replay sample and 6
+release position to symbol_valid           1
 symbol_valid to tracked_valid              10       OUTPUT_LATENCY
 tracked_valid to dec_valid                 3        EGRESS_LATENCY
 record index to record data                1        record_a from u_track, record_b from u_egress
@@ -1108,9 +1110,9 @@ Carrier enabled or core reset      Detection held off for 48 samples (24 symbols
 Slot jump                          Counted (COUNT_SLOT_JUMP). A running replay ends with        ingress, 9
                                    replay_abort, and every burst still waiting is dropped at
                                    its replay check.
-Gap in chn_valid                   The ticks and the replay wait a cycle. Gaps close together   ingress, 2.1
-                                   can make two carriers wait for release at once, and the      farrow, 7
-                                   older interpolant is then lost.
+Gap in chn_valid                   The ticks, the replay and the release positions wait a       ingress, 2.1
+                                   cycle. No symbol is lost, however long or close together     farrow, 7
+                                   the gaps are.
 Reset of one domain                As in section 2.2.                                           each chapter
 =================================  ==========================================================  ===============
 

@@ -129,14 +129,17 @@ reset_cfg       8,000  rst_cfg_n falling 500 ps before the clk_cfg edge at which
 reset_fab       3,800  rst_fab_n for 3, 8 and 20 cycles at three phases, the second     R8
                        falling 212 ps before a clk_fab edge, with fabric traffic and
                        an 8-slot carrier running.
-stream          9,000  Register reset values, SLVERR on unmapped addresses, byte        none
+stream          9,000  Register reset values, SLVERR on unmapped addresses, byte        R15
                        strobes, response backpressure, gaps of 1 to 5 cycles in
                        chn_valid during bursts and replays, and three slot jumps
                        (forward, backward, and one inside a burst). Two writes offer
                        the address or the data channel first. An 8-slot burst at
                        amplitude 80 clips at the input. Three bursts at amplitude 10
                        are found with THRESHOLD at 90, and their timing statistic
-                       needs a normalizing shift below 4.
+                       needs a normalizing shift below 4. Two 4-cycle gaps one tick
+                       apart while carriers 0 and 2 replay would make both wait for
+                       release at once if the release positions were not delayed,
+                       and gaps fill about 3 % of the cycles over the last replays.
 slot_jump      11,200  Five slot jumps while replays of 8-, 4- and 2-slot carriers are  R19
                        in their data: slot 24 to slot 0, slot 2 to slot 26, 8 to 14,
                        28 to 6 and 3 to 16. Slot 2 to slot 26 meets the replay read of
@@ -170,6 +173,8 @@ Headers                    dec_hdr equals the next expected header of the carrie
                            high, and is 0 on other symbols.
 Symbol count               No symbol comes on a carrier whose expected symbols are used up, and none
                            is left over at the end.
+Burst length               Every burst closed by dec_last has exactly as many symbols, counted from its
+                           dec_first, as the expected burst of its carrier in the same order.
 Output rate                dec_valid is never high in two consecutive cycles (a concurrent assertion).
 Registers at the end       After the drain every register that the model reports is read over AXI
                            and compared in all 32 bits, and an unmapped read answers 0 with SLVERR.
@@ -315,7 +320,10 @@ reconfigure    At least two bursts are dropped for configuration, STATUS.map_ref
 reset_core     Carrier 0 gives at least 3 bursts and carrier 1 at least 1
 reset_cfg      Carrier 0 gives at least 2 bursts and carrier 1 at least 1
 reset_fab      All three bursts are served
-stream         Three slot jumps are counted, and carriers 0, 1 and 2 give 3, 1 and 3 bursts
+stream         Three slot jumps are counted, and carriers 0, 1 and 2 give 3, 1 and 3 bursts. No
+               interpolant is lost, and every burst whose replay no slot jump cuts has all 24
+               data symbols. The model with the release positions taken from the undelayed
+               ticks loses a data symbol
 =============  ==================================================================================
 
 1.8 Coverage and mutants

@@ -6,6 +6,13 @@
 READY_LATENCY = 7
 UW_SYMBOLS = 24
 
+# The ingress puts the replay sample of a tick on replay_valid 5 cycles after
+# the tick, and its interpolant is written READY_LATENCY - 1 cycles later. The
+# release positions are taken from ticks delayed by the sum, so that a gap in
+# the ticks holds back the writes and the positions alike.
+REPLAY_LATENCY = 5
+TICK_DELAY = REPLAY_LATENCY + READY_LATENCY - 1
+
 
 def _coefficients(timing):
     """Fraction and the two cubic weights of a burst."""
@@ -76,7 +83,8 @@ def release_positions(carrier, size):
 class Release:
     """Holding registers and the pending register, stepped once a cycle."""
 
-    def __init__(self):
+    def __init__(self, delay=TICK_DELAY):
+        self.positions = [None] * delay
         self.held = {}
         self.pending = None
         self.released_last = False
@@ -97,12 +105,14 @@ class Release:
 
     def step(self, position, write=None):
         """One cycle. position is 32 * (tick_frame & 1) + tick_slot in a tick,
-        else None. write is the interpolant written at the end of the cycle,
-        a dict with carrier, size, record, index, last, i and q, which is due
-        in the cycle READY_LATENCY - 1 after the replay_valid of its sample.
-        Returns the interpolant released, which is on symbol_* in the next
-        cycle, or None.
+        else None, and is used TICK_DELAY cycles later. write is the
+        interpolant written at the end of the cycle, a dict with carrier,
+        size, record, index, last, i and q, which is due in the cycle
+        READY_LATENCY - 1 after the replay_valid of its sample. Returns the
+        interpolant released, which is on symbol_* in the next cycle, or None.
         """
+        self.positions.append(position)
+        position = self.positions.pop(0)
         owner = None if position is None else self._owner(position)
 
         # A slot jump can bring two release positions on consecutive ticks.

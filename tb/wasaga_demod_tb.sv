@@ -171,6 +171,15 @@ module wasaga_demod_tb;
   int header_head [0:31];
   int header_tail [0:31];
 
+  // Per-carrier queues of expected burst lengths, and the burst on the output
+  int burst_length [0:MAX_HEADERS-1];
+  int burst_next [0:MAX_HEADERS-1];
+  int burst_head [0:31];
+  int burst_tail [0:31];
+  int burst_count;
+  int burst_expected [0:31];
+  int burst_symbols [0:31];
+
   int  error_count;
   int  cycle;
   bit  loaded;
@@ -247,6 +256,29 @@ module wasaga_demod_tb;
       else
         output_next[output_tail[c]] = n;
       output_tail[c] = n;
+    end
+    // Each expected burst runs from its dec_first to the symbol before the
+    // carrier's next dec_first
+    burst_count = 0;
+    for (int c = 0; c < 32; c++) begin
+      burst_head[c] = -1;
+      burst_tail[c] = -1;
+      for (int n = output_head[c]; n >= 0; n = output_next[n]) begin
+        if (expected[2 + n*OUTPUT_WORDS + 4][0] && burst_count == MAX_HEADERS)
+          fail($sformatf("expected.hex: more than %0d bursts", MAX_HEADERS));
+        if (expected[2 + n*OUTPUT_WORDS + 4][0] && burst_count < MAX_HEADERS) begin
+          burst_length[burst_count] = 0;
+          burst_next[burst_count] = -1;
+          if (burst_head[c] < 0)
+            burst_head[c] = burst_count;
+          else
+            burst_next[burst_tail[c]] = burst_count;
+          burst_tail[c] = burst_count;
+          burst_count++;
+        end
+        if (burst_tail[c] >= 0)
+          burst_length[burst_tail[c]]++;
+      end
     end
     for (int n = 0; n < header_count; n++) begin
       int c;
@@ -636,6 +668,20 @@ module wasaga_demod_tb;
       fail($sformatf("carrier %0d: dec_hdr %016h without dec_first", c, dec_hdr));
     end
 
+    // Burst length, counted from dec_first to dec_last
+    if (dec_first) begin
+      burst_symbols[c] = 0;
+      burst_expected[c] = -1;
+      if (burst_head[c] >= 0) begin
+        burst_expected[c] = burst_length[burst_head[c]];
+        burst_head[c] = burst_next[burst_head[c]];
+      end
+    end
+    burst_symbols[c]++;
+    if (dec_last && burst_symbols[c] != burst_expected[c])
+      fail($sformatf("carrier %0d: burst of %0d symbols, expected %0d", c, burst_symbols[c],
+                     burst_expected[c]));
+
     if (int'(expected[base]) - (cycle - START) < edge_offset_min)
       edge_offset_min = int'(expected[base]) - (cycle - START);
     if (int'(expected[base]) - (cycle - START) > edge_offset_max)
@@ -897,8 +943,11 @@ module wasaga_demod_tb;
       cfg_changed[n] = -1.0;
     dec_changed          = -1.0;
     fab_changed          = -1.0;
-    for (int c = 0; c < 32; c++)
-      carrier_size[c] = '0;
+    for (int c = 0; c < 32; c++) begin
+      carrier_size[c]   = '0;
+      burst_symbols[c]  = 0;
+      burst_expected[c] = -1;
+    end
 
     // Ports
     rst_core_n   = 1'b1;

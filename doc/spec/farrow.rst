@@ -119,7 +119,8 @@ Cycle  Sample path                          Weight path
        the holding or pending register
 =====  ===================================  ====================================================
 
-An interpolant may be released from cycle 7 on, so READY_LATENCY is 7. Each
+An interpolant may be released from cycle 7 on, so READY_LATENCY is 7. The
+release positions follow the ticks with the same latency (section 7). Each
 multiplication forms its rows in one stage and adds them in the next. The rows
 of the signed terms carry their own bits only, with the sign bit inverted, and
 one constant row takes back the sign weights together with the rounding
@@ -159,12 +160,18 @@ of the cleared history.
 7 Release
 =========
 
-A held interpolant of carrier c is released in a tick whose position p = 32
-(tick_frame modulo 2) + tick_slot is even and p / 2 is a slot of c. The unit
-tries slot s = p / 2 against the four carriers that could own it, s, s modulo
-16, s modulo 8 and s modulo 4, each with its held size. Overlapping carriers
-are never enabled together, so at most one matches. symbol_valid and its
-fields are registered and appear in the cycle after the tick.
+A held interpolant of carrier c is released at a position p = 32
+(tick_frame modulo 2) + tick_slot that is even and whose p / 2 is a slot of
+c. The positions are taken from the ticks delayed by TICK_DELAY = 11 cycles,
+which is the latency from a tick to the write of its interpolant, 5 cycles
+from the tick to its replay sample in the ingress (ingress chapter, section
+6.3) and 6 cycles in this unit. The delay line holds an even-position flag and
+p / 2 for each of the 11 cycles. The unit tries slot s = p / 2 against the
+four carriers that could own it, s, s modulo 16, s modulo 8 and s modulo 4,
+each with its held size. Overlapping carriers are never enabled together, so
+at most one matches. The release is made in the cycle in which the delayed
+tick comes out of the line, and symbol_valid and its fields are registered
+and appear in the cycle after it.
 
 No release is made in a cycle in which symbol_valid is high, that is, in the
 cycle after a release. In a stream without slot jumps the even positions are
@@ -175,21 +182,22 @@ keeps its interpolant until its next release position. Two symbols never
 leave in consecutive cycles, whatever the slot sequence.
 
 A k-slot carrier has a sample every 32 / k ticks, completes an interpolant
-every 64 / k ticks and has a release position every 64 / k ticks. Without gaps
-in the ticks, the first release position after an interpolant is ready comes
-less than 64 / k ticks after it, and the next interpolant of the carrier is
-written 64 / k ticks after the first. An interpolant is therefore released at
-the latest in the cycle in which its successor is written, and that release
-reads the register before the write. A holding register never holds two
-symbols of one carrier.
+every 64 / k ticks and has a release position every 64 / k ticks. An
+interpolant completed at tick T is written in the cycle in which tick T
+leaves the delay line, and can be released at the first release position
+after T, which comes at most 64 / k ticks later, at the tick that completes
+its successor. It is therefore released at the latest in the cycle in which
+its successor is written, and that release reads the register before the
+write. A gap in chn_valid holds back the delayed ticks and the writes by the
+same number of cycles, so the spacing is counted in ticks and holds for gaps
+of any length and spacing. Without an abort or a slot jump, a holding register
+never holds two symbols of one carrier.
 
-Three cases break this spacing. An abort can complete an interpolant one
-sample after the previous one, and a gap in chn_valid holds back the ticks,
-and with them the release positions, while the replay samples already read
-keep their fixed latency. A release skipped after a slot jump holds its
-carrier back by 64 / k ticks. In all three, an interpolant can complete while
-its predecessor still waits. The unit resolves this in the cycle of the
-write, as the following table gives.
+Two cases break this spacing. An abort can complete an interpolant one sample
+after the previous one, and a release skipped after a slot jump holds its
+carrier back by 64 / k ticks. In both, an interpolant can complete while its
+predecessor still waits. The unit resolves this in the cycle of the write,
+as the following table gives.
 
 =============================================  ====================================================
 Condition in the write cycle                   Outcome
@@ -206,16 +214,12 @@ The single pending register holds the interpolant with its number, flag,
 record and size. In the cycle in which its carrier's held interpolant is
 released, it moves into the holding register. An interpolant written to the
 pending register while it holds one of the same carrier replaces that one. An
-interpolant is lost only when two carriers wait at once, which takes gaps or
-aborts close together, or when one carrier has three interpolants out. With a
-one-cycle gap in 3 % of the cycles, the model loses about one interpolant in
-5,000, and with single gaps 24 or more cycles apart it loses none. The third
-case follows a skipped release, when the carrier's next interpolant waits in
-the pending register and the abort that the slot jump causes completes one
-more before the carrier's next release position. The burst is cut by the
-jump in any case.
-The older interpolant is the one lost, so the last flag of a burst survives,
-and the symbol numbers show the gap.
+interpolant is lost only when two carriers wait at once, which takes two
+aborts or a slot jump close together, or when one carrier has three
+interpolants out, which takes a skipped release followed by the abort that
+the slot jump causes. Every loss therefore falls on a burst that a disable or
+a slot jump cuts in any case. The older interpolant is the one lost, so the
+last flag of a burst survives, and the symbol numbers show the gap.
 
 8 Registers
 ===========
@@ -234,9 +238,10 @@ Input register and delay           179    no      replay fields and sample, cycl
 Weight path                        155    no      rows in carry-save form, parabola, cubic
 Rails                              184    no      difference terms and carry-save sums, I and Q
 Produce delay                      50     no      fields of the interpolant, cycles 5 and 6
+Position delay                     66     no      even-position flag and slot, 11 cycles
 Pending register                   44     no      one interpolant and its fields
 Output                             44     no      symbol_* registers
-Total                              3,824
+Total                              3,890
 =================================  =====  ======  ===============================================
 
 Synthesis of the unit alone, at the slow corner with the 1.1025 late derate,
@@ -246,7 +251,8 @@ with their write enables and the 32-way read selection of the history, the
 held interpolant and its fields. The slowest stage is the history read with
 the difference terms in cycle 4. These figures are estimates until the
 block's synthesis replaces them. The synthesis run predates the burst timing
-registers, which add 288 flip-flops and a 32-way selection in cycle 0.
+registers, which add 288 flip-flops and a 32-way selection in cycle 0, and
+the position delay, which adds 66 flip-flops.
 
 9 Model
 =======
@@ -259,10 +265,13 @@ sample or None. It returns one tuple (index, i10, q10, last,
 produced_at_replay_sample_number) an interpolant. READY_LATENCY (7) is the
 number of cycles from the replay_valid of the completing sample to the first
 cycle in which the interpolant may be released, and release_positions(carrier,
-size) gives the carrier's release positions. The class Release models the
-holding and pending registers of all carriers. Its step(position, write) is
-called once a cycle with the tick position, or None without a tick, and with
-the interpolant written at the end of that cycle, which is READY_LATENCY - 1
+size) gives the carrier's release positions. REPLAY_LATENCY (5) is the
+number of cycles from a tick to its replay sample in the ingress, and
+TICK_DELAY (11) the delay of the release positions. The class Release models
+the position delay and the holding and pending registers of all carriers.
+Its step(position, write) is called once a cycle with the tick position, or
+None without a tick, which it uses TICK_DELAY cycles later, and with the
+interpolant written at the end of that cycle, which is READY_LATENCY - 1
 cycles after its replay_valid. It returns the interpolant released in the
 cycle, which appears on symbol_* in the next one, and counts the release
 positions skipped because of a release in the cycle before.
@@ -272,14 +281,20 @@ a 4-slot, a 2-slot and three 1-slot carriers, each replaying up to five
 bursts of random full-scale samples, back to back or apart, at timings that
 include -256, -1, 0 and 255, with aborts in replay sample 2, late in a burst
 and on the sample after a completing one. Its expected symbols come from the
-model, release included. The bench compares every symbol and its cycle bit
-for bit and checks that no two symbols leave in consecutive cycles. It runs
-once with a tick every cycle, once with single-cycle gaps in 3 % of the cycles
-and once with runs of gaps of up to 30 cycles. A fourth run (farrow_stale)
+model, release included. Each replay sample comes REPLAY_LATENCY cycles after
+the tick of its slot, as the ingress delivers it. The bench compares every
+symbol and its cycle bit for bit and checks that no two symbols leave in
+consecutive cycles. It runs once with a tick every cycle, once with
+single-cycle gaps in 3 % of the cycles and once with runs of gaps of up to 30
+cycles. With seed 1 the only interpolants that wait in the pending register in
+these three runs are those of the aborts on the sample after a completing
+one (3, 1 and 2), and none is lost. A fourth run (farrow_stale)
 changes replay_timing part way through every burst to a value of the other
 sign. A unit that used it after replay_first would shift the completing
 samples there and release a symbol after the last one. A fifth run
 (farrow_jump) replaces 8 % of the odd slots that follow an even one with a
 random even slot, so that even positions come on consecutive ticks. With
 seed 1 the model skips 9 releases in it, and a unit without the rule of
-section 7 fails it with symbols in consecutive cycles.
+section 7 fails it with symbols in consecutive cycles. Its replays run on
+through the jumps without the abort that the ingress makes, so the model
+loses interpolants in it (25 with seed 1), and the bench expects them lost.

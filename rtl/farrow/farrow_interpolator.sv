@@ -295,6 +295,39 @@ module farrow_interpolator
   end
 
   // ==========================================================================
+  // Release position delay
+  // ==========================================================================
+
+  // The sample of a tick reaches the write 11 cycles after the tick, 5 in the
+  // ingress and 6 here. The release positions are taken from ticks delayed by
+  // as much, so that a gap in chn_valid holds back the positions and the
+  // writes alike and an interpolant never waits past its successor's write.
+  localparam int TICK_DELAY = 11;
+
+  logic       position_valid [TICK_DELAY];
+  logic [4:0] position_slot [TICK_DELAY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < TICK_DELAY; stage++) begin
+        position_valid[stage] <= 1'b0;
+      end
+    end else begin
+      position_valid[0] <= tick && !tick_slot[0];
+      for (int stage = 1; stage < TICK_DELAY; stage++) begin
+        position_valid[stage] <= position_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    position_slot[0] <= {tick_frame[0], tick_slot[4:1]};
+    for (int stage = 1; stage < TICK_DELAY; stage++) begin
+      position_slot[stage] <= position_slot[stage-1];
+    end
+  end
+
+  // ==========================================================================
   // Release schedule
   // ==========================================================================
 
@@ -323,8 +356,8 @@ module farrow_interpolator
   // A slot jump can put two even positions on consecutive ticks. No release
   // follows a release, so symbols stay two cycles apart and the carrier of the
   // second position waits for its next one.
-  assign release_tick = tick && !tick_slot[0] && !symbol_valid;
-  assign release_slot = {tick_frame[0], tick_slot[4:1]};
+  assign release_tick = position_valid[TICK_DELAY-1] && !symbol_valid;
+  assign release_slot = position_slot[TICK_DELAY-1];
   assign candidate_1 = release_slot;
   assign candidate_2 = {1'b0, release_slot[3:0]};
   assign candidate_4 = {2'b0, release_slot[2:0]};
@@ -351,10 +384,10 @@ module farrow_interpolator
   // Holding and pending registers
   // ==========================================================================
 
-  // An abort one sample after a symbol, or a gap in the ticks, can bring the
-  // next interpolant of a carrier before its predecessor has left. The new one
-  // then waits in the shared pending register and moves into the holding
-  // register when its predecessor leaves.
+  // An abort one sample after a symbol, or a release skipped after a slot
+  // jump, can bring the next interpolant of a carrier before its predecessor
+  // has left. The new one then waits in the shared pending register and moves
+  // into the holding register when its predecessor leaves.
   logic                pending_valid;
   logic [4:0]          pending_carrier;
   logic [19:0]         pending_value;

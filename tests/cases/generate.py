@@ -15,6 +15,7 @@
 # and commit the files together with the change.
 
 import argparse
+import random
 import sys
 from pathlib import Path
 
@@ -23,6 +24,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import cases as C
 from model.cases import Case
+from model.farrow import TICK_DELAY
 
 RUNS = {}
 
@@ -495,7 +497,7 @@ def reset_core():
     # During a replay, the pin falling 300 ps before an edge at which a
     # symbol leaves, then a burst from the first sample taken
     case.burst_ending(0, 3, 600, 40, delay=0.3, freq=0.006, phase=0.5)
-    first = case.reset(1304, 'core', 20, phase=179)
+    first = case.reset(1307, 'core', 20, phase=179)
     case.read(1310, C.ID, C.ID_VALUE)
     release = Case.core_release_edge(first)
     case.burst_starting(0, 3, release, 40, delay=0.0, freq=0.006, phase=1.4)
@@ -616,12 +618,14 @@ def stream():
     case.write(2040, C.THRESHOLD, (C.THRESHOLD_RESET & ~0xFF) | 0x20, lead=5, first='data')
     case.read(2060, C.THRESHOLD, (C.THRESHOLD_RESET & ~0xFF) | 0x20)
 
-    # Slot jumps forward and back in quiet time, then one inside a burst
-    case.stream.jump(2200, 20)
-    case.stream.jump(2400, 3)
+    # Slot jumps forward and back, the first during a replay of carrier 2,
+    # then one inside a burst
+    jumps = (2200, 2400, 3380)
+    case.stream.jump(jumps[0], 20)
+    case.stream.jump(jumps[1], 3)
     case.burst_ending(1, 1, 3300, 24, delay=0.5, phase=0.8)
     case.burst_ending(0, 3, 3500, 24, delay=0.1, phase=2.8)
-    case.stream.jump(3380, 9)
+    case.stream.jump(jumps[2], 9)
     # A burst strong enough to clip, then weak ones found at a low threshold
     case.burst_ending(0, 3, 4700, 24, delay=0.9, phase=1.8, amplitude=80.0)
     case.burst_ending(2, 2, 4800, 24, delay=0.2, phase=0.8)
@@ -631,13 +635,83 @@ def stream():
                           freq=-0.006, phase=0.4 + carrier, amplitude=10.0)
     case.write(6800, C.THRESHOLD, (C.THRESHOLD_RESET & ~0xFF) | 0x20)
 
+    # Two 4-cycle gaps one tick apart while carriers 0 and 2 replay. With the
+    # release positions taken from the undelayed ticks, carrier 2's next
+    # interpolant would wait in the pending register and carrier 0's data
+    # symbol 12 would be lost behind it.
+    case.stream.gap(5437, 4)
+    case.stream.gap(5442, 4)
+
+    # Gaps of 1 to 5 cycles in about 3 % of the cycles over the last replays
+    rng = random.Random(case.seed)
+    edge = 6900
+    while edge < 8600:
+        if rng.random() < 0.01:
+            length = rng.randint(1, 5)
+            case.stream.gap(edge, length)
+            edge += length + 1
+        else:
+            edge += 1
+
     def intent(result):
         status = result['status']
         require(status[C.COUNT_SLOT_JUMP] == 3, f'{status[C.COUNT_SLOT_JUMP]} slot jumps counted of 3')
         counts = bursts_by_carrier(result['outputs'])
         require(counts == {0: 3, 1: 1, 2: 3}, f'bursts out per carrier {counts}')
+        require(result['lost_symbols'] == 0, f'{result["lost_symbols"]} interpolants lost')
+
+        # Every burst reaches the decoder whole, except one whose replay a
+        # slot jump cuts
+        for carrier in counts:
+            served = [item for item in replay_history(result, carrier) if item['start'] is not None]
+            lengths = burst_lengths(result['outputs'], carrier)
+            require(len(lengths) == len(served),
+                    f'carrier {carrier}: {len(lengths)} bursts out, {len(served)} replayed')
+            for item, count in zip(served, lengths):
+                cut = item['end'] is not None and any(item['start'] < jump <= item['end']
+                                                      for jump in jumps)
+                require(cut or count == 24,
+                        f'carrier {carrier}: burst replayed from edge {item["start"]} has '
+                        f'{count} data symbols of 24')
+
+        undelayed = undelayed_run(case.stimulus(), case.model_events())
+        require(undelayed['lost_symbols'] > 0
+                and len(undelayed['outputs']) < len(result['outputs']),
+                'with undelayed release positions the gaps lose no data symbol')
+        case.notes.append(f'{len(case.stream.gaps)} gap cycles, undelayed release positions '
+                          f'lose {undelayed["lost_symbols"]} interpolant')
 
     return case, intent
+
+
+# Data symbols of each burst of a carrier, in output order
+def burst_lengths(outputs, carrier):
+    lengths = []
+    for _, owner, _, _, first, _, _ in outputs:
+        if owner != carrier:
+            continue
+        if first:
+            lengths.append(0)
+        lengths[-1] += 1
+    return lengths
+
+
+# The system model with the release positions taken from the ticks as they
+# come, as the interpolator was before the tick delay
+def undelayed_run(stimulus, events):
+    from model import demod
+    from model import farrow
+
+    class Undelayed(farrow.Release):
+        def __init__(self):
+            super().__init__(delay=0)
+
+    kept = demod.farrow_model.Release
+    demod.farrow_model.Release = Undelayed
+    try:
+        return demod.run(stimulus, events)
+    finally:
+        demod.farrow_model.Release = kept
 
 
 # Jump to slot on the tick after the first tick of slot before at or after
@@ -683,10 +757,10 @@ def unspaced_run(stimulus, events):
 # jump puts them two ticks apart, which the rule allows.
 JUMP_PLAN = (
     (24, 0, 66, ((4, 2, 120, 0), (0, 2, 120, 1)), 'skip'),
-    (2, 26, 66, ((1, 2, 120, 0), (5, 2, 120, 0), (2, 3, 200, 0)), 'skip'),
+    (2, 26, 66, ((1, 2, 120, 0), (5, 2, 120, 1), (2, 3, 200, 0)), 'skip'),
     (8, 14, 76, ((4, 2, 120, 0), (7, 1, 60, 1)), 'skip'),
     (28, 6, 66, ((2, 3, 200, 0), (3, 2, 120, 1)), 'skip'),
-    (3, 16, 66, ((1, 2, 120, 0), (0, 2, 120, 1)), 'apart'),
+    (3, 16, 66, ((1, 2, 120, 0), (0, 2, 120, 0)), 'apart'),
 )
 
 
@@ -724,7 +798,9 @@ def slot_jump(plan=JUMP_PLAN):
         by_edge = {edge: carrier for edge, carrier, *_ in result['outputs']}
         for jump, (_, _, _, bursts, outcome) in zip(jumps, plan):
             if outcome == 'skip':
-                require(any(jump <= edge <= jump + 4 for edge in skipped),
+                # The release positions lag the ticks by TICK_DELAY cycles
+                skip_window = range(jump + TICK_DELAY, jump + TICK_DELAY + 5)
+                require(any(edge in skip_window for edge in skipped),
                         f'no release skipped after the jump at edge {jump}')
                 require(any(jump <= edge <= jump + 200 for edge in doubled),
                         f'without the rule no symbols in consecutive cycles after edge {jump}')

@@ -116,7 +116,9 @@ def write_estimator(jobs, folder, corrupt):
 # Interpolator stimulus
 # ============================================================================
 
-INPUT_DELAY = 3
+# Replay samples follow their ticks as the ingress delivers them, which the
+# release position delay of the unit assumes
+INPUT_DELAY = farrow.REPLAY_LATENCY
 
 
 class Carrier:
