@@ -20,6 +20,15 @@ set track_grid [$block findTrackGrid [$tech findLayer M4]]
 set track_offset [expr {[lindex [$track_grid getGridY] 0] / double($dbu)}]
 set track_pitch [expr {([lindex [$track_grid getGridY] 1] - [lindex [$track_grid getGridY] 0]) / double($dbu)}]
 
+# The obstructions of these macros reach their edges on M1 to M4, and the
+# site grid leaves 10 to 20 nm between two backs placed edge to edge, which
+# breaks the metal spacing of those layers. Backs are kept apart by the
+# widest spacing of M1 to M4 at least.
+set back_gap 0.0
+foreach name {M1 M2 M3 M4} {
+    set back_gap [expr {max($back_gap, [[$tech findLayer $name] getSpacing] / double($dbu))}]
+}
+
 # Macros of one master under one unit, in index order
 proc find_macros {unit master} {
     set found {}
@@ -99,6 +108,8 @@ proc place_row {insts side x0} {
         incr index
         if {$pins eq "east" && $index < [llength $insts]} {
             set x [expr {$x + $::macro_channel}]
+        } elseif {$index < [llength $insts]} {
+            set x [expr {$x + $::back_gap}]
         }
     }
     return $x
@@ -134,7 +145,8 @@ set south_width 0.0
 foreach inst $south_slices {
     set south_width [expr {$south_width + [lindex [macro_size $inst] 0]}]
 }
-set south_width [expr {$south_width + ([llength $south_slices] / 2) * $macro_channel}]
+set south_width [expr {$south_width + ([llength $south_slices] / 2) * $macro_channel
+                        + (([llength $south_slices] - 1) / 2) * $back_gap}]
 place_row $south_slices south [expr {$row_end - $south_width}]
 
 # Timing statistic in the middle band, just below the clock spine

@@ -176,8 +176,14 @@ def main():
     pins_east = {"FN", "S"}  # MY and R180
     pins_west = {"N", "FS"}  # R0 and MX
 
+    # Backs stand apart by at least the widest metal spacing of M1 to M4
+    # (M4, 24 nm), whose obstructions reach the macro edges, and by at most
+    # one site more
+    back_gap_min = 0.024
+    back_gap_max = back_gap_min + 0.054 + 0.006
+
     def pairs_face(row):
-        """Alternate macros face each other over a channel, backs touching."""
+        """Alternate macros face each other over a channel, backs apart by the metal spacing."""
         row = sorted(row, key=lambda m: m[1])
         for index, macro in enumerate(row):
             facing = pins_east if index % 2 == 0 else pins_west
@@ -187,7 +193,7 @@ def main():
                 gap = row[index + 1][1] - macro[3]
                 if index % 2 == 0 and abs(gap - channel) > 0.06:
                     return False
-                if index % 2 == 1 and gap > 0.06:
+                if index % 2 == 1 and not back_gap_min <= gap <= back_gap_max:
                     return False
         return True
 
