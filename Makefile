@@ -5,7 +5,7 @@
 
 DESIGN         := wasaga_demod
 BUILD          ?= build/$(DESIGN)
-THREADS        ?= 8
+THREADS        ?= 6
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 MACROS         := fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
 SDC            := constraints/func.sdc
@@ -140,7 +140,7 @@ place: $(PLACE)/3_4_report.v
 # ============================================================================
 
 # The stages after placement also read both corners and the clock tree walk
-TREE_INPUTS := flow/corners.tcl flow/clock_nets.tcl flow/route_markers.tcl
+TREE_INPUTS := flow/corners.tcl flow/clock_nets.tcl flow/route_markers.tcl flow/fabric_nets.tcl
 
 # $(call tree_stage,NAME,SCRIPT,INPUT,DIR)
 define tree_stage

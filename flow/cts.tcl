@@ -99,6 +99,48 @@ foreach port $clock_ports {
 }
 puts "cts: $gate_buffers_removed buffers under clock gates taken out"
 
+# The tree builder leaves the buffer under a larger gate group beside the
+# gate, so the gate's net is a few microns of via stacks and the leaf net
+# spans the group from one side. Such a buffer is moved to the middle of
+# its registers, unless that lies on a macro, which makes the gate's net
+# trunk wire on M6 and M7 and centres the leaf net.
+set macro_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+set gate_buffers_moved 0
+foreach port $clock_ports {
+    foreach net [dict get [clock_tree $port] trunk] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        set buffer [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set sinks [lmap iterm [[clock_output $buffer] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        if {[llength [lmap iterm $sinks { expr {[clock_stage [$iterm getInst]] ? $iterm : [continue]} }]]} {
+            continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]] / double([llength $sinks]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]] / double([llength $sinks]))}]
+        set on_macro 0
+        foreach box $macro_boxes {
+            if {$x > [$box xMin] - $macro_halo * $dbu && $x < [$box xMax] + $macro_halo * $dbu
+                    && $y > [$box yMin] - $macro_halo * $dbu && $y < [$box yMax] + $macro_halo * $dbu} {
+                set on_macro 1
+            }
+        }
+        if {$on_macro} {
+            continue
+        }
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        incr gate_buffers_moved
+    }
+}
+puts "cts: $gate_buffers_moved buffers under clock gates moved to their registers"
+
 # ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
@@ -107,8 +149,8 @@ puts "cts: $gate_buffers_removed buffers under clock gates taken out"
 # gets a buffer of its own beside it. The buffer hangs on the net that
 # drives the nearest ungated leaf buffer, which puts the macro at the
 # registers' depth, and that net's driver is sized up for the added load.
-# Two pins on one buffer, or the buffers on a net without the larger
-# driver, broke the 45 ps clock slew limit.
+# Two pins on one buffer, two buffers on one net, or a buffer on a net
+# without the larger driver broke the 45 ps clock slew limit.
 proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -135,12 +177,13 @@ foreach pair $macro_pins {
     foreach candidate $leaf_drivers($port) {
         lassign $candidate leaf dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
+        if {$distance < $best_distance && ![info exists macro_parent([[$leaf findITerm A] getNet])]} {
             set best $leaf
             set best_distance $distance
         }
     }
     set parent [[$best findITerm A] getNet]
+    set macro_parent($parent) 1
     $iterm connect $parent
     [[$parent getFirstOutput] getInst] swapMaster $macro_parent_cell
 
@@ -157,7 +200,7 @@ foreach pair $macro_pins {
 # The buffers load the nets above the leaves, so the tree is evened out
 # again for slew and skew.
 estimate_parasitics -placement
-repair_clock_tree -max_slew 40 -max_skew 60
+rebalance_clock_trees 40 60
 
 # ----------------------------------------------------------------------------
 # Trunk layers
@@ -169,7 +212,7 @@ set trunk_nets {}
 foreach port $clock_ports {
     lappend trunk_nets {*}[dict get [clock_tree $port] trunk]
 }
-set_net_routing -layers [join $grade_trunk_layers -] [get_nets [lmap net $trunk_nets { $net getName }]]
+hold_net_layers [join $grade_trunk_layers -] [get_nets [lmap net $trunk_nets { $net getName }]]
 puts "cts: [llength $trunk_nets] trunk nets on [join $grade_trunk_layers -]"
 
 # ----------------------------------------------------------------------------
@@ -257,6 +300,49 @@ foreach mode {slow fast} {
 }
 set_mode slow
 buffer_ports
+
+# The fabric pins lie along the burst-buffer rows, so a port buffer placed
+# at its pin is pushed into a channel and reaches the pin sideways under
+# the row. Each is set at its pin's x beside the row instead, and its port
+# net runs straight over the row on M5. A BUFx6f drives those 45 um within
+# the slew limit. The buffer and its port net are kept from the repairs,
+# which otherwise put buffers at the pin again.
+set fabric_port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set fabric_buffers_moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match fab_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set north [expr {[$box yMin] > ([[$block getDieArea] yMax] / 2)}]
+    foreach inst [$block getInsts] {
+        set macro [$inst getBBox]
+        if {![[$inst getMaster] isBlock] || $x < [$macro xMin] || $x > [$macro xMax]} {
+            continue
+        }
+        set halo [expr {round($macro_halo * $dbu)}]
+        set height [[$buffer getMaster] getHeight]
+        if {$north && [$macro yMax] > [[$block getCoreArea] yMax] - $dbu} {
+            $buffer setLocation $x [expr {[$macro yMin] - $halo - $height}]
+        } elseif {!$north && [$macro yMin] < [[$block getCoreArea] yMin] + $dbu} {
+            $buffer setLocation $x [expr {[$macro yMax] + $halo}]
+        } else {
+            continue
+        }
+        $buffer swapMaster $fabric_port_buffer
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        [$bterm getNet] setDoNotTouch 1
+        incr fabric_buffers_moved
+    }
+}
+puts "cts: $fabric_buffers_moved fabric port buffers set beside the buffer rows"
 repair_design
 foreach mode {slow fast} {
     set_mode $mode

@@ -51,6 +51,10 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [$inst getLocation]
 }
 
+# The fabric bus keeps off the trunk layers, new buffers included
+source flow/fabric_nets.tcl
+hold_net_layers $fabric_layers [get_nets [lmap net [fabric_bus_nets] { $net getName }]]
+
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 detailed_placement

@@ -17,7 +17,13 @@ set trunk_nets {}
 foreach port {clk_core clk_cfg clk_fab} {
     lappend trunk_nets {*}[dict get [clock_tree $port] trunk]
 }
-set_net_routing -layers [join $grade_trunk_layers -] [get_nets [lmap net $trunk_nets { $net getName }]]
+hold_net_layers [join $grade_trunk_layers -] [get_nets [lmap net $trunk_nets { $net getName }]]
+
+# The fabric bus keeps off the trunk layers
+source flow/fabric_nets.tcl
+set fabric_nets [fabric_bus_nets]
+hold_net_layers $fabric_layers [get_nets [lmap net $fabric_nets { $net getName }]]
+puts "global_route: [llength $fabric_nets] fabric bus nets on $fabric_layers"
 
 # ----------------------------------------------------------------------------
 # Routes

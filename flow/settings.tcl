@@ -77,6 +77,7 @@ set scan_band             5.4
 
 set signal_layers         M2-M7
 set clock_layers          M2-M7
+set fabric_layers         M2-M5
 
 # ----------------------------------------------------------------------------
 # Reports
