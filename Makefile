@@ -280,12 +280,13 @@ slvt-check: $(FINAL)/$(DESIGN).odb
 # target fails if any part failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory layout
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in clock-report slvt-check scan-check sim-xcheck model-check; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -101,6 +101,8 @@ missing = sorted(set(times) - used)
 if missing:
     sys.exit(f"model_derate: {len(missing)} timed arcs are not in the model, first {' '.join(missing[0])}")
 
+# The writer's own first line names the program and its build, and the
+# project's header below it names the generator
 with open(args.out, "w") as out:
-    out.write("\n".join(lines))
+    out.write("\n".join(line for line in lines if "generated-by:" not in line))
 print(f"model_derate: {len(used)} arcs derated, written to {args.out}")

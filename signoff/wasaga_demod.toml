@@ -54,6 +54,32 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed views must equal the ones that make views builds from
+# this layout
+[[rebuilt]]
+committed = "views/wasaga_demod.lef"
+built     = "build/wasaga_demod/views/wasaga_demod.lef"
+
+[[rebuilt]]
+committed = "views/wasaga_demod_ss_eol.lib"
+built     = "build/wasaga_demod/views/wasaga_demod_ss_eol.lib"
+
+[[rebuilt]]
+committed = "views/wasaga_demod_ff.lib"
+built     = "build/wasaga_demod/views/wasaga_demod_ff.lib"
+
+[[rebuilt]]
+committed = "views/wasaga_demod_*.sdc"
+built     = "build/wasaga_demod/views/wasaga_demod_*.sdc"
+
+[[rebuilt]]
+committed = "views/wasaga_demod_grade.tcl"
+built     = "build/wasaga_demod/views/wasaga_demod_grade.tcl"
+
+# ----------------------------------------------------------------------------
 # Macros and their simulation models
 # ----------------------------------------------------------------------------
 
