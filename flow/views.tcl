@@ -159,10 +159,10 @@ set notes(func) {
 set notes(shift) {
 # Scan shift mode of the block, all times in ps and loads in fF.
 # All three clocks run at a period of 5000, with no relation between them.
-# scan_en and scan_mode are held at 1. The tester drives every input and
-# strobes every output 2000 ps after the edge of the port's clock. Drivers
-# and loads are as in the functional mode, and the reset pins have a
-# maximum delay of one period.}
+# scan_en and scan_mode are held at 1. The tester drives every input up to
+# 2000 ps after the edge of the port's clock and needs every output 2000 ps
+# before the next edge. Drivers and loads are as in the functional mode,
+# and the reset pins have a maximum delay of one period.}
 
 # The repair after the tree placed SLVT cells, and each mode gets a scene
 # of its own
