@@ -21,10 +21,10 @@ the design as it stood.
 
 The runs named below are those of the verification document
 (doc/verification.rst) and the layout runs of runs/index.rst. The clock and
-trunk figures come from the clock report of the routed layout of run 007,
-the first after the fixes for R18 and R19. Each finding is listed in the
-following table with its failing case, its severity, the fix and the test or
-run that covers it.
+trunk figures of R10, R11, R12 and R16 come from the clock report of the
+routed layout of run 011, made by the current flow, and those of R9 from
+run 007. Each finding is listed in the following table with its failing
+case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -139,43 +139,43 @@ run that covers it.
        (about 1,600 um on lower layers), and the share is about 34 % against
        95 %.
      - high
-     - The trunk is every clock net that drives a buffer or a clock gate. All
-       of it is routed on M6 and M7, and only the leaf nets are free.
-     - trunk report of run 007: 97.4 % of clk_core's trunk length on M6 and
-       M7 and 97.1 % of clk_fab's; clk_cfg's is 94.6 %, under the 95 %
-       (open, run 007 gives the cause and three attempts)
+     - The trunk is every clock net that drives a buffer or a clock gate.
+       The router's layer range holds all of it to M6 and M7, and only the
+       leaf nets are free (specification, section 8.4).
+     - clock report of run 011: 97.7 % of clk_core's trunk wire on M6 and
+       M7, 95.8 % of clk_cfg's and 96.8 % of clk_fab's
    * - R11
      - A uniform H-tree puts 6 of its 16 taps on the burst-buffer or
        correlator rows. Gated branches carry one stage more (about 45 ps
        derated), so insertion through a gate is about 365 ps against 350 ps
        and skew exceeds 80 ps.
      - high
-     - Spine and ribs along the middle bands, taps placed by sink count off
-       the macro rows, every gate at one depth on a tap net with the free
-       branches matched, gated nets listed to the tree builder, and a
-       stage-by-stage budget in the specification.
-     - clock report of run 007: skew 29.2 ps, insertion 291 to 320 ps to
-       registers and up to 317 ps to macros. The planned spine and ribs are
-       not built; the tree builder's own tree with its trunk held to M6 and
-       M7 meets the limits, so the fix stands as planned but unbuilt
+     - The tree builder's buffered tree from each clock pin replaces the
+       planned spine, ribs and taps, which are not built. It balances the
+       gated and free branches to a 60 ps bound, the macro clock pins hang
+       on it at the registers' depth, and the stage-by-stage latency and
+       skew budgets are derived for it (specification, sections 8.5 and
+       8.6).
+     - clock report of run 011: clk_core skew 35.1 ps, insertion 266.5 to
+       301.7 ps to registers and 281.2 to 295.6 ps to macro clock pins,
+       against a budget of 331 ps and the 350 ps limit
    * - R12
      - The clock gate cell ICGx1 reaches the 45 ps clock transition limit at
        3.5 fF, one buffer input, so every gate needs a buffer below it. A
        gated register then sits seven stages from the pin, at 340 ps at SS
        derated, and a macro clock pin at 349 ps, against 350 ps.
      - high
-     - Open. The budget takes ICGx4 (42 ps at 12.3 fF), which drives up to
-       four leaf buffers directly and gives 317 ps for registers and 332 ps
-       for macros. The clock_gate wrapper of the RTL uses
-       ICGx1_ASAP7_75t_L, so the 340 ps and 349 ps of the failing case
-       apply, and on the larger outline of the first block synthesis the
-       limit is not expected to hold. ICGx4 in clock_gate is the
-       alternative. A group of more than about 120 registers, such as a wide
-       pipeline stage of u_track, is split over several gates.
-     - clock report of run 007: with ICGx1, and ICGx8DC on the 17 gates
-       that drive their registers without a buffer, the tree builder's tree
-       reached 320 ps at most and 40.9 ps of clock transition, inside both
-       limits on the frozen outline
+     - Fixed in the layout. The clock_gate wrapper keeps ICGx1_ASAP7_75t_L,
+       and the tree stage sizes every gate to its load. A gate over a larger
+       group drives a buffer or a subtree that the tree builder balances,
+       and a gate with at most 16 registers within 55 um drives them
+       directly as ICGx8DC. No gate of run 011 is left at ICGx1 (67 are
+       ICGx8DC, 20 ICGx6p67DC and 5 smaller). Of the 14 gates of run 011
+       that drive their registers directly, 9 had their lone buffer taken
+       out.
+     - clock report of run 011: 301.7 ps at most to a register, through an
+       ICGx6p67DC gate and the buffer under it, and a clock transition of
+       39.2 ps on clk_core and 41.8 ps on clk_cfg, inside both limits
    * - R13
      - The clk_cfg and clk_core trees share no cell. At FF a short
        configuration path needs about 100 ps of hold (30 ps of tree
@@ -226,11 +226,14 @@ run that covers it.
        and 21,238 flip-flops against 54,500 and 13,500 planned. The planned
        228 x 143 um core would start at about 76 % utilization.
      - medium
-     - The flow computes the outline from each synthesis at 50 %
-       utilization, 281.0 x 175.5 um for that run, and EQ_TAPS is set to 3
-       by the size rule. The clock budget has not been derived for that
-       outline, and its root and spine segments need double width.
-     - floorplan check (utilization), clock report
+     - EQ_TAPS is set to 3 by the size rule, and the outline was frozen
+       with the RTL at commit 37736df, a core of 278.370 x 173.880 um at
+       50 % utilization, which the flow takes from its settings. The clock
+       latency budget is derived for that outline (specification, section
+       8.5), and every trunk net is routed at the default width.
+     - floorplan check (frozen core, 49.9 % utilization in run 011), clock
+       report of run 011 (clk_core insertion 301.7 ps at most against a
+       budget of 331 ps)
    * - R17
      - On an 8-slot carrier symbol n + 1 enters 8 cycles after symbol n,
        before n's state is written back. If the delay line, the taps and

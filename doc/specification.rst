@@ -837,116 +837,199 @@ buffer rows and are placed on M5, which the macros leave free.
 8.3 Fabric bus
 --------------
 
-The fabric bus runs north to south on M5 over the burst-buffer rows, on
-every fourth M5 track, so its 257 wires take 257 x 0.192 = 49 um of width.
-Stage one is placed just south of the north row and stage two just north of
-the south row, at about a third of the height from each edge. Region
-constraints hold them there. Each stage is a band about 3 um deep (257 SDFHx4
-cells of 0.45 um2 at 70 % density over 49 um). The three wire segments are
-then (143 - 6) / 3, about 46 um each, with the stage registers as the only
-repeaters.
+The fabric bus crosses the input region from north to south under its pins.
+The 257 fab_in\_ pins on the north edge and the 257 fab_out\_ pins on the
+south edge stand on every sixth M5 track, 0.288 um apart, from 0.12 W over
+about 74 um (33.4 to 107.1 um from the core's west edge). The pitch is the
+largest whole number of tracks at which the pins fit into 0.12 to 0.42 W.
+Each fab_in\_ pin has the x of the fab_out\_ pin of the same bit.
 
-A 46 um M5 segment is 7.9 fF of wire. With the next register input the load
-is 8.5 fF, which an SDFHx1 drives with a 109 ps transition at SS against the
-70 ps limit, while an SDFHx4 drives it in 39 ps. The stage registers are
-therefore SDFHx4 or are sized to it by the repair. The bus does not use M6 or
-M7, which are kept for the clock trunks, and the M5 power straps over the
-buffer rows leave the bus tracks free.
+Stage one is placed in a band 6.48 um deep just south of the north buffer
+row (123.2 to 129.7 um above the core's south edge), and stage two in a band
+of the same depth just north of the south row (44.2 to 50.6 um). Both bands
+span 0.12 to 0.42 W, and region constraints hold the stage registers in
+them.
+
+Every fabric port has a buffer of its own. Where the pin lies over a buffer
+memory, the buffer (BUFx6f) is placed beside the row at the pin's x, just
+outside the macro keep-out, so that the port net runs straight over the row
+on M5. M1 to M4 are blocked by the macro, and M6 and M7 are kept for the
+clock trunks. A port net of about 50 um carries about 9 fF, which a BUFx6f
+drives with a transition of about 30 ps at SS, the 4 fF load of an output
+port included. These buffers and their port nets are kept from the later
+repairs, because the repairs would otherwise put buffers at the pins again.
+A pin over a channel, or east of the rows, keeps the buffer that port
+buffering placed. In run 011, 324 of the 514 fabric ports have a BUFx6f
+beside a row.
+
+The bands are about 73 um apart, and the repair buffers the wire between
+them to the 70 ps limit. In run 011 a bit runs over 75 to 119 um of wire
+(81 um median) and through two to six cells between its stage registers,
+the reset gate of stage two included. The stage registers are left at the
+size that the repair gives them (SDFHx1 and SDFHx2, with 3 of the 514 at
+SDFHx4).
+
+The router's layer range holds every net of the bus to M2 to M5, from a
+fab_in\_ pin or a stage register output through buffers and gates to the
+next register or a fab_out\_ pin. The range is set for global routing and
+again for the repair on extracted wires, so that new buffers keep to it.
+The M5 straps over the buffer rows are sparse (0.12 um every 2.16 um), so
+the port nets find free tracks between them. The routed layout of run 011
+has no bus wire on M6 or M7.
 
 8.4 Clock structure
 -------------------
 
-clk_core enters at the west edge, and its root buffer sits at the pin. A
-buffered M6 spine runs east along the middle band. M7 ribs branch from it
-north and south at four columns (x = W/8, 3W/8, 5W/8 and 7W/8). Tap buffers
-sit on the ribs in the middle bands and macro channels, never on a macro
-row, and their number is weighted by the sink count around them (16 for the
-planned outline). Every clock gate sits on a tap net, at one depth, and each drives its
-leaf buffers directly. A free branch has a buffer in the place of the gate,
-so gated and free branches have the same number of stages. The gated nets
-are listed to the tree builder, which builds the leaf level below the gates
-and buffers. Macro clock pins hang on the same tree as the registers, each
-from a leaf buffer of its own, because one macro clock pin (25 fF) loads a
-leaf buffer as much as 54 register clock pins.
+Each clock has a buffered tree of its own, built by the tree builder from
+the clock pin after placement. The pin net runs on M6 or M7 to a BUFx16f
+root buffer, and levels of BUFx4, BUFx6f, BUFx8 and BUFx12f branch from it
+down to the leaf buffers. The sinks are gathered into leaf clusters of at
+most 48 within 60 um, each driven by one leaf buffer. The tree builder aims
+at a clock transition of 40 ps, 5 ps under the 45 ps limit, and balances
+the branches to a skew bound of 60 ps (section 8.6). Every trunk net is
+routed at the default width. The trees
+of run 011 are given in the following table as the tree builder reported
+them, before the steps that follow.
 
-The budget below takes a gate cell that drives four leaf buffers within the
-45 ps limit, which ICGx4 does (42 ps at 12.3 fF). The clock_gate wrapper in
-the RTL instantiates ICGx1_ASAP7_75t_L, which reaches 45 ps at 3.5 fF, a
-single buffer input. With it the tree builder must place one buffer below
-every gate, and a matching stage on every free branch. The choice of gate
-cell is open (review finding R12), and section 8.5 gives the cost of each.
-A gate serves at most four leaf buffers, about 120 registers, so a larger
-group is split over several gates.
+=========  ======  =======  ============  ======  ========
+Clock      Sinks   Buffers  Leaf buffers  Levels  Pin net
+=========  ======  =======  ============  ======  ========
+clk_core   19,735  741      623           8 to 9  58.2 um
+clk_cfg    611     83       67            7       22.4 um
+clk_fab    517     58       54            5       75.2 um
+=========  ======  =======  ============  ======  ========
 
-No trunk segment at single width is longer than 100 um. The root buffer
-drives the spine to a pair of spine buffers at x = 0.44 W (100 um), and the
-east spine buffer drives the 99 um to the last rib. A longer segment is
-routed at double width rather than given another stage, because a stage
-costs about 45 ps of the insertion budget.
+The root buffer stands where the tree builder places it, at the end of the
+pin net given in the table. The clk_cfg pin net ends at the first of its
+pad buffers (section 8.7).
+
+The 92 clock gates of the RTL (section 10) stand in the trees where the
+tree builder finds them. The clock_gate wrapper instantiates ICGx1, and
+the tree stage sizes every gate to its load. In run 011 no gate is left at
+ICGx1. There are 67 ICGx8DC, 20 ICGx6p67DC, 2 ICGx5p33DC, 2 ICGx4DC and
+1 ICGx2p67DC. The tree builder puts a buffer or a small subtree below each
+gate to balance its branch, and the tree stage then changes it in two ways.
+
+* A gate with a small group, at most 16 registers within 55 um (half
+  perimeter), has the lone buffer below it taken out and drives its
+  registers directly as ICGx8DC. The buffer would add a short trunk net
+  that is mostly via stacks at its pins, which lowers the trunk share on M6
+  and M7. With ICGx4, with a wider group or with the gate moved to the
+  middle of its registers, the clock transition passed 45 ps. Run 011 took
+  out 9 such buffers, all under u_cfg gates.
+* The lone buffer that the tree builder leaves beside a gate with a larger
+  group is moved to the middle of its registers, unless that lies on a
+  macro. The leaf net is then centred on the group, and the gate net, a
+  trunk net, is routed on M6 and M7 rather than as via stacks beside the
+  gate. Run 011 moved 11 such buffers, all under u_cfg gates with 16
+  registers each.
+
+Any other gate drives a subtree of buffers, which the tree builder balances
+against the free branches. Every clk_core register is eight or nine stages
+from the pin, gates included.
+
+The 38 macro clock pins are taken off the clock net before the tree is
+built, because the tree builder would otherwise give the macros a tree of
+their own, clocked well before the registers. Once the register tree
+stands, each macro clock pin gets a BUFx16f of its own, placed beside the
+pin in the channel that the pins face. That buffer hangs on the net that
+drives the nearest ungated leaf buffer, which puts the macro at the
+registers' depth, and no such net carries more than one macro buffer. The
+driver of the net is sized to BUFx24 for the added load. A macro clock pin
+(25 fF) loads a buffer as much as about 54 register clock pins, and two
+pins on one buffer, two macro buffers on one net or a macro buffer under
+the smaller driver broke the 45 ps limit. The tree is then balanced again
+to the same transition aim and skew bound.
 
 The trunk is every clock net that drives a buffer or a clock gate, from the
-pin to the last buffer above the leaves, including the nets from the gates
-to the leaf buffers. All of it is routed on M6 and M7, and at least 95 % of
-its wire length must lie on those layers. Only the leaf nets, which drive
-register and macro clock pins, are free to use M1 to M5.
+pin net down to the nets above the leaf buffers, the nets from the gates to
+the buffers below them included. The router's layer range holds every
+trunk net to M6 and M7 from the tree stage on. The leaf nets, which drive
+register and macro clock pins, keep the full clock range of M2 to M7. At
+least 95 % of the trunk wire length of each clock must lie on M6 and M7,
+and the rest is the via stacks at the trunk pins. The trunk of run 011 is
+given in the following table, with its wire in um.
+
+=========  ===========  ========  =======  =======  =======  ======
+Clock      Trunk nets   M2 to M5  M6       M7       Total    Share
+=========  ===========  ========  =======  =======  =======  ======
+clk_core   187          220.0     4,057.7  5,109.5  9,387.2  97.7 %
+clk_cfg    55           34.2      371.2    416.5    821.9    95.8 %
+clk_fab    17           17.5      314.2    207.1    538.7    96.8 %
+=========  ===========  ========  =======  =======  =======  ======
+
+The share of clk_cfg lies closest to the limit. Its trunk nets are short
+(15 um on average), so the via stacks at their pins, about 0.2 um of M2 to
+M5 a pin, weigh more than on the longer trunk nets of clk_core.
 
 8.5 Clock latency budget
 ------------------------
 
-The latency of clk_core to its farthest register is budgeted stage by stage
-in the following table. Cell delays are read from the kit's SS Liberty
-(BUFx24, BUFx12f and ICGx4 in the LVT INVBUF and SEQ libraries) at the load
-and input transition of each stage. Wire delays are Elmore delays from the
-layer resistance and capacitance of the kit (M6 and M7 about 12 ohm/um and
-0.16 fF/um, M2 and M3 about 41 ohm/um and 0.17 fF/um) with the via stack at
-each end. Cells are derated by 1.1025 and wires by 1.05. The chip delivers
-the clock at the pin with a 30 ps transition. The gate cell is taken as
-ICGx4.
+The clock latency is budgeted for the frozen outline, a core of
+278.370 x 173.880 um. The clk_core pin lies at mid-height on the west edge,
+so the farthest sinks are up to 278 um east of it and 87 um north or south.
+The tree builder covers that distance with six buffer stages (the root
+included) on trunk nets of up to about 100 um, 50 um on average, and a
+gated register adds the gate, the buffer under it and the leaf buffer.
 
-=============  =======  ==============  ======  ======  ======  ========  ==========  ==========
-Stage          Cell     Wire            Load    Cell    Wire    Derated   Cumulative  Transition
-=============  =======  ==============  ======  ======  ======  ========  ==========  ==========
-Root buffer    BUFx24   100 um, M6      21 fF   38 ps   17 ps   60 ps     60 ps       45 ps
-Spine buffer   BUFx24   99 um, M6       21 fF   42 ps   17 ps   65 ps     125 ps      44 ps
-Rib buffer     BUFx24   2 x 52 um, M7   26 fF   44 ps   7 ps    55 ps     180 ps      31 ps
-Tap buffer     BUFx24   84 um, M6, M7   31 fF   41 ps   5 ps    50 ps     230 ps      31 ps
-Clock gate     ICGx4    20 um, M6, M7   12 fF   40 ps   2 ps    46 ps     276 ps      42 ps
-Leaf buffer    BUFx12f  ..              19 fF   34 ps   ..      37 ps     313 ps      27 ps
-Leaf net       ..       28 um, M2, M3   ..      ..      3 ps    3 ps      317 ps      ..
-=============  =======  ==============  ======  ======  ======  ========  ==========  ==========
+Each stage is budgeted from the delays of the routed tree of run 011 at SS
+with the grade derates (cells by 1.1025, wires by 1.05), rounded up. On the
+path to the latest register the five trunk stages below the root take 26.6
+to 33.3 ps of cell delay and 2.2 to 6.1 ps of wire on nets of 37 to 82 um,
+and each is given 36 ps. The pin net is the slowest wire of the tree
+(12.4 ps on 58 um), so the pin net and root buffer are given 45 ps. A gate
+is given 32 ps, which covers the slowest gate on the clock paths of the run
+(30.1 ps, an ICGx8DC of clk_cfg that drives its registers directly). The
+buffer under a gate is given 30 ps, a leaf buffer on up to 95 um of net
+40 ps, and a leaf net within its 60 um cluster 4 ps. On the macro path the
+BUFx24 driver of the leaf parent is given 42 ps, the macro buffer 40 ps and
+its net to the macro clock pin 5 ps.
 
-A leaf buffer drives 30 register clock pins (13.9 fF) and its net. A macro
-clock pin has a BUFx24 leaf of its own and arrives at 332 ps. The insertion
-delay of clk_core is therefore budgeted at 332 ps against the 350 ps limit.
-The trunk transitions of 44 and 45 ps rest on Elmore delays, which overstate
-a distributed wire, and the sign-off transition check on the routed trunk
-decides.
+The budget is set beside the path to the latest register of clk_core in
+run 011 in the following table. The measured values are late arrivals at
+SS on extracted wires, and the wire is the delay from the previous stage's
+output to the stage's input. The last four lines give the path to the
+latest macro clock pin, which shares the first six stages.
 
-The ICGx1 gate of the RTL adds a stage below every gate and on every free
-branch. That stage costs 23 ps to a register and 17 ps to a macro clock pin,
-which brings the same paths to 340 ps and 349 ps, 1 ps inside the limit on
-the planned outline.
+===========================  =================  ====  ====  ====  ==========  ======  ==========
+Stage                        Cell               Net   Wire  Cell  Cumulative  Budget  Budget
+                             (run 011)          (um)  (ps)  (ps)  (ps)        (ps)    cumulative
+===========================  =================  ====  ====  ====  ==========  ======  ==========
+1 Pin net and root buffer    BUFx16f            58.2  12.4  29.1  41.5        45      45
+2 Trunk buffer               BUFx12f            68.4  6.1   27.9  75.5        36      81
+3 Trunk buffer               BUFx12f            75.6  5.8   26.6  107.9       36      117
+4 Trunk buffer               BUFx12f            65.1  6.1   29.7  143.7       36      153
+5 Trunk buffer               BUFx12f            81.8  2.2   32.8  178.7       36      189
+6 Trunk buffer               BUFx12f            36.6  2.4   33.3  214.4       36      225
+7 Clock gate                 ICGx6p67DC         21.3  2.3   20.6  237.3       32      257
+8 Buffer under the gate      BUFx16f            0.8   0.4   26.7  264.3       30      287
+9 Leaf buffer                BUFx4              94.7  4.1   33.1  301.6       40      327
+Register clock pin           SDFHx3             1.1   0.1   ..    301.7       4       331
+7 Driver of the leaf parent  BUFx24             21.3  2.5   37.5  254.4       42      267
+8 Macro buffer               BUFx16f            83.3  3.4   34.2  292.1       40      307
+Macro clock pin              fakeregfile_32x46  4.6   3.6   ..    295.6       5       312
+===========================  =================  ====  ====  ====  ==========  ======  ==========
 
-The budget grows with the outline. For a core of about 246 x 154 um the tree
-with ICGx4 gives 327 ps to a register and 342 ps to a macro clock pin, and
-its root and spine segments of 108 um reach 49 ps unless they are routed at
-double width, which halves their resistance. With ICGx1 the same core comes
-to about 350 ps to a register, at the limit, and 359 ps to a macro clock
-pin, over it. The outline of the first block synthesis (281.0 x 175.5 um) is
-larger still, with root and spine segments of about 124 um, and the budget
-has not been derived for it. With ICGx1 the limit was not expected to hold
-there, and ICGx4 in clock_gate is the alternative. The clock reports of the
-routed layouts decided otherwise: on the frozen outline (278.4 x 173.9 um
-core) the tree builder's tree with ICGx1 reached 320 ps at most to a
-register and 317 ps to a macro clock pin, with 29 ps of skew (run 007).
+The insertion delay of clk_core is thus budgeted at 331 ps to a register
+and 312 ps to a macro clock pin, 19 ps inside the 350 ps limit. The routed
+tree of run 011 reaches 301.7 ps, 48.3 ps inside the limit. A further stage
+on a gated branch costs about 36 ps, more than the 19 ps that the budget
+leaves, so a gated register must stay within nine stages of the pin.
 
-The tree has about 445 leaf buffers (about 407 for registers and 38 for
-macro clock pins), 111 gates or matching buffers, 16 taps, 4 ribs, 2 spine
-buffers and the root buffer. With ICGx1 gates about 111 buffers are added
-below the gates and on the free branches. Its trunk wire is estimated at
-4,250 um (root and spine 270 um, ribs 410 um, tap nets 1,340 um and gate
-nets 2,220 um). The 5 % that may lie below M6 is thus about 210 um, which
-must cover the lower-layer stubs at the 710 trunk pins.
+The clock report of run 011 gives the latencies of every clock in the
+following table, at SS with the grade derates on extracted wires.
+
+================================  ======  =======  ========  ========  ========
+Clock and sinks                   Count   Minimum  Mean      Maximum   Limit
+================================  ======  =======  ========  ========  ========
+clk_core registers                19,735  266.5    284.1     301.7 ps  350 ps
+clk_core macro clock pins         38      281.2    288.1     295.6 ps  350 ps
+clk_cfg registers                 611     276.7    292.8     303.5 ps  420 ps
+clk_fab registers                 517     179.6    186.9     191.2 ps  350 ps
+================================  ======  =======  ========  ========  ========
+
+The worst clock transition is 39.2 ps on clk_core, 41.8 ps on clk_cfg and
+36.5 ps on clk_fab, against the 45 ps limit.
 
 8.6 Clock skew budget
 ---------------------
@@ -954,45 +1037,84 @@ must cover the lower-layer stubs at the 710 trunk pins.
 Skew is the largest difference in clock arrival between two registers of one
 domain that a timing path joins, at SS with the late derate on the launch
 and the early derate on the capture after the point that their clock paths
-share. It is budgeted in the following table against the 80 ps limit.
+share. It has two parts. The spread of late arrivals over the sinks of a
+domain comes from the balance of the tree and its routing, and the clock
+report measures it over every register and macro clock pin. The derate
+spread is added on a timing path below the last stage that the two clock
+paths share.
 
-==============================================================  ==========
-Contribution                                                    Budget
-==============================================================  ==========
-Derate spread below the root net (1.1025 less 0.95 on 201 ps    34 ps
-of cells, 1.05 less 0.95 on 33 ps of wire)
-Residual between branches after balancing by the tree builder   30 ps
-Spread within a leaf net                                        5 ps
-Reserve                                                         11 ps
-Total                                                           80 ps
-==============================================================  ==========
+The budget against the 80 ps limit is given in the following table, beside
+the clock report of run 011. The derate spread is taken on the path to the
+latest register of each clock, below the first net of its tree that drives
+more than one stage.
 
-Registers under one tap share all but the gate and leaf stages, and their
-derate spread is 12 ps. The 34 ps line applies to registers in different
-halves of the core, such as those on the paths between u_ingress and u_corr
-at the region boundary.
+========================================  ======  ========  ========  ========
+Contribution                              Budget  clk_core  clk_cfg   clk_fab
+========================================  ======  ========  ========  ========
+Spread of late arrivals after routing     40 ps   35.1 ps   26.8 ps   11.7 ps
+Derate spread below the first branch      35 ps   30.3 ps   17.2 ps   15.3 ps
+Reserve                                   5 ps    ..        ..        ..
+Total                                     80 ps   65.4 ps   44.0 ps   27.0 ps
+========================================  ======  ========  ========  ========
+
+The first branch of clk_core is the output of its second stage, which
+drives four buffers, so every pair of clk_core registers shares the pin
+net, the root buffer and the second stage. Below it the path to the latest
+register holds 184 ps of cell delay and 22 ps of wire before derating, and
+1.1025 less 0.95 on the cells and 1.05 less 0.95 on the wire give the
+30.3 ps. That figure applies only to registers whose clock paths part at
+the first branch. Registers under one gate share every stage down to the
+buffer under the gate, and their derate spread is about 5 ps.
+
+The tree builder's bound of 60 ps on its placement estimate keeps 20 ps of
+the 80 ps for routing when the spread is taken alone. It is looser than the
+40 ps given here to the spread, and the clock report decides. In run 011
+the tree builder reached 28.1 ps on its own estimate, and routing brought
+clk_core to 35.1 ps.
 
 8.7 Configuration and fabric clocks
 -----------------------------------
 
-The clk_cfg tree serves the 608 registers of u_cfg. Its natural depth is
-a root buffer, a tap, the register gates and the leaf buffers, about 170 ps
-at SS derated. It is padded at the root by about 140 ps so that its mean
-register arrival lies within 30 ps of that of clk_core, which gives about
-310 ps against the 420 ps limit.
+The clk_cfg tree serves the 608 registers of u_cfg and the 3 flip-flops of
+its reset synchronizer. It is seven stages deep from the root buffer, gates
+included, and takes 242 ps from the root buffer's input to its latest
+register in run 011.
 
-The clk_fab tree serves the two stage bands and the fabric synchronizer from
-its pin on the north edge. A root buffer, a tap for each band, the eight
-slice gates and the leaf buffers give about 172 ps at SS derated against the
-350 ps limit.
+The divided clock enters its pin 0 to 50 ps after clk_core (section 2.1).
+Configuration paths into clk_core lose hold margin when the clk_cfg tree
+runs early, and status paths into clk_cfg lose it when the tree runs late.
+The tree stage therefore adds BUFx4 pad buffers at the clk_cfg root, one at
+a time, until the worst hold slack at FF of the two crossing directions is
+as even as one pad step allows. A pad adds about 31 ps at SS. The balance
+of run 011 is given in the following table. The slacks and arrivals of
+the second to fifth lines are those of the tree stage on placement
+estimates, before the hold repair.
 
-The two trees of clk_cfg and clk_core share no cell inside the block, so no
-common path is credited between them. At FF a clk_cfg register may be
-clocked up to 30 ps before the clk_core mean, and a clk_core register up to
-40 ps after it. With the derate spread of the two trees (about 21 ps at FF)
-and the 8 ps hold uncertainty, a short configuration path needs about
-100 ps, which a flip-flop (about 35 ps at FF) and a short wire do not give.
-The hold repair pads those paths, and the sign-off run records the count.
+===========================================================  ===========
+Figure                                                       Run 011
+===========================================================  ===========
+Pad buffers                                                  2
+Worst hold slack at FF, clk_cfg to clk_core                  +0.2 ps
+Worst hold slack at FF, clk_core to clk_cfg                  -7.2 ps
+Mean register arrival, clk_cfg less clk_core, SS             +2.7 ps
+Mean register arrival, clk_cfg less clk_core, FF             -8.8 ps
+Mean register arrival, clk_cfg less clk_core, SS, extracted  +8.7 ps
+Worst hold slack at FF, extracted, clk_cfg path group        +7.4 ps
+Worst hold slack at FF, extracted, clk_core path group       +6.0 ps
+===========================================================  ===========
+
+The two trees share no cell inside the block, so no common path is
+credited between them, and the hold repair pads the short crossing paths
+that remain. The mean register arrival of clk_cfg must lie within 30 ps of
+that of clk_core, which the clock report checks. With its 2 pads clk_cfg
+reaches 303.5 ps at most, and the 420 ps limit leaves room for three more.
+
+The clk_fab tree serves the 514 stage registers of u_fab and the 3
+flip-flops of its reset synchronizer from its pin on the north edge. The
+eight slice gates each drive a small subtree, and the tree is five stages
+deep. Its longest latency of 191.2 ps leaves 158.8 ps of the 350 ps limit.
+clk_fab is asynchronous to the other clocks, so its tree is not balanced
+against them.
 
 9 Power grid and IR drop
 ========================
