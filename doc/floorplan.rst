@@ -79,8 +79,9 @@ arranges the logic of each unit around its macros and pins.
 Macros are found by their master name and unit, ordered by their index, and
 placed by script. Every macro has its signal pins on one vertical edge,
 which is the west edge in R0. A row is therefore built of pairs that face
-each other over a shared channel of 12.96 um, with the backs of neighbouring
-pairs abutting. In the north rows the macros are also flipped vertically, so
+each other over a shared channel of 12.96 um. The backs of neighbouring
+pairs stand 24 to 78 nm apart on the site grid, at least the widest metal
+spacing of M1 to M4, because the macros' obstructions reach their edges. In the north rows the macros are also flipped vertically, so
 that the clock and control pins at the top of a macro face the middle band
 from both rows.
 
@@ -97,7 +98,7 @@ Correlator sums    9      u_corr, fakeregfile_64x64. Slices 0 to 4 west to east 
                           under slice 4, so that each partial-sum shift passes between
                           neighbours. Rows flush with the core edges, pins facing channels
 Timing statistic   1      u_timing, fakeregfile_32x46. Middle band of the correlator region,
-                          8.64 um below mid-height to leave the clock spine free
+                          8.64 um below mid-height
 Tracking state     all    u_track, fakeregfile_32x46. One column, one channel east of 0.75 W,
                           centred on mid-height, pins facing east to the tracking logic
 =================  =====  ===================================================================
@@ -127,8 +128,9 @@ input is reached from a fab_in\_ port, and to stage two otherwise.
 4 Pins
 ======
 
-Pins are placed by script, four tracks apart on M4 along the west and east
-edges and on M5 along the north and south edges. Clock pins are on the
+Pins are placed by script on the M4 tracks along the west and east edges
+and on the M5 tracks along the north and south edges, at the positions that
+the pin table of the integration notes gives. Clock pins are on the
 trunk layers, M6 on the west edge and M7 on the north and south edges. The
 pins are grouped as in the following table.
 
@@ -168,7 +170,7 @@ M9     vertical    1.6          5.4         mesh and the block's supply pins
 VDD and VSS alternate at half the pitch. At this M7 pitch each net crosses
 even the narrowest macro (6.08 um), so every macro grid reaches the core
 grid. The M6 straps stay over the macros and leave M6 elsewhere to the clock
-spine. Cuts between M6 and M7 are spread to 0.34 by 0.08 um, and between M8
+trunks. Cuts between M6 and M7 are spread to 0.34 by 0.08 um, and between M8
 and M9 to 0.114 um, as the kit's deck requires. Taps stand 25 um apart, and
 at both ends of every row piece.
 

@@ -188,8 +188,10 @@ early and 50 ps late. clk_cfg is not declared as a clock generated from
 clk_core, because the sign-off tool rejects a source latency on a generated
 clock. The sign-off configuration (signoff/wasaga_demod.toml) lists the two
 clocks as related (related_clocks), because they come from one source.
-Inside the block the clk_cfg tree is padded at its root until its mean
-register arrival lies within 30 ps of that of clk_core.
+Inside the block the clk_cfg tree is padded at its root until the
+fast-corner hold slack of the paths between the two domains is even in both
+directions (section 8.7), and its mean register arrival must lie within
+30 ps of that of clk_core.
 
 A configuration register written at clk_cfg edge E drives the core from the
 clk_core cycle that starts at E, so the first clk_core edge to capture the
@@ -387,8 +389,8 @@ interface document (section 5.3).
 u_fab passes the fabric bus through two register stages on clk_fab and has
 no connection to the rest of the block. Its port timing is given in the
 interface document (section 9) and its registers and gates in the
-configuration chapter. The two stages are also the only repeaters of the
-bus, as section 8.3 derives.
+configuration chapter. The repair adds buffers on the bus between the
+stages, as section 8.3 gives.
 
 4 Memories
 ==========
@@ -1190,9 +1192,9 @@ Pipeline stages, macro data        u_track   15     valid bit of the stage
 Fabric data, four slices a stage   u_fab     8      valid bit feeding the stage
 =================================  ========  =====  =========================================
 
-Valid bits stay on ungated clocks. A gate drives at most four leaf buffers
-(section 8.4), so a group of more than about 120 registers is served by
-several gates with one enable. This applies to the wider pipeline stages of
+Valid bits stay on ungated clocks. A group of more than about 120 registers
+is served by several gates with one enable, so that the subtree below each
+gate stays small (section 8.4). This applies to the wider pipeline stages of
 u_track.
 
 11 Limits, errors and mode changes

@@ -116,15 +116,23 @@ Trunk share on M6/M7, clk_fab         97.1 %              96.8 %
 The trunk nets of run 007 were listed with their wire on M6/M7 and below
 (trunk_nets.txt of the clock report). No trunk net drove register clock
 pins: the 11 nets that the tree builder names as leaves drive 3 to 4
-carrier-map gates each, and the gates sit together near the AXI decoder.
+carrier-map gates each, and the gates sat together near the AXI decoder.
 The lower-layer wire, 28.8 um, lay in the via stacks at the pins, about
 0.2 um a pin, and 19.6 um of it fell on the carrier-map gates' nets, 15 of
 which were a gate driving one lone buffer beside it over 1 to 4 um. The
 root pads of clk_cfg could not lengthen the trunk, since the root buffer
-stands 20 um from the pin. Moving each lone buffer to the middle of its
-registers made those gate nets trunk wire: in run 011 the tree stage took
-out 9 lone buffers and moved 11, whose gate nets are 22 to 32 um long with
-0.6 um below M6 each, and the share rose to 95.8 %.
+stands 20 um from the pin.
+
+Moving each such lone buffer to the middle of its registers raised the
+share from 94.6 % to 95.0 % on the netlist of run 007 (try 4). In run 011
+the carrier-map gates were placed near the middle of their registers, so
+the 11 buffers that the tree stage moved went only 2 to 6 um. The share of
+run 011, 95.8 %, comes mostly from the tree itself: its trunk is 821.9 um
+long against 535.8 um in run 007, with 11 gates that each drive two leaf
+buffers over 25 to 32 um of M6/M7, where run 007 had one buffer beside
+each gate. The 34.1 um below M6 leave 7.0 um of margin to the 5 % limit.
+The share therefore depends on the tree that the tree builder chooses,
+and is checked on every layout by the clock report.
 
 5 Not covered by the run
 ========================
