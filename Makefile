@@ -317,11 +317,14 @@ doc/layout_placed.png: $(PLACE)/3_3_detail.odb flow/picture.tcl
 	    || { tail -20 $(LOGS)/picture.log; exit 1; }
 	convert $(PLACE)/layout_placed.png -resize 75% -colors 32 PNG8:$@
 
-doc/layout_routed.png: $(FINAL)/$(DESIGN).odb flow/picture_routed.tcl
+# Shrunk the same way, with the macro rows boxed and named by unit and the
+# pin groups named by interface
+doc/layout_routed.png: $(FINAL)/$(DESIGN).odb flow/picture_routed.tcl flow/picture_labels.py
 	QT_QPA_PLATFORM=offscreen GRADE_DIR=$(GRADE) STAGE_IN=$(FINAL)/$(DESIGN).def IMAGE=$(FINAL)/layout_routed.png \
-	    openroad -no_splash -exit flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	    openroad -threads $(THREADS) -no_splash -exit flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 \
 	    || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
-	convert $(FINAL)/layout_routed.png -resize 75% -colors 32 PNG8:$@
+	python3 flow/picture_labels.py --def $(FINAL)/$(DESIGN).def $(foreach lef,$(call KIT_VALUE,grade_macro_lefs),--lef $(lef)) \
+	    --image $(FINAL)/layout_routed.png --out $@
 
 picture: doc/layout_placed.png doc/layout_routed.png
 

@@ -20,4 +20,8 @@ foreach layer {M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
 
+# Labels by unit and interface are drawn over the picture in place of the
+# instance names and pin markers
+lappend options -display_option [list Misc/Instances/Names false] -display_option [list "Shape Types/Pins" false]
+
 save_image -resolution 0.25 {*}$options $::env(IMAGE)

@@ -1,5 +1,11 @@
 # Wasaga-DEMOD
 
+![Routed layout of run 011](doc/layout_routed.png)
+
+The picture shows the routed layout of run 011. Macro rows are boxed and
+named by their unit, and pin groups are named by their interface, with the
+clock and reset pins in green.
+
 Wasaga-DEMOD is the 32-carrier MF-TDMA burst demodulator of one sub-band of a
 satellite hub's return-link baseband chip. It takes one complex sample a cycle
 from the channelizer in a 32-slot frame, finds each burst by its 24-symbol QPSK
@@ -8,8 +14,6 @@ the burst from a buffer through a Farrow interpolator, a derotator, an LMS
 equalizer and a second-order phase loop. It emits 6-bit soft symbols with a
 carrier tag and a per-burst estimate header. The block is built flat in ASAP7
 at 1.0 GHz with 23 SRAM macros, for a 15-year continuous-duty grade.
-
-![Routed layout](doc/layout_routed.png)
 
 ## Status
 
