@@ -3,8 +3,12 @@
 # Sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
 
-include = "signoff/wasaga_demod.limits.toml"
-design  = "design.json"
+include  = "signoff/wasaga_demod.limits.toml"
+design   = "design.json"
+
+# The timing audit of the slow corner ran past the 60-minute time-out of
+# patience 3 in a whole run from an empty build (run 010)
+patience = 6
 
 # clk_cfg is divided from clk_core by the chip's clock generator
 related_clocks = [["clk_core", "clk_cfg"]]
