@@ -1266,12 +1266,15 @@ cover what the command does not measure:
 * the trunk report, with the share of trunk wire length on M6 and M7,
 * the SLVT share of the cells,
 * the floorplan check of utilization, keep-outs, pin sides, macro
-  orientation, chains and routing layers.
+  orientation, chains and routing layers,
+* the timing-model check, which compares each hand-off timing model with
+  static timing of the routed block.
 
-The layout has been routed to GDS (runs/index.rst). The whole sign-off of
-the layout of run 007 passed (run 009). Its clock and trunk report met every
-clock limit except the trunk share of clk_cfg on M6 and M7, 94.6 % against
-95 %, which the README lists as open.
+The layout of run 011 meets every clock limit, the trunk shares included,
+and was rebuilt from an empty build by the release run 012
+(runs/index.rst). That run's DRC deck found two faults in the power grid,
+so the block is not signed off; the README and the release record
+(doc/release.rst) list them with the other open items.
 
 .. include:: spec/ingress.rst
 

@@ -336,6 +336,10 @@ together with
 
    signoff run signoff/wasaga_demod.toml --only coverage,mutants -j 3
 
+Both checks also run in ``make ci`` on every landing, beside the lock,
+design and bench checks, and a clean clone took 1,258 s for the whole CI
+target at commit 39350f0.
+
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic, and a mutant counts as caught when a run fails or hangs. The bars are
 26 of 30 and 14 of 20, and 90 % of the lines and of the branches. The
@@ -345,7 +349,9 @@ the round before. Rounds 3 and 4 count without the excluded points given
 below. Round 5 is the whole sign-off run 008 on the RTL with the fixes for
 R18 and R19. The exclusions in state_merge and tracking were dropped for
 it, because after a slot jump one carrier's symbols can come closer than
-its release positions, and only the one in freq_estimator remains.
+its release positions, and only the one in freq_estimator remains. Round 6
+is the release run 012, on the RTL with the fix for R15 and the stream run
+with its chn_valid gaps.
 
 =====  =====  ============  ============  ==============  ====================================
 Round  Runs   All mutants   Control       Lines           Branches
@@ -355,6 +361,7 @@ Round  Runs   All mutants   Control       Lines           Branches
 3      11     28 of 30      19 of 20      1,983 of 1,989  773 of 777
 4      12     29 of 30      19 of 20      1,983 of 1,989  773 of 777
 5      12     29 of 30      19 of 20      1,981 of 1,987  778 of 783
+6      12     29 of 30      19 of 20      1,993 of 1,999  780 of 785
 =====  =====  ============  ============  ==============  ====================================
 
 Most drawn mutants act on one carrier or one record of an unrolled loop, so
