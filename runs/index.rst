@@ -14,7 +14,8 @@ Wasaga-DEMOD runs
 The runs that decided something are listed in the following table, each
 with its record. Run 000 compared synthesis at each EQ_TAPS, runs 001 to
 006 used the RTL of commit 37736df (EQ_TAPS = 3), and run 007 the RTL of
-commit 9a994fa with the fixes for findings R18 and R19.
+commit 9a994fa with the fixes for findings R18 and R19, and runs 011 and
+012 the RTL of commit 117a9e4 with the fix for R15.
 Setup is read at the slow corner and hold at the fast one, on placement
 estimates before routing and on extracted wires after it. Cell area counts
 standard cells and taps without fill.
@@ -32,6 +33,9 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 007  review-fixes   9a994fa  GDS       52.5      0.0       5.8        0 (5,471 first)  11          19,604      58.2 %
 008  signoff-full3  9a994fa  sign-off  56.7      0.0       5.5        as run 007       0 (deck)    19,604      58.2 %
 009  signoff-full4  9a994fa  sign-off  56.7      0.0       5.5        as run 007       0 (deck)    19,604      58.2 %
+010  baseline       9a994fa  sign-off  56.7      0.0       5.5        as run 007       0 (deck)    19,604      58.1 %
+011  closure        117a9e4  GDS       57.4      0.0       5.7        0 (4,656 first)  0           not kept    not kept
+012  release        117a9e4  sign-off  65.0      0.0       3.7        as run 011       34 (deck)   19,599      58.1 %
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -44,3 +48,10 @@ placement report at global routing, before the last repair. Run 008 is
 the whole sign-off of run 007, on its own extraction, whose only failure
 (crossings) came from the configuration and passed alone once mended. Run
 009 repeated it with the mended entries and ended SIGNOFF PASS.
+
+Run 010 ran make signoff from an empty build on the layout of run 007, and
+its timing audit stopped on the time-out (record 010). Run 011 is the
+layout with the closure fixes, and has no router marker. Run 012 is the
+release run of commit 80039dc from an empty build, whose DRC deck found two
+faults of the power grid (record 012); its DRC column counts the deck's
+markers of those two rules.
