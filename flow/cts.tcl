@@ -55,11 +55,12 @@ clock_tree_synthesis \
 # branch, even under the 32 carrier-map gates of clk_cfg, which gate a few
 # bits each. Each such buffer adds a short trunk net that is mostly via
 # stacks at its pins, and took clk_cfg's trunk share on M6 and M7 to 94 %.
-# A lone buffer under a gate with at most 16 registers within 55 um (half
+# A lone buffer under a gate with at most 16 registers within 50 um (half
 # perimeter) is taken out, and the gate, sized up to ICGx8DC, drives them
 # itself. With ICGx4, with registers spread wider, or with the gate moved
-# to their middle, their clock slew passed 45 ps. The repair below evens
-# out the tree again.
+# to their middle, their clock slew passed 45 ps: groups of 51 and 53 um
+# reached 45.3 and 45.6 ps once the register-file grids lost their halo.
+# The repair below evens out the tree again.
 set gate_buffers_removed 0
 foreach port $clock_ports {
     foreach net [dict get [clock_tree $port] trunk] {
@@ -84,7 +85,7 @@ foreach port $clock_ports {
         set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
         set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-        if {$span > 55.0} {
+        if {$span > 50.0} {
             continue
         }
         foreach iterm $sinks {

@@ -65,18 +65,28 @@ add_pdn_connect -grid buffer_memories -layers {M5 M6}
 # Cuts on V6 spread to the deck's spacing
 add_pdn_connect -grid buffer_memories -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# The register files stand in abutting rows and columns. A macro grid's
+# straps stop at the halo of every other macro, so with a halo a pair of
+# abutting files lost the M6 straps of a 4.5 um band around their common
+# edge, and with them the M7 strap of one net that crosses that band:
+# correlator slices 6 and 7 reached VSS through one M7 strap each and had
+# the worst static drop of the block. The register-file grids have no
+# halo; their rows are still cut by the taps' halo.
+
 # The five tracking files stand in one column inside their logic, the worst
-# place of the block, and get wide M6 straps as well
-define_pdn_grid -name small_files -macro -cells {fakeregfile_32x46} -voltage_domains CORE -halo $macro_halo
+# place of the block, and get dense M6 straps as well: 0.416 um straps at
+# half the pitch hold the metal of one strap at the widest width that M6
+# allows (0.640 um).
+define_pdn_grid -name small_files -macro -cells {fakeregfile_32x46} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid small_files -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.54
-add_pdn_stripe -grid small_files -layer M6 -width 0.864 -spacing 0.486 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid small_files -layer M6 -width 0.416 -spacing 0.259 -pitch 1.35 -offset 1.35
 add_pdn_connect -grid small_files -layers {M4 M5}
 add_pdn_connect -grid small_files -layers {M5 M6}
 add_pdn_connect -grid small_files -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Signals along the correlator rows cross the slices on M6, which the wide
 # straps crowded to 126 % of what detailed routing can fill
-define_pdn_grid -name correlator_files -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -name correlator_files -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid correlator_files -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.54
 add_pdn_stripe -grid correlator_files -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid correlator_files -layers {M4 M5}
@@ -84,6 +94,75 @@ add_pdn_connect -grid correlator_files -layers {M5 M6}
 add_pdn_connect -grid correlator_files -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen -failed_via_report $::env(STAGE_OUT).vias.rpt
+
+# ----------------------------------------------------------------------------
+# V6 arrays at row ends
+# ----------------------------------------------------------------------------
+
+# Where a halo cuts a rail under an M7 strap of the core grid, the rail
+# meets only part of the strap, and the via stack there gets a row of small
+# V6 cuts 34 nm apart, against the 45 nm spacing of V6 arrays. Such arrays
+# are rebuilt with the cuts 46 nm apart and as many as fit in the same
+# span, centred where they were. Full crossings use one long cut and the
+# macro grids their own cut pitch, and keep their vias. Only the buffer
+# memories keep a halo, and the log gives the count.
+proc spread_v6_arrays {min_space} {
+    set block [ord::get_db_block]
+    set cut_layer [[ord::get_db_tech] findLayer V6]
+    set spread {}
+    foreach via [$block getVias] {
+        if {![$via hasParams]} {
+            continue
+        }
+        set params [$via getViaParams]
+        if {[$params getCutLayer] ne $cut_layer} {
+            continue
+        }
+        set changed 0
+        foreach axis {X Y} count {Cols Rows} {
+            set cuts [$params getNumCut$count]
+            set size [$params get${axis}CutSize]
+            set space [$params get${axis}CutSpacing]
+            if {$cuts > 1 && $space < $min_space} {
+                set span [expr {$cuts * $size + ($cuts - 1) * $space}]
+                $params setNumCut$count [expr {max(1, ($span + $min_space) / ($size + $min_space))}]
+                $params set${axis}CutSpacing $min_space
+                set changed 1
+            }
+        }
+        if {$changed} {
+            set new [odb::dbVia_create $block "[$via getName]_spread"]
+            $new setViaGenerateRule [$via getViaGenerateRule]
+            $new setViaParams $params
+            dict set spread [$via getName] $new
+        }
+    }
+    set boxes {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] && [$box getBlockVia] ne "NULL"
+                    && [dict exists $spread [[$box getBlockVia] getName]]} {
+                    lappend boxes $swire $box
+                }
+            }
+        }
+    }
+    foreach {swire box} $boxes {
+        set new [dict get $spread [[$box getBlockVia] getName]]
+        lassign [$box getViaXY] x y
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $new $x $y $shape
+    }
+    set count [expr {[llength $boxes] / 2}]
+    puts "V6 arrays spread to [expr {$min_space / double([$block getDbUnitsPerMicron])}] um: $count vias of [dict size $spread] kinds"
+}
+
+spread_v6_arrays [expr {round(0.046 * $dbu)}]
 
 # ----------------------------------------------------------------------------
 # Checks
