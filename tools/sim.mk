@@ -14,7 +14,7 @@ define sim_run
 	$(SIM) sim $(SIM_OPTIONS) $(1) > $(2) 2>&1; status=$$?; tail -n 3 $(2); exit $$status
 endef
 
-.PHONY: sim-unit-cfg sim-unit-fab sim-unit-track sim-xcheck
+.PHONY: sim-unit-cfg sim-unit-fab sim-unit-track sim-unit-freq sim-xcheck
 
 # ----------------------------------------------------------------------------
 # Configuration registers
@@ -51,6 +51,37 @@ sim-unit-track-%: $(SIM_BUILD)/track/%/summary.hex
 .PRECIOUS: $(SIM_BUILD)/track/%/summary.hex
 
 sim-unit-track: $(addprefix sim-unit-track-,$(TRACK_CASES))
+
+# ----------------------------------------------------------------------------
+# Frequency estimator and Farrow interpolator
+# ----------------------------------------------------------------------------
+
+# One set of vectors holds the estimator's jobs and five interpolator
+# streams: plain, single-cycle gaps, gap runs, a stale position and timing
+# jumps. FREQ_VECTOR_OPTIONS=--corrupt changes one expected value in each,
+# and every run must then fail.
+FARROW_CASES        := farrow farrow_gaps farrow_runs farrow_stale farrow_jump
+FREQ_VECTOR_OPTIONS ?=
+
+$(SIM_BUILD)/freq/settings.txt: tb/unit/freq/make_vectors.py tb/unit/freq/synthetic.py model/farrow.py model/freq.py \
+                                rtl/common/wasaga_pkg.sv FORCE
+	@mkdir -p $(@D)
+	python3 tb/unit/freq/make_vectors.py $(@D) --seed 1 $(FREQ_VECTOR_OPTIONS) > /dev/null
+	@for key in jobs $(foreach case,$(FARROW_CASES),$(case)_cycles $(case)_outputs); do \
+	    tr ' ' '\n' < $@ | grep -q "^$$key=[0-9][0-9]*$$" || { echo "sim: no $$key in $@"; rm -f $@; exit 1; }; \
+	done
+
+# $(call freq_setting,NAME) reads one value of the vector settings
+freq_setting = $$(tr ' ' '\n' < $(SIM_BUILD)/freq/settings.txt | sed -n 's/^$(1)=//p')
+
+sim-unit-freq-estimator: $(SIM_BUILD)/freq/settings.txt
+	$(call sim_run,-f tb/unit/freq/freq_estimator.f --top freq_estimator_tb +vectors=$(<D) +jobs=$(call freq_setting,jobs),$(SIM_BUILD)/freq/freq_estimator.log)
+
+sim-unit-freq-%: $(SIM_BUILD)/freq/settings.txt
+	$(call sim_run,-f tb/unit/freq/farrow_interpolator.f --top farrow_interpolator_tb +vectors=$(<D) +prefix=$* \
+	    +cycles=$(call freq_setting,$*_cycles) +outputs=$(call freq_setting,$*_outputs),$(SIM_BUILD)/freq/$*.log)
+
+sim-unit-freq: sim-unit-freq-estimator $(addprefix sim-unit-freq-,$(FARROW_CASES))
 
 # ----------------------------------------------------------------------------
 # Four-state reset check of the whole block
