@@ -25,14 +25,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails on M1 and M2 reach the M7 straps through via stacks. M8 and M9
-# carry the current, and the M9 straps are the block's supply pins. At this
-# M7 pitch each net crosses even the narrowest macro. M8 and M9 carry no
-# signals, so they take the M7 pitch, which keeps every M7 strap within
-# 2.7 um of an M8 strap of its net.
+# carry the current, and the M9 straps are the block's supply pins. A
+# net's M7 straps stand 2.7 um apart, so that every macro meets at least
+# two of each net, even a correlator slice of 8.36 um. At 5.4 um a slice met
+# one net's straps only once, and the slices that met VSS once had the
+# worst static drop of the block (1.24 % on VSS, against 0.62 % at 2.7 um).
+# M8 and M9 carry no signals and cross the M7 straps every 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.4
 
