@@ -14,8 +14,8 @@ Wasaga-DEMOD runs
 The runs that decided something are listed in the following table, each
 with its record. Run 000 compared synthesis at each EQ_TAPS, runs 001 to
 006 used the RTL of commit 37736df (EQ_TAPS = 3), and run 007 the RTL of
-commit 9a994fa with the fixes for findings R18 and R19, and runs 011 and
-012 the RTL of commit 117a9e4 with the fix for R15.
+commit 9a994fa with the fixes for findings R18 and R19, and runs 011 to
+014 the RTL of commit 117a9e4 with the fix for R15.
 Setup is read at the slow corner and hold at the fast one, on placement
 estimates before routing and on extracted wires after it. Cell area counts
 standard cells and taps without fill.
@@ -36,6 +36,8 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 010  baseline       9a994fa  sign-off  56.7      0.0       5.5        as run 007       0 (deck)    19,604      58.1 %
 011  closure        117a9e4  GDS       57.4      0.0       5.7        0 (4,656 first)  0           not kept    not kept
 012  release        117a9e4  sign-off  65.0      0.0       3.7        as run 011       34 (deck)   19,599      58.1 %
+013  power-grid     117a9e4  GDS       43.3      0.0       5.5        0 (5,786 first)  0           not kept    not kept
+014  release        117a9e4  sign-off  43.7      0.0       3.7        0 (7,424 first)  0 (deck)    19,624      58.2 %
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -54,4 +56,8 @@ its timing audit stopped on the time-out (record 010). Run 011 is the
 layout with the closure fixes, and has no router marker. Run 012 is the
 release run of commit 80039dc from an empty build, whose DRC deck found two
 faults of the power grid (record 012); its DRC column counts the deck's
-markers of those two rules.
+markers of those two rules. Run 013 mends both faults of the grid and was
+stopped in its release run before the deck ended (record 013). Run 014
+adds the denser M7 straps and is the release run of commit c3796cb, whose
+setup and hold come from the sign-off command; runs 013 and 014 list their
+final-stage slacks of the layout flow in their records.
