@@ -159,20 +159,38 @@ M1     horizontal  0.018        0.54        rails on the rows
 M2     horizontal  0.018        0.54        rails on the rows
 M5     vertical    0.216        1.08        over each register file, crossing its M4 stripes
 M5     vertical    0.12         2.16        over each buffer memory, crossing its M4 stripes
-M6     horizontal  0.864        2.7         over each 32x46 file, joining M5 to M7
+M6     horizontal  0.416        1.35        over each 32x46 file, joining M5 to M7
 M6     horizontal  0.288        2.7         over each 64x64 correlator file, joining M5 to M7
 M6     horizontal  0.288        5.4         over each buffer memory, joining M5 to M7
-M7     vertical    0.288        5.4         core straps, via stacks down to the M2 rails
+M7     vertical    0.288        2.7         core straps, via stacks down to the M2 rails
 M8     horizontal  1.6          5.4         mesh
 M9     vertical    1.6          5.4         mesh and the block's supply pins
 =====  ==========  ===========  ==========  ===================================================
 
-VDD and VSS alternate at half the pitch. At this M7 pitch each net crosses
-even the narrowest macro (6.08 um), so every macro grid reaches the core
-grid. The M6 straps stay over the macros and leave M6 elsewhere to the clock
-trunks. Cuts between M6 and M7 are spread to 0.34 by 0.08 um, and between M8
-and M9 to 0.114 um, as the kit's deck requires. Taps stand 25 um apart, and
-at both ends of every row piece.
+VDD and VSS alternate at half the pitch. At the M7 pitch of 2.7 um every
+macro meets at least two straps of each net, even the narrowest (6.08 um),
+so every macro grid reaches the core grid on both sides. At 5.4 um an 8.36
+um correlator slice met one net's straps twice and the other's once, and the
+slices that met VSS once had the worst drop of the block: 1.24 % on VSS in
+run 013, against 0.62 % in run 014 at 2.7 um. The M6 straps stay over the
+macros and leave M6 elsewhere to the clock trunks. Cuts between M6 and M7
+are spread to 0.34 by 0.08 um, and between M8 and M9 to 0.114 um, as the
+kit's deck requires. Taps stand 25 um apart, and at both ends of every row
+piece.
+
+The register-file grids have no halo. A macro grid's straps stop at the halo
+of every other macro, so with the 2.16 um halo two abutting files lost the
+M6 straps of a 4.5 um band around their common edge, and with them the M7
+strap of one net that crosses that band: correlator slices 6 and 7 reached
+VSS through one M7 strap each. The halo also cut the rails at the row ends,
+and where such an end fell under an M7 strap the via stack got a row of V6
+cuts 34 nm apart, against the deck's 45 nm. Without the halo the rails reach
+the whole strap and every stack has one long V6 cut. The rows are still cut
+by the taps' halo. The buffer memories keep their grid's halo, and
+flow/power_grid.tcl respaces any V6 array under 45 nm that a halo still
+makes (40 vias in the layout of run 014, none in that of run 013). The 32x46
+files' M6 straps are 0.416 um wide at half the pitch of run 012's 0.864 um
+straps, which broke the 0.640 um maximum width of M6.
 
 The grid is sized by the static drop limit of 2 % (14 mV at 0.7 V) with the
 macro power of the specification added to each macro. The 64x64 and 32x46
@@ -184,8 +202,8 @@ buffer memories' grid, whose M5 and M6 the fabric bus crosses. The
 correlator files have the dense M5 but narrow M6, because signals along the
 correlator rows cross the slices on M6, and with wide M6 straps there the
 global routes over a slice reached 126 % of what detailed routing can
-fill. M8 and M9 take the M7 pitch, so no M7 strap is more than 2.7 um from
-an M8 strap of its net.
+fill. M8 and M9 keep a pitch of 5.4 um, so each M7 strap meets an M8 strap of
+its net every 5.4 um.
 With M8 and M9 at 21.6 um and one macro grid for all macros, the drop was
 20.6 % on VDD, almost all of it between the register files and the M8 mesh
 (run 006 gives the steps from there).

@@ -472,3 +472,17 @@ forwarded, and with the tap forwarding removed, on the release schedule.
 It fails it on copies with the delay line forwarding removed, the delay
 line written at the merge stage, or the initial taps not used behind
 symbol 0 in flight, only in the closely spaced part.
+
+2.2 Frequency estimator and Farrow interpolator
+-----------------------------------------------
+
+``make sim-unit-freq`` makes one vector set with
+tb/unit/freq/make_vectors.py (seed 1) from model/freq.py and
+model/farrow.py, and runs the estimator bench
+(tb/unit/freq/freq_estimator_tb.sv) on its 42 jobs and the interpolator
+bench (tb/unit/freq/farrow_interpolator_tb.sv) on five streams: plain,
+single-cycle chn_valid gaps, gap runs, a stale position and timing jumps.
+All six runs pass (390, 413, 388, 396 and 374 symbols). With
+``FREQ_VECTOR_OPTIONS=--corrupt`` one expected value of each run is
+changed, and all six fail. The target stops when the vector set lacks a
+run's cycle or output count.
