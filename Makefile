@@ -29,7 +29,7 @@ include tools/views.mk
 -include tools/scan.mk
 
 .PHONY: all grade synth floorplan place cts route layout floorplan-check early equivalence ci-flow ci picture \
-        clock-report slvt-check views model-check model-check-fault signoff clean FORCE
+        clock-report slvt-check fabric-check views model-check model-check-fault signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -274,6 +274,11 @@ clock-report: $(FINAL)/$(DESIGN).odb
 slvt-check: $(FINAL)/$(DESIGN).odb
 	python3 tests/slvt_check.py --def $(FINAL)/$(DESIGN).def
 
+# Fabric bus wire by layer; fails on any wire outside the bus's range
+fabric-check: $(FINAL)/$(DESIGN).odb
+	$(call run_stage,flow/fabric_check.tcl,$(FINAL)/$(DESIGN).odb,$(FINAL)/fabric_check)
+	@grep "fabric bus:" $(LOGS)/fabric_check.log
+
 # From a clean checkout to GDS and the hand-off views, then the sign-off
 # command and the own checks. The views come first, because the sign-off
 # run compares the committed ones with them. Every part runs, and the
@@ -287,7 +292,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-report slvt-check scan-check sim-xcheck model-check; do \
+	for check in clock-report slvt-check fabric-check scan-check sim-xcheck model-check; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
