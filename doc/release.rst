@@ -180,7 +180,8 @@ timing_model_check                     hold arcs of cfg_awvalid, cfg_wvalid, cfg
                                        writer not found
 fabric_bus_layers                      0.56 um of M6 on the fabric bus: two jogs on fab_out_data[75]
                                        and [78] over buffer memory 6, where the router stepped off
-                                       M5 although the bus is held to M2-M5 (0 um in run 011)
+                                       M5 although the bus is held to M2-M5 (0 um in run 011);
+                                       make fabric-check, added after the release run, fails on it
 =====================================  ===============================================================
 
 5 Not covered

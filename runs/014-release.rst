@@ -180,6 +180,10 @@ their wire by layer) found 0.56 um of fabric-bus wire on M6: two jogs of
 0.13 to 0.18 um each, with their VIA56 pairs, on fab_out_data[75] and
 fab_out_data[78] at x 56.3 um, y 4.0 to 4.5 um, over buffer memory 6,
 where the router stepped off M5 although the nets are held to M2-M5. The
-same probe gives 0 um for run 011 and 0.30 um for run 013. No flow check
-looks at these layers, so the item was found only here; it stands in
-signoff/pending as fabric_bus_layers.
+same probe gives 0 um for run 011 and 0.30 um for run 013. No check of
+the flow looked at these layers, so the item was found only here; it
+stands in signoff/pending as fabric_bus_layers. ``make fabric-check``
+(flow/fabric_check.tcl) now sums the bus wire by layer and fails on any
+piece outside M2-M5. On the build of this run it fails and lists the four
+pieces; on that of run 012 (layout of run 011) it passes. ``make signoff``
+runs it with the other own checks from now on; the release run did not.

@@ -96,8 +96,8 @@ in signoff/pending with their figures:
   although the bus is held to M2-M5 (specification, section 8.3). Run 011
   had none and run 013 0.30 um, so the jogs came with the grid changes of
   runs 013 and 014. A probe of the routed database found it after the
-  release run, and no flow check fails on it, so it is also a weakness of
-  the flow.
+  release run. `make fabric-check`, added since, fails on it and passes on
+  the layout of run 011; the release run did not run it.
 
 Weaknesses found on the way, which no check fails:
 
@@ -155,7 +155,7 @@ OpenROAD, KLayout, Verilator and Python 3.
 | `make ci` | the continuous-integration test: locked limits, design, testbench, mutant and coverage checks, the flow through placement, the floorplan check, the early sign-off run and equivalence |
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
 | `make layout` | clock tree, routing, repair on extracted wires, fill and the merged GDS |
-| `make clock-report slvt-check scan-check sim-xcheck` | the project's own checks |
+| `make clock-report slvt-check fabric-check scan-check sim-xcheck` | the project's own checks (fabric-check: fabric bus wire by layer, failing on wire outside M2-M5) |
 | `make views` | the hand-off views of the routed layout in build/wasaga_demod/views: GDS, netlists, LEF abstract, SPEF, port constraints of both modes, timing models and the trunk-layer report |
 | `make model-check` | each timing model against static timing of the routed block at its corner (`make model-check-fault` runs it on damaged copies, which must fail) |
 | `make sim-unit-cfg sim-unit-fab sim-unit-track sim-unit-freq` | unit benches of the configuration registers, fabric pipe, tracking unit, frequency estimator and Farrow interpolator (`FREQ_VECTOR_OPTIONS=--corrupt` makes the last six fail) |
