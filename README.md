@@ -44,7 +44,9 @@ open item with its reason.
 The targets are compared with measured results in the following table. Every
 figure comes from the RTL of commit 117a9e4 (EQ_TAPS = 3, with the fixes for
 review findings R15, R18 and R19) and the layout of run 014 (flow of commit
-bf2aeab), built by the release run at commit c3796cb.
+bf2aeab), built by the release run at commit c3796cb. Later commits remove
+the stale pending rows (a33e26c), add `make fabric-check` and the records
+and documents; none of them changes an input of the layout or the views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
