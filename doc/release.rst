@@ -20,8 +20,8 @@ the release run found stale, add a pending row for the fabric bus, and add
 the records of the release run and documents.
 
 Release 1.0 (commit 80039dc, run 012) failed the DRC deck on two faults of
-the power grid. Release 1.1 changes the power grid alone, and with it the
-placement and tree that follow from it (runs 013 and 014):
+the power grid. Release 1.1 changes the power grid and one bound of the
+tree stage, and with them the placement and tree (runs 013 and 014):
 
 - the M6 straps over the 32x46 register files are 0.416 um wide at a pitch
   of 1.35 um, since 0.864 um broke the 0.640 um maximum width of M6;
