@@ -102,6 +102,113 @@ if {[llength $touched]} {
 }
 
 # ----------------------------------------------------------------------------
+# Fabric bus off the trunk layers
+# ----------------------------------------------------------------------------
+
+# Over the buffer memories M4 is the macros' own, so of the bus's layers
+# only M5 is open there, and it runs north to south. Nets that cross the
+# macros east to west on M6 change track through short M5 pieces, and
+# where such a piece stands on a bus track the bus steps round it on M6
+# (0.56 um in run 014). Routing the bus first moved such steps elsewhere
+# and lengthened a clock net past its transition limit (run 016). Here the
+# crossing nets whose M5 pieces lie beside a step are held to M6-M7, where
+# they run over the macros anyway, and they and the bus net are routed
+# again. Up to three rounds, since the new routes can meet other bus nets.
+
+# Wire pieces of the given nets on layers outside the bus range
+proc bus_steps {nets} {
+    global fabric_layers
+    lassign [split $fabric_layers -] low high
+    set tech [ord::get_db_tech]
+    set low_level [[$tech findLayer $low] getRoutingLevel]
+    set high_level [[$tech findLayer $high] getRoutingLevel]
+    set steps {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set level [[$shape getTechLayer] getRoutingLevel]
+            if {$level < $low_level || $level > $high_level} {
+                lappend steps [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $steps
+}
+
+# Other signal nets with M5 wire within a micron of any of the boxes
+proc m5_neighbours {boxes bus_names} {
+    set reach [expr {int($::dbu)}]
+    set found [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $bus_names [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMax] >= $x0 - $reach && [$shape xMin] <= $x1 + $reach &&
+                    [$shape yMax] >= $y0 - $reach && [$shape yMin] <= $y1 + $reach} {
+                    dict set found [$net getName] $net
+                    break
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+set bus [fabric_bus_nets]
+set bus_names [dict create]
+foreach net $bus {
+    dict set bus_names [$net getName] 1
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set steps [bus_steps $bus]
+    puts "eco: round $round, [llength $steps] fabric bus pieces outside $fabric_layers"
+    if {![llength $steps]} {
+        break
+    }
+    set stepped [dict create]
+    set boxes {}
+    foreach step $steps {
+        dict set stepped [[lindex $step 0] getName] [lindex $step 0]
+        lappend boxes [lrange $step 1 end]
+    }
+    set crossing [m5_neighbours $boxes $bus_names]
+    puts "eco: bus nets [join [dict keys $stepped]], crossing nets [join [lmap net $crossing { $net getName }]]"
+    if {[llength $crossing]} {
+        hold_net_layers [join $grade_trunk_layers -] [get_nets [lmap net $crossing { $net getName }]]
+    }
+    global_route -start_incremental
+    foreach net [concat [dict values $stepped] $crossing] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set drc_report [file join $reports eco_bus_drc_$round.rpt]
+    detailed_route -output_drc $drc_report -verbose 1
+    check_route_markers $drc_report "eco bus round $round"
+}
+
+# ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
