@@ -211,11 +211,13 @@ MODEL_INPUTS := flow/views_model.tcl flow/model_derate.py $(VIEWS_WORK)/model_fu
 
 $(VIEWS)/$(DESIGN)_ss_eol.lib: $(MODEL_INPUTS) $(VIEWS)/$(DESIGN)_ss.spef
 	$(call run_view,flow/views_model.tcl,$(FINAL)/$(DESIGN).odb,$(VIEWS_WORK)/model_ss,ss)
-	python3 flow/model_derate.py --model $(VIEWS_WORK)/model_ss.lib --times $(VIEWS_WORK)/model_times_ss.txt --out $@
+	python3 flow/model_derate.py --model $(VIEWS_WORK)/model_ss.lib --times $(VIEWS_WORK)/model_times_ss.txt \
+	    --checks $(VIEWS_WORK)/model_checks_ss.txt --out $@
 
 $(VIEWS)/$(DESIGN)_ff.lib: $(MODEL_INPUTS) $(VIEWS)/$(DESIGN)_ff.spef
 	$(call run_view,flow/views_model.tcl,$(FINAL)/$(DESIGN).odb,$(VIEWS_WORK)/model_ff,ff)
-	python3 flow/model_derate.py --model $(VIEWS_WORK)/model_ff.lib --times $(VIEWS_WORK)/model_times_ff.txt --out $@
+	python3 flow/model_derate.py --model $(VIEWS_WORK)/model_ff.lib --times $(VIEWS_WORK)/model_times_ff.txt \
+	    --checks $(VIEWS_WORK)/model_checks_ff.txt --out $@
 
 $(VIEWS)/$(DESIGN)_trunk_layers.txt: flow/views_trunk.tcl flow/clock_nets.tcl $(VIEW_INPUTS)
 	$(call run_view,flow/views_trunk.tcl,$(FINAL)/$(DESIGN).odb,$(VIEWS_WORK)/trunk)

@@ -72,7 +72,9 @@ set header [list \
     " * grade's derates of that role for 15 years of continuous duty:" \
     {*}[lmap line $derates { string cat " *   " $line }] \
     " * Parasitics from ${design}_$corner.spef. Functional mode, clocks propagated" \
-    " * from the clock pins with no driving cell and no source latency." \
+    " * from the clock pins with no driving cell and no source latency. Each" \
+    " * set-up and hold table is moved onto the timer's check time at its first" \
+    " * point (both transitions 0), and the delay arcs carry the derates." \
     " */"]
 set lines [split $text \n]
 set text [join [linsert $lines 1 {*}$header] \n]
@@ -83,6 +85,62 @@ if {![regsub {comment : "";} $text "comment : \"$summary\";" text]} {
 
 set channel [open $model w]
 puts -nonewline $channel $text
+close $channel
+
+# ----------------------------------------------------------------------------
+# Set-up and hold times of the inputs at the tables' first point
+# ----------------------------------------------------------------------------
+
+# The model writer times some arcs of complex gates faster than the timer
+# does: an AO32x1 on the path of cfg_awvalid came out about 4.7 ps faster,
+# near its SLVT twin, and its hold arcs 4.5 ps too large over the whole
+# table (run 014). Each check table of the model is therefore moved so
+# that its first point, both pins at slew 0, equals the timer's check time
+# there; the writer keeps the steps in slew. Times are taken from the path
+# pieces, so that neither the port delays nor the clock uncertainty, which
+# the writer leaves out, enter them.
+set_input_transition 0 [all_inputs]
+
+proc check_times {port} {
+    set times {}
+    foreach edge {rise fall} {
+        foreach {kind delay} {setup max hold min} {
+            set ends [find_timing_paths -${edge}_from $port -path_delay $delay \
+                -group_path_count 20 -endpoint_path_count 1]
+            foreach end $ends {
+                if {![$end is_check]} {
+                    continue
+                }
+                set start [sta::time_sta_ui [[lindex [$end points] 0] arrival]]
+                set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
+                set clock_delay [sta::time_sta_ui [$end target_clk_delay]]
+                set margin [sta::time_sta_ui [$end margin]]
+                set time [expr {$kind eq "setup" ? $data - $clock_delay + $margin : $clock_delay - $data + $margin}]
+                set key [list [get_name [$end target_clk]] $kind $edge]
+                if {[dict exists $times $key]} {
+                    set time [expr {max($time, [dict get $times $key])}]
+                }
+                dict set times $key $time
+            }
+        }
+    }
+    return $times
+}
+
+set channel [open [file join $work model_checks_$corner.txt] w]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk_core clk_cfg clk_fab}} {
+        continue
+    }
+    set times [check_times $port]
+    if {![dict size $times]} {
+        puts $channel "unchecked $name"
+    }
+    dict for {key time} $times {
+        puts $channel [format "check %s %s %.3f" $name [join $key] $time]
+    }
+}
 close $channel
 
 # ----------------------------------------------------------------------------
