@@ -15,7 +15,7 @@ The runs that decided something are listed in the following table, each
 with its record. Run 000 compared synthesis at each EQ_TAPS, runs 001 to
 006 used the RTL of commit 37736df (EQ_TAPS = 3), and run 007 the RTL of
 commit 9a994fa with the fixes for findings R18 and R19, and runs 011 to
-014 the RTL of commit 117a9e4 with the fix for R15.
+017 the RTL of commit 117a9e4 with the fix for R15.
 Setup is read at the slow corner and hold at the fast one, on placement
 estimates before routing and on extracted wires after it. Cell area counts
 standard cells and taps without fill.
@@ -38,6 +38,9 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 012  release        117a9e4  sign-off  65.0      0.0       3.7        as run 011       34 (deck)   19,599      58.1 %
 013  power-grid     117a9e4  GDS       43.3      0.0       5.5        0 (5,786 first)  0           not kept    not kept
 014  release        117a9e4  sign-off  43.7      0.0       3.7        0 (7,424 first)  0 (deck)    19,624      58.2 %
+015  head-signoff   117a9e4  stopped   as 014    as 014    as 014     as run 014       not run     as 014      as 014
+016  bus-first      117a9e4  GDS       not kept  not kept  not kept   0 (6,673 first)  0           not kept    not kept
+017  bus-repair     117a9e4  GDS       36.9      0.0       4.8        as run 014       0           not kept    not kept
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -61,3 +64,13 @@ stopped in its release run before the deck ended (record 013). Run 014
 adds the denser M7 straps and is the release run of commit c3796cb, whose
 setup and hold come from the sign-off command; runs 013 and 014 list their
 final-stage slacks of the layout flow in their records.
+
+Run 015 is a whole sign-off of commit 036cec6 from an empty build, which
+rebuilt the layout of run 014 byte for byte and was stopped after 12
+passed checks once the fixes of run 017 were judged (record 015, with the
+probes of the timing model). Run 016 routed the fabric bus first, which
+moved its M6 steps instead of removing them and broke a clock transition
+limit in the repair stage; it was dropped. Run 017 repairs the bus's steps
+after routing and sets the models' check tables on the timer, on the
+layout of run 014 from the repair stage on; its slacks are those of the
+final layout stage.
