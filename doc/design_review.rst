@@ -22,8 +22,8 @@ the design as it stood.
 The runs named below are those of the verification document
 (doc/verification.rst) and the layout runs of runs/index.rst. The clock and
 trunk figures of R10, R11, R12 and R16 come from the clock report of the
-routed layout of run 014, made by the current flow (run 011 gave the
-earlier figures), and those of R9 from run 007. Each finding is listed in the following table with its failing
+routed layout of run 018, the release run of the current flow (run 011
+gave the earlier figures), and those of R9 from run 007. Each finding is listed in the following table with its failing
 case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -142,7 +142,7 @@ case, its severity, the fix and the test or run that covers it.
      - The trunk is every clock net that drives a buffer or a clock gate.
        The router's layer range holds all of it to M6 and M7, and only the
        leaf nets are free (specification, section 8.4).
-     - clock report of run 014: 97.7 % of clk_core's trunk wire on M6 and
+     - clock report of run 018: 97.7 % of clk_core's trunk wire on M6 and
        M7, 95.5 % of clk_cfg's and 96.7 % of clk_fab's (run 011: 97.7,
        95.8 and 96.8 %)
    * - R11
@@ -157,7 +157,7 @@ case, its severity, the fix and the test or run that covers it.
        on it at the registers' depth, and the stage-by-stage latency and
        skew budgets are derived for it (specification, sections 8.5 and
        8.6).
-     - clock report of run 014: clk_core skew 34.0 ps, insertion 276.2 to
+     - clock report of run 018: clk_core skew 34.0 ps, insertion 276.2 to
        310.2 ps to registers and 288.4 to 304.8 ps to macro clock pins,
        against a budget of 331 ps and the 350 ps limit (run 011: 35.1 ps,
        266.5 to 301.7 ps and 281.2 to 295.6 ps)
@@ -172,11 +172,11 @@ case, its severity, the fix and the test or run that covers it.
        group drives a buffer or a subtree that the tree builder balances,
        and a gate with at most 16 registers within 50 um drives them
        directly as ICGx8DC (55 um until run 013, where groups of 51 and
-       53 um reached 45.3 and 45.6 ps). No gate of run 014 is left at ICGx1
+       53 um reached 45.3 and 45.6 ps). No gate of run 018 is left at ICGx1
        (61 are ICGx8DC, 22 ICGx6p67DC and 9 smaller). Of the 6 gates of run
-       014 that drive their registers directly, 1 had its lone buffer taken
+       018 that drive their registers directly, 1 had its lone buffer taken
        out (9 of 14 in run 011).
-     - clock report of run 014: 310.2 ps at most to a register, through an
+     - clock report of run 018: 310.2 ps at most to a register, through an
        ICGx8DC gate and the buffer under it, and a clock transition of
        43.6 ps on clk_core and 36.8 ps on clk_cfg, inside both limits
    * - R13
@@ -235,7 +235,7 @@ case, its severity, the fix and the test or run that covers it.
        latency budget is derived for that outline (specification, section
        8.5), and every trunk net is routed at the default width.
      - floorplan check (frozen core, 49.9 % utilization in runs 011 and
-       014), clock report of run 014 (clk_core insertion 310.2 ps at most
+       018), clock report of run 018 (clk_core insertion 310.2 ps at most
        against a budget of 331 ps)
    * - R17
      - On an 8-slot carrier symbol n + 1 enters 8 cycles after symbol n,

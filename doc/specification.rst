@@ -876,10 +876,18 @@ fab_in\_ pin or a stage register output through buffers and gates to the
 next register or a fab_out\_ pin. The range is set for global routing and
 again for the repair on extracted wires, so that new buffers keep to it.
 The M5 straps over the buffer rows are sparse (0.12 um every 2.16 um), so
-the port nets find free tracks between them. The routed layout of run 011
-has no bus wire on M6 or M7. That of run 014 has two jogs of 0.13 to
-0.18 um on M6, on fab_out_data[75] and [78] over buffer memory 6, where the
-router stepped off M5 despite the range; they stand as an open item.
+the port nets find free tracks between them. Over the buffer memories, whose
+M4 is the macros' own, only M5 of that range is open, and it runs north to
+south. A net that crosses the macros east to west on M6 and changes track
+through a short M5 piece can stand on a bus track there, and the bus then
+steps round it on M6: run 014 had two such steps of 0.13 to 0.18 um on
+fab_out_data[75] and [78] over buffer memory 6. The repair stage therefore
+lists every piece of bus wire outside M2 to M5, holds the crossing nets
+with M5 wire within 1 um of it to M6 and M7, and routes those nets and the
+bus net again, for up to three rounds; in run 017 two rounds (15 crossing
+nets) left no bus wire outside the range. The routed layouts of runs 011,
+017 and 018 have no bus wire on M6 or M7, and make fabric-check fails on
+any such piece.
 
 8.4 Clock structure
 -------------------
@@ -921,8 +929,8 @@ gate to balance its branch, and the tree stage then changes it in two ways.
   and M7. With ICGx4, with a wider group or with the gate moved to the
   middle of its registers, the clock transition passed 45 ps; groups of 51
   and 53 um reached 45.3 and 45.6 ps in run 013, when the bound was 55 um.
-  Run 011 took out 9 such buffers, all under u_cfg gates, and run 014
-  one.
+  Run 011 took out 9 such buffers, all under u_cfg gates, and runs 014
+  and 018 one.
 * The lone buffer that the tree builder leaves beside a gate with a larger
   group is moved to the middle of its registers, unless that lies on a
   macro. The leaf net is then centred on the group, and the gate net, a
@@ -1037,21 +1045,22 @@ clk_fab registers                 517     179.6    186.9     191.2 ps  350 ps
 The worst clock transition is 39.2 ps on clk_core, 41.8 ps on clk_cfg and
 36.5 ps on clk_fab, against the 45 ps limit.
 
-The layout of run 014 has the same tree structure on a grid with twice the
-M7 straps, and its clock report gives the figures in the following table.
+The layout of run 018 has the same tree structure on a grid with twice the
+M7 straps (as runs 014 and 017), and its clock report gives the figures in
+the following table.
 
 ================================  ======  =======  ========  ========  ===========
-Clock and sinks (run 014)         Count   Minimum  Mean      Maximum   Transition
+Clock and sinks (run 018)         Count   Minimum  Mean      Maximum   Transition
 ================================  ======  =======  ========  ========  ===========
 clk_core registers                19,735  276.2    291.3     310.2 ps  43.6 ps
 clk_core macro clock pins         38      288.4    295.1     304.8 ps  ..
-clk_cfg registers                 611     260.4    277.6     284.7 ps  36.8 ps
+clk_cfg registers                 611     260.7    277.8     285.0 ps  36.8 ps
 clk_fab registers                 517     181.8    188.0     191.5 ps  36.9 ps
 ================================  ======  =======  ========  ========  ===========
 
-clk_core reaches 310.2 ps in run 014, 20.8 ps inside the budget of 331 ps
+clk_core reaches 310.2 ps in run 018, 20.8 ps inside the budget of 331 ps
 and 39.8 ps inside the limit. The skews are 34.0, 24.3 and 9.8 ps, the
-clk_cfg mean arrival lies 13.7 ps before clk_core's, and the trunk shares
+clk_cfg mean arrival lies 13.5 ps before clk_core's, and the trunk shares
 on M6 and M7 are 97.7, 95.5 and 96.7 %.
 
 8.6 Clock skew budget
@@ -1288,15 +1297,18 @@ cover what the command does not measure:
 * the SLVT share of the cells,
 * the floorplan check of utilization, keep-outs, pin sides, macro
   orientation, chains and routing layers,
+* the fabric-bus layer check, which sums the bus wire of the routed layout
+  by layer and fails on any piece outside M2 to M5,
 * the timing-model check, which compares each hand-off timing model with
   static timing of the routed block.
 
-The layouts of runs 011 and 014 meet every clock limit, the trunk shares
-included. Run 012 rebuilt the first from an empty build and its DRC deck
-found two faults in the power grid; the grid of runs 013 and 014 removes
-both, and run 014 is the release run of the layout with the denser M7
-straps (runs/index.rst). The README and the release record
-(doc/release.rst) give its verdict and the open items.
+The layouts of runs 011, 014 and 018 meet every clock limit, the trunk
+shares included. Run 012 rebuilt the first from an empty build and its DRC
+deck found two faults in the power grid; the grid of runs 013 and 014
+removes both. Run 018 is the release run of commit 9601457, whose repair
+stage also keeps the fabric bus off M6, and it ended SIGNOFF PASS with
+every project check passing (runs/index.rst). The README and the release
+record (doc/release.rst) give its verdict and figures.
 
 .. include:: spec/ingress.rst
 

@@ -15,7 +15,7 @@ The runs that decided something are listed in the following table, each
 with its record. Run 000 compared synthesis at each EQ_TAPS, runs 001 to
 006 used the RTL of commit 37736df (EQ_TAPS = 3), and run 007 the RTL of
 commit 9a994fa with the fixes for findings R18 and R19, and runs 011 to
-017 the RTL of commit 117a9e4 with the fix for R15.
+018 the RTL of commit 117a9e4 with the fix for R15.
 Setup is read at the slow corner and hold at the fast one, on placement
 estimates before routing and on extracted wires after it. Cell area counts
 standard cells and taps without fill.
@@ -41,6 +41,7 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 015  head-signoff   117a9e4  stopped   as 014    as 014    as 014     as run 014       not run     as 014      as 014
 016  bus-first      117a9e4  GDS       not kept  not kept  not kept   0 (6,673 first)  0           not kept    not kept
 017  bus-repair     117a9e4  GDS       36.9      0.0       4.8        as run 014       0           not kept    not kept
+018  release        117a9e4  sign-off  43.7      0.0       3.7        as run 014       0 (deck)    19,624      58.2 %
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -73,4 +74,6 @@ moved its M6 steps instead of removing them and broke a clock transition
 limit in the repair stage; it was dropped. Run 017 repairs the bus's steps
 after routing and sets the models' check tables on the timer, on the
 layout of run 014 from the repair stage on; its slacks are those of the
-final layout stage.
+final layout stage. Run 018 is the release run of commit 9601457 from an empty build; it
+rebuilt the layout of run 017 byte for byte and ended SIGNOFF PASS, with
+every project check passing (record 018).

@@ -9,102 +9,89 @@ equalizer and a second-order phase loop. It emits 6-bit soft symbols with a
 carrier tag and a per-burst estimate header. The block is built flat in ASAP7
 at 1.0 GHz with 23 SRAM macros, for a 15-year continuous-duty grade.
 
-![Routed layout of run 014](doc/layout_routed.png)
+![Routed layout of run 018](doc/layout_routed.png)
 
-The picture shows the routed layout of run 014. Macro rows are boxed and
-named by their unit, and pin groups are named by their interface, with the
-clock and reset pins in green.
+The picture shows the routed layout of run 018 (drawn from run 017, whose
+DEF is the same). Macro rows are boxed and named by their unit, and pin
+groups are named by their interface, with the clock and reset pins in
+green.
 
 ## Status
 
-Release 1.1 is commit c3796cb. Its power grid removes the two DRC faults
-that the release run of 1.0 (run 012) found: the M6 straps over the 32x46
-register files are 0.416 um wide (0.864 um broke the 0.640 um maximum), the
-register-file grids have no halo, so that no rail ends under an M7 strap
-with a row of V6 cuts 34 nm apart, and the core M7 straps of each net stand
-2.7 um apart, which brings the VSS drop within the block's share. The
-release run (run 014 in runs/) cloned that commit with an empty build/,
-built the layout and views with `make layout views`, and ran `make signoff
-SIGNOFF_FLAGS=--record`. The sign-off command ended **SIGNOFF FAIL**, with
-28 checks passed and the DRC check failed on two items only: the pending
-list still held the two DRC rows of release 1.0, under which nothing failed
-any more ("nothing fails under the pending row: remove the row"). Its deck
-ran 258 rules on 105 of the die's 522 windows and judged no marker. The rows
-were removed at commit a33e26c, and a run with `--only lock,drc` at that
-commit passed its DRC check (3 of 3 items, on the same 105 windows), as did
-a DRC run with `--seed 2` on 105 other windows. The project's own checks
-passed except the timing-model check, whose hold arcs of four AXI inputs are
-2.2 to 5.1 ps pessimistic against its 2 ps tolerance, and a probe of the
-routed database found two short jogs of the fabric bus on M6, which the
-specification keeps off M6 and M7. The block is therefore **not signed
-off**: no whole run of the sign-off command has yet ended SIGNOFF PASS on
-one commit. The release record (doc/release.rst) lists the views and every
-open item with its reason.
+Release 1.2 is commit 9601457, and the block is **signed off** at its
+targets on the frozen outline. The release run (run 018 in runs/) cloned
+that commit into a new folder with an empty build/ and ran `make signoff
+SIGNOFF_FLAGS=--record`: synthesis, the layout and the views at 6 threads,
+the sign-off command with 4 jobs, and the project's own checks. The
+sign-off command ended **SIGNOFF PASS** (29 checks passed; frozen, antenna,
+levels, faults and record not applicable), every own check passed, and
+the target ended with exit 0 after 9,684 s. signoff/pending is empty. The
+release record (doc/release.rst) gives the verdict lines, the views and
+the figures.
+
+Release 1.2 closes the two items that release 1.1 (commit c3796cb, run 014)
+left open, each at its cause:
+
+- The timing models gave the hold arcs of cfg_awvalid, cfg_wvalid and
+  cfg_wstrb[1:0] 2.2 to 5.1 ps above the block's own. Probes on the layout
+  of run 014 traced it to the layout tool's model writer, which timed the
+  A3 arc of an AO32x1 on the hold path of cfg_awvalid about 4.7 ps faster
+  than its own timer and the open timer do (runs/015-head-signoff.rst).
+  Each set-up and hold table of both models is now set on the timer's
+  check time at its first point, at transitions of 0, and keeps the
+  writer's steps in transition (flow/views_model.tcl,
+  flow/model_derate.py). `make model-check` passes all 2,948 arcs of each
+  model at 30/20 ps and 4 fF.
+- The fabric bus had 0.56 um of wire on M6 in two steps over buffer memory
+  6. Over the buffer memories only M5 of the bus's M2-M5 is open, and nets
+  that cross the macros on M6 changed track through short M5 pieces on
+  the bus's tracks. The repair stage now holds such crossing nets to M6-M7
+  and routes them and the bus net again (flow/eco.tcl); `make fabric-check`
+  finds no bus wire outside M2-M5. Routing the bus first, tried before,
+  moved the steps and broke a clock transition limit (run 016).
 
 The targets are compared with measured results in the following table. Every
 figure comes from the RTL of commit 117a9e4 (EQ_TAPS = 3, with the fixes for
-review findings R15, R18 and R19) and the layout of run 014 (flow of commit
-bf2aeab), built by the release run at commit c3796cb. Later commits remove
-the stale pending rows (a33e26c), add `make fabric-check` and the records
-and documents; none of them changes an input of the layout or the views.
+review findings R15, R18 and R19) and the release run 018 of commit
+9601457. Later commits add records and documents only; none of them
+changes an input of the layout or the views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF, extracted | slack >= 0 | +43.7 ps worst (func, SS) | sign-off, run 014 (36 of 36 items) |
-| Hold, both modes, all corners | slack >= 0 | +3.7 ps worst (func, FF) | sign-off, run 014 |
-| Clock skew (clk_core / clk_cfg / clk_fab) | <= 80 ps | 34.0 / 24.3 / 9.8 ps | clock report, run 014 |
-| Insertion delay to registers, clk_core (clk_cfg) | <= 350 ps (420 ps) | 310.2 ps (284.7 ps) max | clock report, run 014 |
-| clk_cfg mean arrival to clk_core's | within 30 ps | -13.7 ps | clock report, run 014 |
-| Clock transition | <= 45 ps | 43.6 ps at SS | clock report, run 014 |
-| Trunk wire on M6 and M7, clk_core / clk_cfg / clk_fab | >= 95 % | 97.7 % / 95.5 % / 96.7 % | clock report, run 014 |
-| Data transition, capacitance, port buffers | 70 ps | 13 of 13 electrical items | sign-off, run 014 |
-| SLVT share of cells | <= 25 % | 0.45 % (621 of 137,318 cells) | make slvt-check, run 014 |
-| Static IR drop per rail | <= 2 % (block share 1.0 %) | 0.45 % VDD, 0.62 % VSS (4.31 mV) | sign-off, run 014 |
-| DRC, LVS, routing | clean | no marker in the deck's 105 windows, nor in 105 others (`--seed 2`); the check failed only on the two stale pending rows, removed at a33e26c, where `--only lock,drc` passed; LVS 7 of 7; router 0 markers | sign-off, run 014 |
-| Router markers | none | 0 | run 014 |
-| Fabric bus off M6 and M7 | no wire | **0.56 um of M6 in two jogs (open)**; 0 um in run 011 | probe of the routed database, run 014 |
-| Equivalence, RTL and gate simulation | pass | 6, 7 and 24 items | sign-off, run 014 |
-| Clock-domain crossings | every crossing listed | 6 of 6 | sign-off, run 014 |
-| Cycles per data symbol at full load | <= 2.0 | 2.000 | testbench workload run, run 014 |
-| Cycles per burst estimate | <= 256 | 256.00 | testbench workload run, run 014 |
-| Testbench | every run passes | 12 of 12 runs (17 of 17 items) | sign-off, run 014 |
-| Coverage, lines / branches | >= 90 % | 1993/1999, 780/785 | sign-off, run 014 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 014 |
-| Scan chains flushed | all 16 | 16 of 16, 20,854 flip-flops | make scan-check, run 014 |
-| Control outputs known after reset | none unknown | pass | make sim-xcheck, run 014 |
-| Timing models against the block | within 2 ps | **2,941 and 2,942 of 2,948 arcs; 4 inputs' hold arcs up to 5.1 ps pessimistic** | make model-check, run 014 |
-| Power in the workload (TT) | none | 241.9 mW | sign-off, run 014 |
-| Standard cells (estimate about 50,000) | locked plan 100,000 | 99,505 after synthesis | run 014 |
-| Die area of the frozen outline | <= 49,385 um2 | 49,385 um2 | sign-off goal, run 014 |
-| Utilization at the floorplan | 50 % | 49.9 % of the frozen core | run 014 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run 018 |
+| Setup, both modes, SS/TT/FF, extracted | slack >= 0 | +43.7 ps worst (func, SS) | sign-off, run 018 (36 of 36 items) |
+| Hold, both modes, all corners | slack >= 0 | +3.7 ps worst (func, FF) | sign-off, run 018 |
+| Clock skew (clk_core / clk_cfg / clk_fab) | <= 80 ps | 34.0 / 24.3 / 9.8 ps | clock report, run 018 |
+| Insertion delay to registers, clk_core (clk_cfg) | <= 350 ps (420 ps) | 310.2 ps (285.0 ps) max | clock report, run 018 |
+| clk_cfg mean arrival to clk_core's | within 30 ps | -13.5 ps | clock report, run 018 |
+| Clock transition | <= 45 ps | 43.6 ps at SS | clock report, run 018 |
+| Trunk wire on M6 and M7, clk_core / clk_cfg / clk_fab | >= 95 % | 97.7 % / 95.5 % / 96.7 % | clock report, run 018 |
+| Data transition, capacitance, port buffers | 70 ps | 13 of 13 electrical items | sign-off, run 018 |
+| SLVT share of cells | <= 25 % | 0.45 % (621 of 137,318 cells) | make slvt-check, run 018 |
+| Static IR drop per rail | <= 2 % (block share 1.0 %) | 0.45 % VDD, 0.62 % VSS (4.31 mV) | sign-off, run 018 |
+| DRC, LVS, routing | clean | no marker in the deck's 105 windows; LVS 7 of 7; routing 6 of 6 | sign-off, run 018 |
+| Router markers | none | 0 | run 018 |
+| Fabric bus off M6 and M7 | no wire | 0 (3,742 nets on M2-M5) | make fabric-check, run 018 |
+| Equivalence, RTL and gate simulation | pass | 6, 7 and 24 items | sign-off, run 018 |
+| Clock-domain crossings | every crossing listed | 6 of 6 | sign-off, run 018 |
+| Cycles per data symbol at full load | <= 2.0 | 2.000 | testbench workload run, run 018 |
+| Cycles per burst estimate | <= 256 | 256.00 | testbench workload run, run 018 |
+| Testbench | every run passes | 12 of 12 runs (17 of 17 items) | sign-off, run 018 |
+| Coverage, lines / branches | >= 90 % | 1993/1999, 780/785 | sign-off, run 018 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 018 |
+| Scan chains flushed | all 16 | 16 of 16, 20,854 flip-flops | make scan-check, run 018 |
+| Control outputs known after reset | none unknown | pass | make sim-xcheck, run 018 |
+| Timing models against the block | within 2 ps | 2,948 of 2,948 arcs in each model (worst -1.62 ps SS, -1.79 ps FF) | make model-check, run 018 |
+| Power in the workload (TT) | none | 241.9 mW | sign-off, run 018 |
+| Standard cells (estimate about 50,000) | locked plan 100,000 | 99,505 after synthesis | run 018 |
+| Die area of the frozen outline | <= 49,385 um2 | 49,385 um2 | sign-off goal, run 018 |
+| Utilization at the floorplan | 50 % | 49.9 % of the frozen core | run 018 |
 
-The closed items are the targets above that are met. The open items stand
-in signoff/pending with their figures:
-
-- The timing models give the hold arcs of cfg_awvalid, cfg_wvalid,
-  cfg_wstrb[0] and cfg_wstrb[1] 2.2 to 5.1 ps (SS) and 2.3 to 2.5 ps
-  (FF) above the block's own hold times, against the 2 ps tolerance of `make model-check`. Every other arc
-  of both models agrees within 2 ps. The error is pessimistic for the chip.
-  On the build of run 012 the SS offset of cfg_awvalid's rising hold arc
-  was 4.5 ps at every point of its table that was tried, and the block's
-  own hold times did not change with the scan inputs free. The worst paths
-  of the failing inputs run through the A3 pin of AO32 gates behind the
-  input buffer of a high-fanout net. The cause in the model writer is not
-  found, and no fix has been tried; the probes only narrowed it down.
-
-- The fabric bus has 0.56 um of wire on M6 in run 014: two jogs of 0.13 to
-  0.18 um each on fab_out_data[75] and fab_out_data[78] at x 56.3 um, y
-  4.0 to 4.5 um, over buffer memory 6, where the router stepped off M5
-  although the bus is held to M2-M5 (specification, section 8.3). Run 011
-  had none and run 013 0.30 um, so the jogs came with the grid changes of
-  runs 013 and 014. A probe of the routed database found it after the
-  release run. `make fabric-check`, added since, fails on it and passes on
-  the layout of run 011; the release run did not run it.
-
-Weaknesses found on the way, which no check fails:
+Every target above is met, and no item is open. Weaknesses found on the
+way, which no check fails:
 
 - The tree builder chose 9, 10 or 11 levels for clk_core on placements that
-  differed only a little (run 011). The 39.8 ps insertion margin of run 014
+  differed only a little (run 011). The 39.8 ps insertion margin of run 018
   rests on its depth, and a new netlist or grid can move it.
 - The gate-driven register groups of clk_cfg are bounded by their span
   (50 um) rather than by their clock transition; groups of 51 and 53 um
@@ -114,6 +101,14 @@ Weaknesses found on the way, which no check fails:
 - The DRC deck judges a sample of the die's windows; the grid's V6 and M6
   fixes were also checked on the whole routed database by a scratch probe
   (runs 013 and 014), not by the deck.
+- The timing models' check tables are anchored to the timer at one point
+  and compared at another; a fault of the model writer that also bends its
+  steps in transition would show only as far as it reaches the compared
+  point. The writer's wrong arc timing was found on complex gates, not
+  explained inside the writer.
+- The repair of the bus's steps holds each crossing net near a step to
+  M6-M7 over its whole length (15 nets in run 018); a layout with many
+  more such nets would put more signal wire on the trunk layers.
 
 ## RTL freeze
 
