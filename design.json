@@ -4,6 +4,7 @@
     "rtl/common/wasaga_pkg.sv",
     "rtl/common/carry_save_tree.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/layout_revision.sv",
     "rtl/common/rf_1r1w_32x46.sv",
     "rtl/common/rf_1r1w_64x64.sv",
     "rtl/common/sample_quantizer.sv",

@@ -69,7 +69,8 @@ module config_regs
   localparam logic [9:0] WORD_COUNT_BURSTS      = 10'h00D;
   localparam logic [4:0] CARRIER_BLOCK          = 5'h02;
 
-  localparam logic [31:0] ID_VALUE = 32'h5744_0001;
+  localparam logic [15:0] ID_BLOCK    = 16'h5744;
+  localparam logic [15:0] ID_REVISION = 16'h0001;
 
   // ==========================================================================
   // Write channels
@@ -374,6 +375,18 @@ module config_regs
   end
 
   // ==========================================================================
+  // ID
+  // ==========================================================================
+
+  logic [15:0] layout_revision_value;
+
+  layout_revision #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (layout_revision_value)
+  );
+
+  // ==========================================================================
   // Read channel
   // ==========================================================================
 
@@ -400,7 +413,7 @@ module config_regs
     read_value  = 32'd0;
     read_mapped = 1'b1;
     case (read_word)
-      WORD_ID:                read_value = ID_VALUE;
+      WORD_ID:                read_value = {ID_BLOCK, layout_revision_value};
       WORD_THRESHOLD:         read_value = 32'(detect_threshold);
       WORD_LOOP:              read_value = 32'(loop_value);
       WORD_STATUS:            read_value = 32'(map_refused);
