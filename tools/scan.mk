@@ -3,7 +3,7 @@
 # Simulator rules for the scan shift check
 # ============================================================================
 
-SCAN_NETLIST   ?= $(BUILD)/3_place/3_4_report.v
+SCAN_NETLIST   ?= $(BUILD)/final/$(DESIGN).v
 SCAN_CHAINS    ?= $(BUILD)/3_place/scan_chains.txt
 SCAN_DIR       ?= $(BUILD)/scan
 SCAN_TIMEOUT   ?= 600

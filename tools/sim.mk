@@ -89,5 +89,10 @@ sim-unit-freq: sim-unit-freq-estimator $(addprefix sim-unit-freq-,$(FARROW_CASES
 
 XCHECK_CYCLES ?= 30000
 
+# A patched copy of the sources runs from its own folder
+XCHECK_ROOT ?= .
+
 sim-xcheck:
-	$(call sim_run,-f tb/xcheck/files.f --top tb_xcheck --seed 1 +cycles=$(XCHECK_CYCLES),$(SIM_BUILD)/xcheck/tb_xcheck.log)
+	@mkdir -p $(SIM_BUILD)/xcheck
+	cd $(XCHECK_ROOT) && $(SIM) sim $(SIM_OPTIONS) -f tb/xcheck/files.f --top tb_xcheck --seed 1 +cycles=$(XCHECK_CYCLES) \
+	    > $(abspath $(SIM_BUILD))/xcheck/tb_xcheck.log 2>&1; status=$$?; tail -n 3 $(SIM_BUILD)/xcheck/tb_xcheck.log; exit $$status
