@@ -120,20 +120,21 @@ $(eval $(call layout_stage,2_4_power,flow/power_grid.tcl,$(FLOOR)/2_3_pins.odb,$
 $(eval $(call layout_stage,2_5_scan,flow/scan_swap.tcl,$(FLOOR)/2_4_power.odb,$(FLOOR)))
 $(eval $(call layout_stage,3_1_global,flow/global_place.tcl,$(FLOOR)/2_5_scan.odb,$(PLACE)))
 $(eval $(call layout_stage,3_2_stitch,flow/scan_stitch.tcl,$(PLACE)/3_1_global.odb,$(PLACE)))
-$(eval $(call layout_stage,3_3_detail,flow/detail_place.tcl,$(PLACE)/3_2_stitch.odb,$(PLACE)))
+$(eval $(call layout_stage,3_3_spares,flow/spares.tcl,$(PLACE)/3_2_stitch.odb,$(PLACE)))
+$(eval $(call layout_stage,3_4_detail,flow/detail_place.tcl,$(PLACE)/3_3_spares.odb,$(PLACE)))
 
 # Timing, constraint, macro and supply checks of the placed design, and its
 # netlist. The stage fails when a check fails.
-$(STAMPS)/3_4_report.sha: flow/report.tcl $(PLACE)/3_3_detail.odb $(STAGE_INPUTS) FORCE
-	$(call stamp,flow/report.tcl $(PLACE)/3_3_detail.odb $(STAGE_INPUTS))
+$(STAMPS)/3_5_report.sha: flow/report.tcl $(PLACE)/3_4_detail.odb $(STAGE_INPUTS) FORCE
+	$(call stamp,flow/report.tcl $(PLACE)/3_4_detail.odb $(STAGE_INPUTS))
 
-$(PLACE)/3_4_report.v: $(STAMPS)/3_4_report.sha
-	$(call run_stage,flow/report.tcl,$(PLACE)/3_3_detail.odb,$(PLACE)/3_4_report)
+$(PLACE)/3_5_report.v: $(STAMPS)/3_5_report.sha
+	$(call run_stage,flow/report.tcl,$(PLACE)/3_4_detail.odb,$(PLACE)/3_5_report)
 	@cat $(PLACE)/timing.txt $(PLACE)/area.txt $(PLACE)/checks.txt
 
 floorplan: $(FLOOR)/2_5_scan.odb
 
-place: $(PLACE)/3_4_report.v
+place: $(PLACE)/3_5_report.v
 
 # ============================================================================
 # Clock tree and routing
@@ -151,11 +152,14 @@ $(4)/$(1).odb: $(STAMPS)/$(1).sha
 	$$(call run_stage,$(2),$(3),$(4)/$(1))
 endef
 
-$(eval $(call tree_stage,4_1_cts,flow/cts.tcl,$(PLACE)/3_3_detail.odb,$(CTS)))
+$(eval $(call tree_stage,4_1_cts,flow/cts.tcl,$(PLACE)/3_4_detail.odb,$(CTS)))
 $(eval $(call tree_stage,5_1_global,flow/global_route.tcl,$(CTS)/4_1_cts.odb,$(ROUTE)))
 $(eval $(call tree_stage,5_2_detail,flow/detail_route.tcl,$(ROUTE)/5_1_global.odb,$(ROUTE)))
 $(eval $(call tree_stage,5_3_eco,flow/eco.tcl,$(ROUTE)/5_2_detail.odb,$(ROUTE)))
 $(eval $(call tree_stage,$(DESIGN),flow/finish.tcl,$(ROUTE)/5_3_eco.odb,$(FINAL)))
+
+# The routed netlist is written with the final database
+$(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).odb
 
 # Cell layouts and LEFs as the grade set-up found them
 KIT_VALUE = $(shell sed -n 's/^set $(1) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' $(GRADE)/kit.tcl)
@@ -255,18 +259,18 @@ model-check-fault: $(VIEWS)/$(DESIGN)_ss_eol.lib $(VIEWS_WORK)/model_check_ss.tx
 # Checks
 # ============================================================================
 
-floorplan-check: $(PLACE)/3_4_report.v
-	python3 tests/floorplan_check.py --def $(PLACE)/3_3_detail.def --floorplan $(FLOOR)/2_5_scan.def \
+floorplan-check: $(PLACE)/3_5_report.v
+	python3 tests/floorplan_check.py --def $(PLACE)/3_4_detail.def --floorplan $(FLOOR)/2_5_scan.def \
 	    --settings flow/settings.tcl --kit $(GRADE)/kit.tcl
 
-early: $(PLACE)/3_4_report.v
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/3_3_detail.def
+early: $(PLACE)/3_5_report.v
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/3_4_detail.def
 
 $(EQ)/in/ref.v: $(STAMPS)/1_synth.sha
 	$(call run_reference,$(EQ)/in)
 
-equivalence: $(PLACE)/3_4_report.v $(EQ)/in/ref.v
-	$(call run_equivalence,$(EQ),$(PLACE)/3_4_report.v,$(SYNTH)/stages)
+equivalence: $(PLACE)/3_5_report.v $(EQ)/in/ref.v
+	$(call run_equivalence,$(EQ),$(PLACE)/3_5_report.v,$(SYNTH)/stages)
 
 # Skew, insertion delay, clock transition and trunk layers of the routed
 # layout, and the share of SLVT cells. Each fails on a missed limit.
@@ -318,8 +322,8 @@ ci:
 # ============================================================================
 
 # Drawn at full size, then shrunk to a small palette image
-doc/layout_placed.png: $(PLACE)/3_3_detail.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen GRADE_DIR=$(GRADE) STAGE_IN=$(PLACE)/3_3_detail.def IMAGE=$(PLACE)/layout_placed.png \
+doc/layout_placed.png: $(PLACE)/3_4_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen GRADE_DIR=$(GRADE) STAGE_IN=$(PLACE)/3_4_detail.def IMAGE=$(PLACE)/layout_placed.png \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/picture.log; exit 1; }
 	convert $(PLACE)/layout_placed.png -resize 75% -colors 32 PNG8:$@

@@ -96,20 +96,23 @@ The check is run from the project root with
 
    make scan-check SCAN_NETLIST=NETLIST SCAN_CHAINS=REPORT
 
-With the default netlist, make first brings the placement up to date. The
-make variables are listed in the following table.
+With the default netlist, make first brings the routed layout up to date.
+The make variables are listed in the following table.
 
 =============  ===========================================  =================================
 Variable       Default                                      Meaning
 =============  ===========================================  =================================
-SCAN_NETLIST   build/wasaga_demod/3_place/3_4_report.v      Stitched netlist to simulate
+SCAN_NETLIST   build/wasaga_demod/final/wasaga_demod.v      Routed netlist to simulate
 SCAN_CHAINS    build/wasaga_demod/3_place/scan_chains.txt   Chain report of the stitch stage
 SCAN_DIR       build/wasaga_demod/scan                      Cell copies, header, trace and log
 SCAN_TIMEOUT   600                                          Seconds before the run is stopped
 =============  ===========================================  =================================
 
 The chain report is written when the chains are stitched, so it also serves
-the netlists of later stages. A later stage that reorders or breaks a chain
+the netlists of later stages. Spare flip-flops (spare_g*_SDFHx1_*) stand
+outside the chains with their scan enable held low by their group's tie
+cell, and the trace lists how many there are and which of them a
+metal-only change has put to use. A later stage that reorders or breaks a chain
 makes the trace fail. The check fails when a file or cell model is missing,
 when the trace cannot read a line of the report or netlist, when the run
 times out, and when the log lacks the PASS line.

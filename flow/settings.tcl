@@ -72,6 +72,45 @@ set scan_chains           {clk_core 14 clk_cfg 1 clk_fab 1}
 set scan_band             5.4
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cells of one group; flip-flops take the clock of their neighbourhood
+set spare_group {
+    SDFHx1_ASAP7_75t_L   2
+    INVx2_ASAP7_75t_L    2
+    BUFx4f_ASAP7_75t_L   1
+    BUFx6f_ASAP7_75t_L   1
+    NAND2x1_ASAP7_75t_L  1
+    NOR2x1_ASAP7_75t_L   1
+    AND2x2_ASAP7_75t_L   1
+    OR2x2_ASAP7_75t_L    1
+    NAND3x1_ASAP7_75t_L  1
+    NOR3x1_ASAP7_75t_L   1
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1
+    XOR2x1_ASAP7_75t_L   1
+    XNOR2x1_ASAP7_75t_L  1
+    TIEHIx1_ASAP7_75t_L  1
+    TIELOx1_ASAP7_75t_L  1
+}
+
+# Grid pitch, the farthest register from a group (Manhattan) and spacing
+set spare_pitch           32.0
+set spare_reach           50.0
+set spare_min_spacing     15.0
+set spare_margin          1.08
+set spare_clock_clearance 10.0
+set spare_path_step       40.0
+
+# Units that get a group at the centre of every 200 of their registers
+set spare_unit_registers  200
+set spare_control_units {
+    u_cfg.* u_ingress.u_carriers.* u_ingress.u_queue.* u_ingress.u_records.*
+    u_track.u_loop_filter.* u_track.u_nco.* u_farrow.pending_*
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 

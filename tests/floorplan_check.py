@@ -347,9 +347,17 @@ def main():
         balanced = group_lengths and min(group_lengths) > 0 and max(group_lengths) - min(group_lengths) <= 1
         checks.check(balanced, "%d chains on %s, lengths %d to %d" % (count, clock, min(group_lengths), max(group_lengths)))
         first += count
-    scan_flops = sum(1 for master, *_ in placed.components.values() if master.startswith("SDF"))
+    # Spare flip-flops stay out of the chains with their scan enable held low
+    spares = [name for name, (master, *_) in placed.components.items()
+              if master.startswith("SDF") and name.startswith("spare_")]
+    scan_flops = sum(1 for name, (master, *_) in placed.components.items()
+                     if master.startswith("SDF") and not name.startswith("spare_"))
     checks.check(sum(lengths) == scan_flops and ends_ok,
                  "%d of %d scan flip-flops stitched, no synchronizer in a chain" % (sum(lengths), scan_flops))
+    enable_net = {inst: net for net, pins in placed.nets.items() for inst, pin in pins if pin == "SE"}
+    held = [name for name in spares if re.fullmatch(r"spare_g\d+_low", enable_net.get(name, ""))]
+    checks.check(len(held) == len(spares),
+                 "%d spare flip-flops out of the chains, %d with the scan enable held low" % (len(spares), len(held)))
 
     print("%d checks failed" % checks.failed if checks.failed else "all checks passed")
     sys.exit(1 if checks.failed else 0)

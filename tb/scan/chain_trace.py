@@ -13,6 +13,8 @@ BUFFER_CELL = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_")
 INVERTER_CELL = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+SPARE = re.compile(r"spare_g\d+_SDFHx\d+_\d+")
+SPARE_TIE = re.compile(r"spare_g\d+_low")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*$", re.S)
 
 # ----------------------------------------------------------------------------
@@ -165,7 +167,13 @@ def main():
         failures += bool(error)
         print(f"{number:<6} {clock:<9} {length:>7} {len(order):>7} {invert:>7}  {error or 'ok'}")
 
+    # Spare flip-flops stay out of the chains with the scan enable held low
+    # by their group's tie, used or not
     outside = sorted(name for name, (cell, _) in cells.items() if SCAN_CELL.match(cell) and name not in stitched)
+    spares = [name for name in outside if SPARE.fullmatch(name) and SPARE_TIE.fullmatch(cells[name][1].get("SE", ""))]
+    outside = [name for name in outside if name not in spares]
+    used = [name for name in spares if not SPARE_TIE.fullmatch(cells[name][1].get("D", ""))]
+    print(f"{len(spares)} spare flip-flops out of the chains, {len(used)} of them in use{': ' if used else ''}{' '.join(used)}")
     if outside:
         failures += 1
         print(f"{len(outside)} scan flip-flops in no chain, first {outside[0]}")
