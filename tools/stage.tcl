@@ -19,7 +19,7 @@ switch [file tail $::env(STAGE_SCRIPT)] {
     detail_route.tcl - eco.tcl {
         check_run {placement power_grid routed}
     }
-    finish.tcl {
+    finish.tcl - eco_metal.tcl {
         check_run {placement power_grid clocked setup hold limits routed}
     }
     clock_report.tcl {
