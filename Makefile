@@ -29,7 +29,7 @@ include tools/views.mk
 -include tools/scan.mk
 
 .PHONY: all grade synth floorplan place cts route layout floorplan-check early equivalence ci-flow ci picture \
-        clock-report slvt-check fabric-check views model-check model-check-fault signoff clean FORCE
+        clock-report slvt-check fabric-check leakage views model-check model-check-fault signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -141,7 +141,7 @@ place: $(PLACE)/3_5_report.v
 # ============================================================================
 
 # The stages after placement also read both corners and the clock tree walk
-TREE_INPUTS := flow/corners.tcl flow/clock_nets.tcl flow/route_markers.tcl flow/fabric_nets.tcl
+TREE_INPUTS := flow/corners.tcl flow/clock_nets.tcl flow/route_markers.tcl flow/fabric_nets.tcl flow/final_timing.tcl
 
 # $(call tree_stage,NAME,SCRIPT,INPUT,DIR)
 define tree_stage
@@ -156,7 +156,19 @@ $(eval $(call tree_stage,4_1_cts,flow/cts.tcl,$(PLACE)/3_4_detail.odb,$(CTS)))
 $(eval $(call tree_stage,5_1_global,flow/global_route.tcl,$(CTS)/4_1_cts.odb,$(ROUTE)))
 $(eval $(call tree_stage,5_2_detail,flow/detail_route.tcl,$(ROUTE)/5_1_global.odb,$(ROUTE)))
 $(eval $(call tree_stage,5_3_eco,flow/eco.tcl,$(ROUTE)/5_2_detail.odb,$(ROUTE)))
+ifeq ($(ECO_BASE),)
 $(eval $(call tree_stage,$(DESIGN),flow/finish.tcl,$(ROUTE)/5_3_eco.odb,$(FINAL)))
+else
+# A metal-only change: the base's routed database with the change made on
+# its spare cells, and only the changed nets routed
+$(STAMPS)/$(DESIGN).sha: flow/eco_metal.tcl $(ECO_SCRIPT) $(ECO_BASE)/final/$(DESIGN).odb $(STAGE_INPUTS) $(TREE_INPUTS) FORCE
+	$(call stamp,flow/eco_metal.tcl $(ECO_SCRIPT) $(ECO_BASE)/final/$(DESIGN).odb $(STAGE_INPUTS) $(TREE_INPUTS))
+
+$(FINAL)/$(DESIGN).odb: $(STAMPS)/$(DESIGN).sha
+	$(call run_stage,flow/eco_metal.tcl,$(ECO_BASE)/final/$(DESIGN).odb,$(FINAL)/$(DESIGN))
+
+export ECO_SCRIPT
+endif
 
 # The routed netlist is written with the final database
 $(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).odb
@@ -280,6 +292,11 @@ clock-report: $(FINAL)/$(DESIGN).odb
 slvt-check: $(FINAL)/$(DESIGN).odb
 	python3 tests/slvt_check.py --def $(FINAL)/$(DESIGN).def
 
+# Leakage of the layout at both corners, the spare cells' apart
+leakage: $(FINAL)/$(DESIGN).odb flow/leakage.tcl
+	$(call run_stage,flow/leakage.tcl,$(FINAL)/$(DESIGN).odb,$(FINAL)/leakage)
+	@cat $(FINAL)/leakage.txt
+
 # Fabric bus wire by layer; fails on any wire outside the bus's range
 fabric-check: $(FINAL)/$(DESIGN).odb
 	$(call run_stage,flow/fabric_check.tcl,$(FINAL)/$(DESIGN).odb,$(FINAL)/fabric_check)
@@ -298,10 +315,53 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-report slvt-check fabric-check scan-check sim-xcheck model-check; do \
+	for check in clock-report slvt-check fabric-check scan-check sim-xcheck model-check leakage; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Metal-only ECO
+# ============================================================================
+
+# The change is a patch of the sources, applied to a copy under build/,
+# and a script on the base's routed database. Every later step of the base
+# runs again on the copy's build folder.
+ECO_NAME    := eco1
+ECO_BUILD   := build/$(DESIGN)_$(ECO_NAME)
+ECO_PATCH   := eco/symbol_lost.patch
+ECO_SCRIPT  ?= eco/symbol_lost.tcl
+ECO_CONFIG  := signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_SOURCES := rtl tb model tests design.json
+ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) FILE_LIST=$(ECO_BUILD)/src/files.f \
+               SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/$(DESIGN)_$(ECO_NAME) \
+               SCAN_CHAINS=$(PLACE)/scan_chains.txt SIM_BUILD=$(ECO_BUILD)/sim XCHECK_ROOT=$(ECO_BUILD)/src
+
+.PHONY: eco-source eco-layout eco-views eco-check eco-ci
+
+eco-source:
+	python3 flow/eco_source.py --patch $(ECO_PATCH) --out $(ECO_BUILD)/src $(ECO_SOURCES)
+
+eco-layout: eco-source
+	$(MAKE) --no-print-directory layout
+	$(ECO_MAKE) synth layout
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+# The own checks of the change, each on the patched database or copy
+eco-check:
+	@status=0; \
+	for check in clock-report slvt-check fabric-check scan-check sim-xcheck model-check; do \
+	    $(ECO_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# The continuous-integration part of the change: its lock, design and
+# testbench checks on the patched copy
+eco-ci: eco-source
+	$(ECO_MAKE) synth
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$(ECO_NAME)
 
 ci-flow: place
 	$(MAKE) --no-print-directory floorplan-check

@@ -1148,6 +1148,64 @@ deep. Its longest latency of 191.2 ps leaves 158.8 ps of the 350 ps limit.
 clk_fab is asynchronous to the other clocks, so its tree is not balanced
 against them.
 
+8.8 Spare cells
+---------------
+
+From release 1.3 the block carries spare cells, so that a late functional
+change can be made in the metal layers alone. They are placed by the stage
+script flow/spares.tcl after the scan chains are stitched and before
+detailed placement, and they stay in every later layout. Each group holds
+the cells given in the following table, and one tie cell of its own holds
+every spare input low.
+
+==========================  =====  ===========================================================
+Cell                        Count  Use
+==========================  =====  ===========================================================
+SDFHx1                      2      state, of the kind that the RTL maps to, with QN only
+INVx2                       2      polarity, and the inversion behind QN
+BUFx4f, BUFx6f              1, 1   repeaters for an ECO net across the block
+NAND2x1, NOR2x1             1, 1   two-input gates of both polarities
+AND2x2, OR2x2               1, 1   two-input gates without an inverter behind them
+NAND3x1, NOR3x1             1, 1   three-input decode
+AOI21x1, OAI21x1            1, 1   set, hold and clear terms of a register
+XOR2x1, XNOR2x1             1, 1   compare and parity
+TIEHIx1, TIELOx1            1, 1   constants, such as a revision bit
+==========================  =====  ===========================================================
+
+The groups are centred, in this order, on the registers of the control
+logic where late changes are most likely (u_cfg, u_ingress.u_carriers,
+u_ingress.u_queue and u_ingress.u_records, one group for every 200
+registers, and u_track's loop filter and NCO), on the u_farrow holding
+registers, at 40 um steps on the way from there to u_cfg, at both ends of
+every macro channel, and on a 32 um grid over the core. A centre that falls
+on a keep-out moves to the nearest free point, and a centre within 15 um of
+an earlier one is dropped. The keep-outs are the macro rows and columns with
+their channels (every macro grown by 12.96 um east and west and by its
+2.16 um halo north and south), which also hold the macro clock buffers, the
+fabric stage bands with a margin of 1.08 um, and 10 um around each clock
+pin. The clock trunks have no channel of their own in the rows, since they
+run on M6 and M7 above the cells. The fabric bus runs on M5 over the buffer
+rows and reaches the rows only in its stage bands. Every register outside
+the macro rows lies within 40 um (Manhattan) of a group, and every register
+in a macro channel within 50 um, the stage adding groups until this holds
+and failing where a group cannot be placed.
+
+The flip-flops of a group take the clock of the registers around it, or of
+the unit that the group was placed for, and hang on that clock's pin net
+before the tree is built, with D, SI and SE on the group's tie. The tree
+builder clocks them like any register, so no register is left unclocked and
+no timing end unconstrained. They carry no dont_touch, which would stop the
+tree builder, and they stay out of the scan chains. The other spare cells
+and the ties carry dont_touch, so that no repair step sizes or removes them.
+A flip-flop with its clock tied could not be clocked later in metal only,
+because a leaf net has no room for another load under the 45 ps clock
+transition limit.
+
+Each bit of the layout revision in ID comes from a wrapper
+(layout_revision) that holds a high and a low tie cell, both kept through
+synthesis. The stage places the idle tie of each bit beside the tie in
+use, so that the bit can be moved in metal alone.
+
 9 Power grid and IR drop
 ========================
 

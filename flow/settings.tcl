@@ -95,9 +95,11 @@ set spare_group {
     TIELOx1_ASAP7_75t_L  1
 }
 
-# Grid pitch, the farthest register from a group (Manhattan) and spacing
+# Grid pitch, the farthest register from a group (Manhattan) outside the
+# macro rows and in a macro channel, and the spacing of groups
 set spare_pitch           32.0
-set spare_reach           50.0
+set spare_reach           40.0
+set spare_reach_channel   50.0
 set spare_min_spacing     15.0
 set spare_margin          1.08
 set spare_clock_clearance 10.0

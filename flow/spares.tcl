@@ -159,42 +159,45 @@ for {set y [expr {$y0 + $spare_pitch / 2.0}]} {$y < $y1} {set y [expr {$y + $spa
 
 # A centre in a keep-out moves to the nearest free point on a ring search,
 # and one too close to an earlier centre is dropped
-set placed_centres {}
-foreach centre $centres {
-    lassign $centre x y origin unit
-    set found [allowed $x $y]
-    for {set radius 1.0} {!$found && $radius <= $spare_pitch} {set radius [expr {$radius + 1.0}]} {
+proc free_point {x y} {
+    if {[allowed $x $y]} {
+        return [list $x $y]
+    }
+    for {set radius 1.0} {$radius <= $::spare_pitch} {set radius [expr {$radius + 1.0}]} {
         foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
             set cx [expr {$x + $dx * $radius}]
             set cy [expr {$y + $dy * $radius}]
             if {[allowed $cx $cy]} {
-                set x $cx
-                set y $cy
-                set found 1
-                break
+                return [list $cx $cy]
             }
         }
     }
-    if {!$found} {
-        continue
+    return {}
+}
+
+proc add_centre {x y origin unit} {
+    set point [free_point $x $y]
+    if {![llength $point]} {
+        return 0
     }
-    set close 0
-    foreach other $placed_centres {
-        if {hypot([lindex $other 0] - $x, [lindex $other 1] - $y) < $spare_min_spacing} {
-            set close 1
+    lassign $point x y
+    foreach other $::placed_centres {
+        if {hypot([lindex $other 0] - $x, [lindex $other 1] - $y) < $::spare_min_spacing} {
+            return 0
         }
     }
-    if {!$close} {
-        lappend placed_centres [list $x $y $origin $unit]
-    }
+    lappend ::placed_centres [list $x $y $origin $unit]
+    return 1
+}
+
+set placed_centres {}
+foreach centre $centres {
+    add_centre {*}$centre
 }
 set grid_groups [llength [lmap centre $placed_centres { expr {[lindex $centre 2] eq "grid" ? 1 : [continue]} }]]
 
-# ----------------------------------------------------------------------------
-# Domains
-# ----------------------------------------------------------------------------
-
-# A group's flip-flops take the clock of the most registers within reach
+# A register farther than the reach from every group gets a group of its
+# own, the farthest first, until every register is within reach
 set registers {}
 foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -203,6 +206,44 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     lappend registers [list [micron $x] [micron $y] $inst]
 }
+
+# Registers in a macro channel are reached from the groups at its ends
+proc farthest_register {channel} {
+    set worst {0.0 0.0 0.0 ""}
+    foreach register $::registers {
+        lassign $register rx ry inst
+        if {[allowed $rx $ry] == $channel} {
+            continue
+        }
+        set nearest 1e9
+        foreach centre $::placed_centres {
+            set distance [expr {abs([lindex $centre 0] - $rx) + abs([lindex $centre 1] - $ry)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > [lindex $worst 0]} {
+            set worst [list $nearest $rx $ry [$inst getName]]
+        }
+    }
+    return $worst
+}
+
+while 1 {
+    lassign [farthest_register 0] worst x y worst_name
+    if {$worst <= $spare_reach} {
+        break
+    }
+    if {![add_centre $x $y reach ""]} {
+        error "register $worst_name lies $worst um from the nearest spare group, and no group fits near it"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Domains
+# ----------------------------------------------------------------------------
+
+# A group's flip-flops take the clock of the most registers within reach
 
 proc port_clock {inst} {
     # Registers behind a clock gate belong to the gate's clock
@@ -259,6 +300,11 @@ foreach centre $placed_centres {
         }
     }
 
+    # One flip-flop takes the group's clock and the other clk_cfg, or
+    # clk_core in a group on clk_cfg, so that a status or control bit can be
+    # sampled in the configuration domain where it arises
+    set flop_clocks [list $domain [expr {$domain eq "clk_cfg" ? "clk_core" : "clk_cfg"}]]
+
     # Inputs of the group are held low by a tie cell of their own
     set hold [odb::dbInst_create $block $low_tie ${prefix}_hold]
     set hold_net [odb::dbNet_create $block ${prefix}_low]
@@ -278,7 +324,7 @@ foreach centre $placed_centres {
             set inst [odb::dbInst_create $block $cell $name]
             foreach mterm [$cell getMTerms] {
                 if {[$mterm getName] eq "CLK"} {
-                    [$inst findITerm CLK] connect $clock_net($domain)
+                    [$inst findITerm CLK] connect $clock_net([lindex $flop_clocks $k])
                 } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
                     [$inst findITerm [$mterm getName]] connect $hold_net
                 }
@@ -332,21 +378,10 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # Reach and report
 # ----------------------------------------------------------------------------
 
-set worst 0.0
-set worst_name ""
-foreach register $registers {
-    lassign $register rx ry inst
-    set nearest 1e9
-    foreach group $groups {
-        set distance [expr {abs([lindex $group 1] - $rx) + abs([lindex $group 2] - $ry)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-        }
-    }
-    if {$nearest > $worst} {
-        set worst $nearest
-        set worst_name [$inst getName]
-    }
+lassign [farthest_register 0] worst x y worst_name
+lassign [farthest_register 1] worst_channel x y worst_channel_name
+if {$worst_channel > $spare_reach_channel} {
+    error "register $worst_channel_name in a macro channel lies $worst_channel um from the nearest spare group"
 }
 
 set channel [open [file join $reports spares.txt] w]
@@ -369,11 +404,8 @@ puts $channel [format "%-24s %5d" "cells" [llength $created]]
 puts $channel [format "%-24s %5d" "hold ties" [llength $groups]]
 puts $channel [format "%-24s %5d" "revision tie pairs" $revision_pairs]
 puts $channel [format "%-24s %8.1f um (%s)" "farthest register" $worst $worst_name]
+puts $channel [format "%-24s %8.1f um (%s)" "farthest in a channel" $worst_channel $worst_channel_name]
 close $channel
-puts "spares: [llength $groups] groups, [llength $created] cells, farthest register $worst um ($worst_name)"
-
-if {$worst > $spare_reach} {
-    error "register $worst_name lies $worst um from the nearest spare group, over $spare_reach um"
-}
+puts "spares: [llength $groups] groups, [llength $created] cells, farthest register $worst um ($worst_name), in a macro channel $worst_channel um"
 
 save_stage
