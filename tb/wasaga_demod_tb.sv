@@ -206,9 +206,14 @@ module wasaga_demod_tb;
   endfunction
 
   task automatic load_run();
+    string cases;
     string folder;
 
-    folder = {"tests/cases/", test_name, "/"};
+    // A patched copy of the project passes the folder of its own cases
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/";
+    end
+    folder = {cases, test_name, "/"};
     run_words[0] = '0;
     stimulus[0]  = '0;
     events[0]    = '0;
