@@ -258,7 +258,7 @@ and ignore writes.
 ===============  ==================  =======  =============  ======================================
 Offset           Register            Access   Reset          Contents
 ===============  ==================  =======  =============  ======================================
-0x000            ID                  RO       0x5744_0001    Block identifier
+0x000            ID                  RO       0x5744_000R    Block code and layout revision R
 0x004            THRESHOLD           RW       0x0000_0104    Detection threshold
 0x008            LOOP                RW       0x0000_2884    Loop and output shifts
 0x00C            STATUS              RW1C     0x0000_0000    Sticky status
@@ -281,12 +281,15 @@ and are cleared by rst_core_n, and their upper 16 bits read 0.
 =============  ======  ================  ======  =======  ===================================================
 Register       Bits    Field             Access  Reset    Description
 =============  ======  ================  ======  =======  ===================================================
+ID             31:16   block             RO      0x5744   Block code
+ID             15:0    revision          RO      R        Layout revision, 1 or 2 (section 6.4)
 THRESHOLD      12:0    detect_threshold  RW      260      A UW peak is detected when its metric is at least this
 LOOP           3:0     loop_kp_shift     RW      4        Phase loop proportional gain, as a right shift
 LOOP           7:4     loop_ki_shift     RW      8        Phase loop integral gain, as a right shift
 LOOP           11:8    lms_mu_shift      RW      8        Equalizer step size, as a right shift
 LOOP           15:12   soft_shift        RW      2        Right shift from tracked to soft symbols
 STATUS         0       map_refused       RW1C    0        Set when a CARRIER write was refused
+STATUS         1       symbol_lost       RW1C    0        Revision 2: set when the interpolator lost a symbol
 BUSY           31:0    carrier_busy      RO      core     Bit c is CARRIER[c].busy
 COUNT\_\*      15:0    count             RO      0        Event count
 CARRIER[c]     0       enable            RW      0        Carrier is enabled
@@ -346,6 +349,39 @@ carrier is refused even when it would change nothing.
 The core sees a change made at clk_cfg edge E from the clk_core cycle that
 starts at E, so the first clk_core edge to capture it is E + 1.
 
+6.4 Symbol loss and layout revision
+-----------------------------------
+
+In revision 2 (release 1.4) each carrier's next symbol waits in its own
+holding register until the carrier's release position (section 5.2), and one
+symbol of any carrier can wait in a shared pending register. Aborted replays
+or slot jumps close together can bring a symbol while its carrier's holding
+register is still occupied and the pending register holds a symbol of
+another carrier. The held symbol is then replaced and lost, and its burst
+lacks that symbol number. STATUS.symbol_lost is set by every such loss. It
+is cleared by a write of 1 to bit 1 with strobe 0 high and by rst_cfg_n, and
+rst_core_n leaves it unchanged.
+
+The interpolator raises a loss flag for two clk_core cycles after the
+clk_core edge that takes the replacing symbol. One of the two edges that
+sample the flag is a clk_cfg edge, and that edge sets symbol_lost. A read
+accepted at it still returns 0 in bit 1.
+
+Note that a symbol lost from the pending register, which a later symbol of
+the same carrier replaces when one carrier has three symbols waiting, does
+not set the bit (Farrow interpolator chapter of the specification, section
+7). The loss flag has no reset of its own and is known after clk_core edge
+E + 5 of the first core reset (section 3.2). If the configuration logic
+leaves reset before that edge after power-up, symbol_lost must be cleared
+once before it is used.
+
+The low half of ID is the layout revision. Its bits are tied high or low in
+the metal layers, and the revision is advanced by every change of those
+layers. Release 1.3 reads 0x5744_0001, and release 1.4, the first metal-only
+change of that base, reads 0x5744_0002. Revision 1 has no symbol_lost, and
+bit 1 of STATUS reads 0 there whatever is lost, so software must read ID
+before it takes a 0 in that bit as the absence of a loss.
+
 7 AXI transfer timing
 =====================
 
@@ -398,6 +434,13 @@ Write against a status read                  The read returns BUSY, the busy bit
                                              before the write.
 Refused CARRIER write against a STATUS read  The read returns map_refused from before the refusal.
 STATUS clear against a refusal               Cannot meet: only one write commits at an edge.
+Read at the edge that sets symbol_lost       The read returns symbol_lost from before the edge, and a
+                                             read accepted at a later edge returns 1.
+Clear of bit 1 at the edge that sets it      The set wins, and symbol_lost stays 1.
+Loss during rst_cfg_n                        A loss sampled at clk_cfg edges E to H + 2 leaves
+                                             symbol_lost at 0 after the release.
+Loss against rst_core_n                      symbol_lost keeps its value. A loss in the last clk_core
+                                             cycle before the core logic enters reset still sets it.
 Address first, data first                    The order is free. The write commits when the later one is
                                              accepted.
 Counter increment against a read             The read returns the count as driven at the accepting edge.

@@ -1187,11 +1187,13 @@ pin. The clock trunks have no channel of their own in the rows, since they
 run on M6 and M7 above the cells. The fabric bus runs on M5 over the buffer
 rows and reaches the rows only in its stage bands. Every register outside
 the macro rows lies within 40 um (Manhattan) of a group, and every register
-in a macro channel within 50 um, the stage adding groups until this holds
-and failing where a group cannot be placed.
+in a macro channel within 50 um. The stage adds groups until the first bound
+holds, and fails where a group cannot be placed or the second is missed.
 
-The flip-flops of a group take the clock of the registers around it, or of
-the unit that the group was placed for, and hang on that clock's pin net
+One flip-flop of a group takes the clock of the registers around it, or of
+the unit that the group was placed for, and the other takes clk_cfg (clk_core
+in a group on clk_cfg), so that a status or control bit can be sampled in the
+configuration domain where it arises. Both hang on their clock's pin net
 before the tree is built, with D, SI and SE on the group's tie. The tree
 builder clocks them like any register, so no register is left unclocked and
 no timing end unconstrained. They carry no dont_touch, which would stop the

@@ -12,8 +12,8 @@ Configuration registers (u_cfg)
 ========
 
 The configuration unit (config_regs) is an AXI4-Lite slave on clk_cfg. It
-holds the detection threshold, the loop and output shifts, a sticky status
-bit and one map entry for each of the 32 carriers, and it drives them to the
+holds the detection threshold, the loop and output shifts, the sticky status
+bits and one map entry for each of the 32 carriers, and it drives them to the
 core as the map_* and shift outputs straight from their registers. The
 register map, the write rules and the transfer timing seen at the ports are
 specified in the interface document (sections 6 and 7). This chapter gives
@@ -27,11 +27,11 @@ Group                        Bits   Gated   Contents
 Carrier entries              512    yes     enable, size, length and generation, 16 bits each
 THRESHOLD                    13     yes     detect_threshold
 LOOP                         16     yes     four 4-bit shifts
-STATUS                       1      no      map_refused
+STATUS                       2      no      map_refused, and lost_status from release 1.4
 Write holding                30     no      held flags, word address, two data bytes, strobes
 Write response               2      no      bvalid state and error bit
 Read response                34     no      rvalid state, error bit and data
-Total                        608
+Total                        609            608 in release 1.3
 ===========================  =====  ======  ==================================================
 
 Each carrier entry, THRESHOLD and LOOP has its own clock_gate, 34 in all.
@@ -88,7 +88,40 @@ cfg_arready    port_enable AND NOT rvalid state
 cfg_rvalid     port_enable AND rvalid state
 =============  ======================================================
 
-4 Reset
+4 Status and identification
+===========================
+
+STATUS holds sticky bits on the plain clk_cfg clock, map_refused in every
+release and lost_status from release 1.4 (layout revision 2), each set by its
+event and cleared by a committed STATUS write with strobe 0 high and a 1 in
+its data bit. Where the event and the clear fall on one edge, the event wins.
+The bits are given in the following table.
+
+=============  ===  ================================================  ========================
+Register       Bit  Set by                                            Cleared by
+=============  ===  ================================================  ========================
+map_refused    0    carrier_refused at the committing edge            write of bit 0, rst_n
+lost_status    1    symbol_lost from u_farrow, sampled at the edge    write of bit 1, rst_n
+=============  ===  ================================================  ========================
+
+symbol_lost is launched on clk_core and reaches lost_status without a
+synchronizer, because the clocks are related and the path is timed as
+synchronous (section 6). u_farrow holds it high for two clk_core cycles after
+every loss. clk_cfg rises on every other clk_core edge, so the pulse covers
+exactly one clk_cfg edge and each loss sets the bit once. Losses in
+consecutive cycles give a longer pulse, which can set the bit at two edges.
+rst_core_n does not reach lost_status, and the bit keeps its value through a
+core reset. A read returns the register as it was before its accepting edge,
+so a read accepted at the edge that sets the bit returns 0.
+
+ID is a constant. Its high half is the block code 0x5744 and its low half
+the layout revision, which layout_revision supplies. That module places a
+high and a low tie cell for every revision bit and keeps both through
+synthesis, so that a change of the metal layers alone can move any bit. The
+revision is advanced with every such change. It is 0x0001 in release 1.3
+and 0x0002 in release 1.4, the first with lost_status.
+
+5 Reset
 =======
 
 Every register of the unit takes its synchronous reset (rst_n) from the
@@ -116,16 +149,17 @@ H + 3             First transfer accepted.
 A write accepted at E commits at E and is answered at E + 1, and its
 register is then reset at E + 3 with all others.
 
-5 Timing
+6 Timing
 ========
 
-The unit runs at 500 MHz, but three of its path groups have less than the
+The unit runs at 500 MHz, but four of its path groups have less than the
 2.0 ns period, as the following table gives.
 
 =================================  ========  =============================================
 Path                               Budget    Reason
 =================================  ========  =============================================
 carrier_busy to carrier entries    1.0 ns    launched at the clk_core edge before E
+symbol_lost to lost_status         1.0 ns    launched at the clk_core edge before E
 map_* and shifts to the core       1.0 ns    captured at clk_core edge E + 1
 AXI inputs to registers            1.1 ns    the inputs arrive 900 ps into the cycle
 =================================  ========  =============================================
@@ -137,13 +171,13 @@ address decode alone, not on the refusal, so the clock gates' setup is not
 on that path. clk_cfg is balanced to the mean register arrival of clk_core,
 so the map paths need no hold padding.
 
-6 Fabric pass-through (u_fab)
+7 Fabric pass-through (u_fab)
 =============================
 
 fabric_pipe is two 257-bit register stages on clk_fab. The valid bits are on
 the ungated clock and cleared by rst_n, and fab_out_valid is ANDed with
 port_enable from the clk_fab sync_reset, so the reset timing follows the
-table of section 4 in clk_fab edges. Each stage's data is split into four 64-bit slices, each behind its
+table of section 5 in clk_fab edges. Each stage's data is split into four 64-bit slices, each behind its
 own clock_gate, so that a gate drives only the registers of nearby bits of
 the bus. Stage one is enabled by fab_in_valid and stage two by the stage-one
 valid bit, each ORed with !rst_n. The data registers are cleared in reset and

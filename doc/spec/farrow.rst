@@ -40,6 +40,7 @@ symbol_index    10      0 to 23 for the UW, 24 on for the data
 symbol_last     1       final symbol of the burst
 symbol_i        10      interpolant times 3, rounded, signed
 symbol_q        10      interpolant times 3, rounded, signed
+symbol_lost     1       release 1.4: high for two cycles after a held interpolant is lost
 ==============  ======  ==========================================================
 
 2 Interpolation points
@@ -221,6 +222,17 @@ the slot jump causes. Every loss therefore falls on a burst that a disable or
 a slot jump cuts in any case. The older interpolant is the one lost, so the
 last flag of a burst survives, and the symbol numbers show the gap.
 
+From release 1.4, a held interpolant replaced by the third row of the table
+is reported on symbol_lost, which u_cfg records in STATUS.symbol_lost. The condition of the
+third row in the write cycle is registered twice, and symbol_lost is the OR
+of the two stages, so it is high in the two cycles after the write.
+clk_cfg rises on every other clk_core edge, so each loss is sampled at
+exactly one clk_cfg edge. The two registers have no reset, because the write
+valid bit has one, and they are low from the second edge after the core
+reset takes effect. An interpolant of the pending register replaced by a
+later one of its own carrier is lost without a flag, so STATUS.symbol_lost
+does not report the loss of a carrier with three interpolants out.
+
 8 Registers
 ===========
 
@@ -241,7 +253,8 @@ Produce delay                      50     no      fields of the interpolant, cyc
 Position delay                     66     no      even-position flag and slot, 11 cycles
 Pending register                   44     no      one interpolant and its fields
 Output                             44     no      symbol_* registers
-Total                              3,890
+Loss flag                          2      no      third-row write and its delay, release 1.4
+Total                              3,892          3,890 in release 1.3
 =================================  =====  ======  ===============================================
 
 Synthesis of the unit alone, at the slow corner with the 1.1025 late derate,
@@ -274,7 +287,9 @@ None without a tick, which it uses TICK_DELAY cycles later, and with the
 interpolant written at the end of that cycle, which is READY_LATENCY - 1
 cycles after its replay_valid. It returns the interpolant released in the
 cycle, which appears on symbol_* in the next one, and counts the release
-positions skipped because of a release in the cycle before.
+positions skipped because of a release in the cycle before. In the release
+1.4 sources its lost_now gives the held interpolant replaced in the cycle,
+the loss that symbol_lost flags.
 
 The unit bench in tb/unit/freq drives the unit cycle by cycle with an 8-slot,
 a 4-slot, a 2-slot and three 1-slot carriers, each replaying up to five
@@ -298,3 +313,7 @@ seed 1 the model skips 9 releases in it, and a unit without the rule of
 section 7 fails it with symbols in consecutive cycles. Its replays run on
 through the jumps without the abort that the ingress makes, so the model
 loses interpolants in it (25 with seed 1), and the bench expects them lost.
+In the release 1.4 sources the bench also compares symbol_lost with the model
+in every cycle of every run.
+Of the 25 losses of farrow_jump, 19 replace a held interpolant and are
+flagged, and 6 replace a pending one and are not.
