@@ -352,15 +352,15 @@ starts at E, so the first clk_core edge to capture it is E + 1.
 6.4 Symbol loss and layout revision
 -----------------------------------
 
-In revision 2 (release 1.4) each carrier's next symbol waits in its own
-holding register until the carrier's release position (section 5.2), and one
-symbol of any carrier can wait in a shared pending register. Aborted replays
-or slot jumps close together can bring a symbol while its carrier's holding
-register is still occupied and the pending register holds a symbol of
-another carrier. The held symbol is then replaced and lost, and its burst
-lacks that symbol number. STATUS.symbol_lost is set by every such loss. It
-is cleared by a write of 1 to bit 1 with strobe 0 high and by rst_cfg_n, and
-rst_core_n leaves it unchanged.
+Each carrier's next symbol waits in its own holding register until the
+carrier's release position (section 5.2), and one symbol of any carrier can
+wait in a shared pending register. Aborted replays or slot jumps close
+together can bring a symbol while its carrier's holding register is still
+occupied and the pending register holds a symbol of another carrier. The
+held symbol is then replaced and lost, and its burst lacks that symbol
+number. In revision 2 (release 1.4) STATUS.symbol_lost is set by every such
+loss. It is cleared by a write of 1 to bit 1 with strobe 0 high and by
+rst_cfg_n, and rst_core_n leaves it unchanged.
 
 The interpolator raises a loss flag for two clk_core cycles after the
 clk_core edge that takes the replacing symbol. One of the two edges that
