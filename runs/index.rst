@@ -42,6 +42,8 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 016  bus-first      117a9e4  GDS       not kept  not kept  not kept   0 (6,673 first)  0           not kept    not kept
 017  bus-repair     117a9e4  GDS       36.9      0.0       4.8        as run 014       0           not kept    not kept
 018  release        117a9e4  sign-off  43.7      0.0       3.7        as run 014       0 (deck)    19,624      58.2 %
+019  spares         ff9a6a7  GDS       30.3      0.0       6.6        1 (107 first)    0           record      record
+020  spare-clocks   ff9a6a7  GDS       24.9      0.0       6.1        1 (26 first)     0           record      record
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -77,3 +79,11 @@ layout of run 014 from the repair stage on; its slacks are those of the
 final layout stage. Run 018 is the release run of commit 9601457 from an empty build; it
 rebuilt the layout of run 017 byte for byte and ended SIGNOFF PASS, with
 every project check passing (record 018).
+
+Runs 019 and 020 use the RTL of commit ff9a6a7, whose ID revision comes
+from tie cells. Run 019 is the first layout with spare cells (commit
+0f2e636), whose clk_cfg trunk share missed the limit, with the attempts
+that were dropped; run 020 puts a spare flip-flop of every group on
+clk_cfg (commit 5a8b9fe) and passed every project check. Their slacks are
+those of the flow's final stage, and their cell areas, given in the
+records, leave out the taps.
