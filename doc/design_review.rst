@@ -19,6 +19,10 @@ figures of the first block synthesis. R17 to R19 come from a second review
 of the plan after the first layout, and each was run as a directed test on
 the design as it stood.
 
+R20 to R24 come from the review of the metal-only change (spare cells in
+release 1.3, STATUS.symbol_lost as an ECO in release 1.4), which worked each
+case through the 1.3 netlist and layout.
+
 The runs named below are those of the verification document
 (doc/verification.rst) and the layout runs of runs/index.rst. The clock and
 trunk figures of R10, R11, R12 and R16 come from the clock report of the
@@ -282,3 +286,63 @@ case, its severity, the fix and the test or run that covers it.
        chapter, section 7). The buffer meeting was already handled.
      - slot_jump run, which fails on the old design on the bench's dec_valid
        spacing assertion; farrow unit run farrow_jump; ingress unit case meet
+   * - R20
+     - The change is made as the fan-in cones of the changed registers from a
+       new synthesis. In the synthesized 1.3 netlist the cone of read_data[1]
+       holds 153 cells of the read selection, and that of map_refused, whose
+       clear term the new bit shares, 1,249 cells of the refusal logic,
+       against 18 cells in a spare group, so the change does not fit the
+       spares.
+     - high
+     - Fixed. The patch is counted on the 1.3 netlist and built from its
+       nets that already carry the functions (the STATUS decodes, the write
+       commit, the clear strobe term, write_valid and the holding and
+       pending terms of u_farrow, the clk_cfg reset): 15 cells of 10 types,
+       3 of them flip-flops, from at least five groups (specification,
+       section 8.8).
+     - the count of section 8.8; the equivalence proof of the patched
+       netlist against the patched RTL; the ECO stage, which fails when a
+       spare of a type is missing
+   * - R21
+     - A spare flip-flop is left with its clock tied, so that the tree
+       builder does not need to see it. Once a change uses it, its clock pin
+       must join a leaf net in metal only, but the tree's worst clock
+       transition (43.6 ps in run 018, against 45 ps) leaves no room for
+       another load without a buffer.
+     - high
+     - Fixed. The spare flip-flops hang on their clock before the tree is
+       built, with D and the scan inputs tied and without dont_touch, so
+       the tree clocks them.
+     - clock report of run 020 (all registers clocked, clk_cfg 680 sinks
+       with 69 spares); floorplan check and chain trace, which count the
+       spare flip-flops out of the chains with their scan enable held low
+   * - R22
+     - ID is a constant in the RTL. Synthesis folds it into the read
+       selection, so no metal change can move a revision bit, and software
+       cannot tell a metal revision from its base.
+     - medium
+     - Fixed. The revision half of ID comes from layout_revision, which
+       keeps a high and a low tie cell for each bit through synthesis, and
+       the spare stage places the idle tie beside the one in use.
+     - spare stage report (16 tie pairs); bench ID reads, which fail on the
+       1.3 RTL against the 1.4 cases
+   * - R23
+     - The own checks of an ECO read the base. The scan trace read the
+       placed netlist, and every check of the make flow reads the base's
+       build, so a broken change passes them.
+     - high
+     - Fixed. The scan check reads the netlist that the final stage writes,
+       and the ECO targets run every own check and view again in the ECO's
+       build folder on the patched database, netlist and copy of the
+       sources.
+     - make eco-check on the ECO build
+   * - R24
+     - A new bench run is added for the change. The bench already has
+       twelve runs, the most that the sign-off command takes, so the
+       configuration fails.
+     - medium
+     - Fixed. The new checks join existing runs: slot_jump for the loss and
+       its clear, reset_cfg and reset_core for the resets and a read in the
+       first cycle after each reset ends, and the ID reads of every run.
+     - bench on the 1.3 RTL with the 1.4 cases fails all twelve runs (ID)
+       and the STATUS reads of three; on the 1.4 sources all twelve pass

@@ -1208,6 +1208,43 @@ Each bit of the layout revision in ID comes from a wrapper
 synthesis. The stage places the idle tie of each bit beside the tie in
 use, so that the bit can be moved in metal alone.
 
+The first change that the spares serve is STATUS.symbol_lost with the
+layout revision 2 (release 1.4, interface document section 6.4). It was
+counted on the 1.3 netlist, built from nets that already carry the needed
+functions: write_valid with the holding and pending terms in u_farrow, and
+in u_cfg the write commit, both halves of the STATUS write decode, the
+strobe and data term of the clear, the STATUS read decode, the old
+read_value[1] and the clk_cfg reset. No 1.3 net carries the STATUS write
+strobe alone, since synthesis folds it into the clear of map_refused, so a
+NAND3 rebuilds it. The cells are given by place in the following table.
+
+==========================  ==========  ======  =========  =====
+Cell                        u_farrow    Path    u_cfg      Total
+==========================  ==========  ======  =========  =====
+SDFHx1                      2                   1          3
+NOR2x1                      1                              1
+OAI21x1                     1                   1          2
+AOI21x1, NAND3x1, AND2x2,                       1 each     5
+OR2x2, INVx2
+BUFx6f                                  3                  3
+BUFx4f                                  1                  1
+Total                       4           4       7          15
+==========================  ==========  ======  =========  =====
+
+The loss event is one NOR2 of two u_farrow nets, and the two-cycle flag one
+OAI21 behind the delay flip-flop. The new STATUS bit depends on seven
+signals, which gates of at most three inputs take in three cells, and its
+read needs the true value of a QN-only flip-flop through an inverter and
+two gates. The flag crosses about 340 um from the tracking region to u_cfg,
+which the 70 ps slew limit splits into five pieces of at most about 95 um
+(BUFx4f) or 110 um (BUFx6f) on M4, so four repeaters are needed. The
+revision bits take no cell: the load of each changed bit moves to the idle
+tie beside it. The patch takes 15 of the 1,242 spare cells, at most 7 from
+one group. Its three flip-flops come from the groups nearest u_farrow (two
+on clk_core) and u_cfg (one on clk_cfg). Every group holds a flip-flop of
+each of the two clocks, so every register of the block has a spare
+flip-flop of either clock within 40 um (50 um in a macro channel).
+
 9 Power grid and IR drop
 ========================
 

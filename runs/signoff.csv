@@ -1,16 +1,16 @@
 name,figure,value
 wasaga_demod,bench_cycles_per_estimate,256
 wasaga_demod,bench_cycles_per_symbol,2
-wasaga_demod,cell_area_um2,19624.4
+wasaga_demod,cell_area_um2,19856.8
 wasaga_demod,core_area_um2,48403
 wasaga_demod,die_area_um2,49384.5
-wasaga_demod,excepted_endpoints,9464
+wasaga_demod,excepted_endpoints,9460
 wasaga_demod,exceptions,8
-wasaga_demod,hold_slack_ns,0.003732
+wasaga_demod,hold_slack_ns,0.005728
 wasaga_demod,max_delays_ns,9.111
 wasaga_demod,period_ns,1
-wasaga_demod,power_mw,241.851
-wasaga_demod,setup_slack_ns,0.043671
-wasaga_demod,synth_cells,99505
+wasaga_demod,power_mw,242.917
+wasaga_demod,setup_slack_ns,0.032844
+wasaga_demod,synth_cells,99346
 wasaga_demod,timed_endpoints,87273
-wasaga_demod,wire_length_um,811224
+wasaga_demod,wire_length_um,836683

@@ -17,12 +17,12 @@ gds   = "build/wasaga_demod_eco1/final/wasaga_demod.gds"
 # ----------------------------------------------------------------------------
 
 # Release 1.3 rebuilt from its own scripts. The change reconnects spare
-# cells and routes the changed nets on M2 to M4, so only those layers and
-# the cuts that reach them may differ.
+# cells and routes the changed nets on M2 to M4, with cuts down to the cell
+# pins on M1, so the layers above M4 are held.
 [frozen]
 start  = "build/wasaga_demod/final/wasaga_demod.def"
 keep   = ["base_layers", "pins", "ports", "outline"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change on the spare cells of release 1.3, whose base layers are taped out"
 
 # No cell is added, moved or removed
