@@ -95,4 +95,4 @@ XCHECK_ROOT ?= .
 sim-xcheck:
 	@mkdir -p $(SIM_BUILD)/xcheck
 	cd $(XCHECK_ROOT) && $(SIM) sim $(SIM_OPTIONS) -f tb/xcheck/files.f --top tb_xcheck --seed 1 +cycles=$(XCHECK_CYCLES) \
-	    > $(abspath $(SIM_BUILD))/xcheck/tb_xcheck.log 2>&1; status=$$?; tail -n 3 $(SIM_BUILD)/xcheck/tb_xcheck.log; exit $$status
+	    > $(abspath $(SIM_BUILD))/xcheck/tb_xcheck.log 2>&1; status=$$?; tail -n 3 $(abspath $(SIM_BUILD))/xcheck/tb_xcheck.log; exit $$status
