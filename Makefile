@@ -161,13 +161,14 @@ $(eval $(call tree_stage,$(DESIGN),flow/finish.tcl,$(ROUTE)/5_3_eco.odb,$(FINAL)
 else
 # A metal-only change: the base's routed database with the change made on
 # its spare cells, and only the changed nets routed
+ECO_SCRIPT ?= eco/symbol_lost.tcl
+export ECO_SCRIPT
+
 $(STAMPS)/$(DESIGN).sha: flow/eco_metal.tcl $(ECO_SCRIPT) $(ECO_BASE)/final/$(DESIGN).odb $(STAGE_INPUTS) $(TREE_INPUTS) FORCE
 	$(call stamp,flow/eco_metal.tcl $(ECO_SCRIPT) $(ECO_BASE)/final/$(DESIGN).odb $(STAGE_INPUTS) $(TREE_INPUTS))
 
 $(FINAL)/$(DESIGN).odb: $(STAMPS)/$(DESIGN).sha
 	$(call run_stage,flow/eco_metal.tcl,$(ECO_BASE)/final/$(DESIGN).odb,$(FINAL)/$(DESIGN))
-
-export ECO_SCRIPT
 endif
 
 # The routed netlist is written with the final database
@@ -330,7 +331,6 @@ signoff:
 ECO_NAME    := eco1
 ECO_BUILD   := build/$(DESIGN)_$(ECO_NAME)
 ECO_PATCH   := eco/symbol_lost.patch
-ECO_SCRIPT  ?= eco/symbol_lost.tcl
 ECO_CONFIG  := signoff/$(DESIGN)_$(ECO_NAME).toml
 ECO_SOURCES := rtl tb model tests design.json
 ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) FILE_LIST=$(ECO_BUILD)/src/files.f \

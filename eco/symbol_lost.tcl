@@ -11,24 +11,33 @@ set eco_layers M2-M4
 # Existing nets that carry the needed functions
 # ----------------------------------------------------------------------------
 
+# Nets of the frozen 1.3 database, each checked by its driver's type. Each
+# was found by its simulated function and proved equal, as a cone, to the
+# synthesized net that carries the function. Layout repair rebuilt some
+# cones, so some are buffered copies of that net.
+
 # u_farrow: !(write_valid & !to_pending) and !held_busy
-set holding_write_n [eco_trace {u_farrow.held_size[1][1]} D {{AO21 A2} {OA21 A1}} INV]
-set held_free       [eco_trace {u_farrow.pending_carrier[2]} D {{AO21 A2} {OR2 A} {OA21 A2}} AO32]
+set holding_write_n [eco_base_net net27155 BUF]
+set held_free       [eco_base_net _086809_ AO32]
 
-# u_cfg write side: write_commit and the two halves of the STATUS decode,
-# and !(write_strobe[0] & write_data[1])
-set write_commit     [eco_trace u_cfg.map_refused D {{AO32 A2} {INV A} {AND4 B}} OA21]
-set status_word_high [eco_trace u_cfg.map_refused D {{AO32 A2} {INV A} {AND4 C}} INV]
-set status_word_low  [eco_trace u_cfg.map_refused D {{AO32 A2} {INV A} {AND4 D}} AND2]
-set strobe_data_1_n  [eco_trace {u_cfg.g_carrier[0].size_q[0]} D {{AOI21 A2} {OA21 B}} OR2]
+# u_cfg write side: write_commit, the two halves of the STATUS decode and
+# !(write_strobe[0] & write_data[1])
+set write_commit     [eco_base_net net24282 INV]
+set status_word_high [eco_base_net _062738_ INV]
+set status_word_low  [eco_base_net _022616_ AND2]
+set strobe_data_1_n  [eco_base_net _070049_ OR2]
 
-# u_cfg read side: the STATUS read decode and read_value[1] of revision 1
-set read_status  [eco_trace {u_cfg.read_data[0]} D {{AO22 B2} {OR4 D} {AO331 C} {AO222 C1}} AND3]
-set read_value_1 [eco_trace {u_cfg.read_data[1]} D {{AO22 B2}} AO21]
-set read_mux_1   [eco_driver [[[eco_instance {u_cfg.read_data[1]}] findITerm D] getNet]]
+# u_cfg read side: the STATUS read decode and read_value[1] of revision 1,
+# which enters the read multiplexer of read_data[1] on pin B2
+set read_status  [eco_base_net _042261_ AND3]
+set read_value_1 [eco_base_net net26922 BUF]
+set read_mux_1   [eco_instance _156033_]
+if {[[$read_mux_1 findITerm B2] getNet] ne $read_value_1} {
+    error "read_value\[1\] does not enter [$read_mux_1 getName] on B2"
+}
 
 # The synchronized clk_cfg reset, high in reset
-set cfg_reset [eco_trace {u_cfg.g_carrier[3].u_gate.u_cell} ENA {{AO21 B}} INV]
+set cfg_reset [eco_base_net _057579_ INV]
 
 # ----------------------------------------------------------------------------
 # Places
@@ -84,15 +93,34 @@ eco_connect $flop QN $symbol_lost_n
 # Repeaters to u_cfg
 # ----------------------------------------------------------------------------
 
-# Evenly spaced on the way, each taken from the group nearest its point
-set repeaters {BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# The flip-flop of lost_status is taken first, so that the flag's way is
+# known. The QN of SDFHx1 drives only about 20 um under the 70 ps limit, so
+# the first repeater stands beside it, and the rest split the way into
+# pieces of at most eco_segment on M2 to M4.
+set eco_segment 70.0
+set status_flop [eco_spare SDFHx1_ASAP7_75t_L {*}$cfg_place clk_cfg]
+
+proc inst_point {inst} {
+    lassign [centre $inst] x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+lassign [inst_point $flop] from_x from_y
 set net $symbol_lost_n
-set count [llength $repeaters]
-for {set k 0} {$k < $count} {incr k} {
-    set share [expr {($k + 0.5) / $count}]
-    set x [expr {[lindex $farrow_place 0] + ([lindex $cfg_place 0] - [lindex $farrow_place 0]) * $share}]
-    set y [expr {[lindex $farrow_place 1] + ([lindex $cfg_place 1] - [lindex $farrow_place 1]) * $share}]
-    set buffer [eco_spare [lindex $repeaters $k] $x $y]
+set buffer [eco_spare BUFx6f_ASAP7_75t_L $from_x $from_y]
+set next [eco_new_net u_cfg.symbol_lost_n_1]
+eco_connect $buffer A $net
+eco_connect $buffer Y $next
+set net $next
+
+lassign [inst_point $buffer] from_x from_y
+lassign [inst_point $status_flop] to_x to_y
+set way [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+set pieces [expr {int(ceil($way / $eco_segment))}]
+for {set k 1} {$k < $pieces} {incr k} {
+    set x [expr {$from_x + ($to_x - $from_x) * $k / double($pieces)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $k / double($pieces)}]
+    set buffer [eco_spare BUFx6f_ASAP7_75t_L $x $y]
     set next [eco_new_net u_cfg.symbol_lost_n_[expr {$k + 1}]]
     eco_connect $buffer A $net
     eco_connect $buffer Y $next
@@ -112,9 +140,8 @@ set lost_hold_n      [eco_new_net u_cfg.lost_hold_n]
 set lost_read        [eco_new_net u_cfg.lost_read]
 set read_value_1_new [eco_new_net u_cfg.read_value_1]
 
-set flop [eco_spare SDFHx1_ASAP7_75t_L {*}$cfg_place clk_cfg]
-eco_connect $flop D $lost_status_next
-eco_connect $flop QN $lost_status_n
+eco_connect $status_flop D $lost_status_next
+eco_connect $status_flop QN $lost_status_n
 
 set gate [eco_spare INVx2_ASAP7_75t_L {*}$cfg_place]
 eco_connect $gate A $lost_status_n

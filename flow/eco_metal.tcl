@@ -104,6 +104,7 @@ proc eco_spare {master x y {clock ""}} {
 set eco_used {}
 set eco_changed [dict create]
 set eco_rerouted {}
+set eco_created {}
 
 proc eco_touch {net} {
     if {$net ne "NULL"} {
@@ -178,6 +179,19 @@ proc eco_trace {name pin steps type} {
     }
 }
 
+# A net of the frozen base by its name, checked by its driver's type
+proc eco_base_net {name type} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name in the base"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp "^${type}x" [[[$driver getInst] getMaster] getName]]} {
+        error "$name is not driven by a $type"
+    }
+    return $net
+}
+
 # Every load of one tie cell moved to another
 proc eco_move_loads {from from_pin to to_pin} {
     set from_net [[[eco_instance $from] findITerm $from_pin] getNet]
@@ -202,6 +216,7 @@ proc eco_new_net {name} {
         error "net $name exists"
     }
     set net [odb::dbNet_create $::block $name]
+    lappend ::eco_created $name
     eco_touch $net
     return $net
 }
@@ -243,22 +258,19 @@ set changed_nets [dict values $eco_changed]
 foreach net $changed_nets {
     $net setDoNotTouch 0
 }
-hold_net_layers $eco_layers [get_nets [lmap net $changed_nets { $net getName }]]
+# New nets keep to the change's layers. A net of the base keeps its wire
+# and its layers, so that only its new branch is routed.
+hold_net_layers $eco_layers [get_nets $eco_created]
 puts "eco: [llength $changed_nets] changed nets on $eco_layers: [lsort [dict keys $eco_changed]]"
 
 global_route -start_incremental
-foreach net $eco_rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 global_route -end_incremental
 
 set drc_report [file join $reports eco_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 source flow/route_markers.tcl
 check_route_markers $drc_report eco_metal
+
 
 # ----------------------------------------------------------------------------
 # Database, DEF, netlist and timing
