@@ -376,6 +376,7 @@ ci:
 	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory eco-ci
 
 # ============================================================================
 # Picture
