@@ -310,15 +310,31 @@ fabric-check: $(FINAL)/$(DESIGN).odb
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := clock-report slvt-check fabric-check scan-check sim-xcheck model-check leakage
+
+# Release 1.3 and the ECO of release 1.4 are signed off side by side, each
+# with its own jobs and folder, and their own checks run after both
+ECO_SIGNOFF_JOBS ?= 3
+ECO_SIGNOFF_OUT  ?= build/signoff/$(DESIGN)_eco1
 
 signoff:
 	$(MAKE) --no-print-directory layout
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-report slvt-check fabric-check scan-check sim-xcheck model-check leakage; do \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	    > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
+	    > build/signoff/$(DESIGN)_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	cat build/signoff/$(DESIGN).log; \
+	wait $$eco || status=1; \
+	cat build/signoff/$(DESIGN)_eco1.log; \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -352,7 +368,7 @@ eco-views: eco-layout
 # The own checks of the change, each on the patched database or copy
 eco-check:
 	@status=0; \
-	for check in clock-report slvt-check fabric-check scan-check sim-xcheck model-check; do \
+	for check in $(OWN_CHECKS); do \
 	    $(ECO_MAKE) $$check || status=1; \
 	done; \
 	exit $$status
