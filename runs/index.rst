@@ -45,6 +45,7 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 019  spares         ff9a6a7  GDS       30.3      0.0       6.6        1 (107 first)    0           record      record
 020  spare-clocks   ff9a6a7  GDS       24.9      0.0       6.1        1 (26 first)     0           record      record
 021  release-1.3    ff9a6a7  sign-off  32.8      0.0       5.7        as run 020       0 (deck)    19,857      58.7 %
+022  eco            patched  ECO       18.2      0.0       6.1        as run 021       0           19,857      58.7 %
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -90,4 +91,5 @@ those of the flow's final stage, and their cell areas, given in the
 records, leave out the taps. Run 021 is the release run of commit db60216
 (release 1.3) from an empty build; it rebuilt the layout of run 020 byte
 for byte and ended SIGNOFF PASS, with every project check passing (record
-021).
+021). Run 022 is the metal-only change of release 1.4 on that database,
+whose slacks are those of the ECO stage's extraction (record 022).
