@@ -1399,13 +1399,23 @@ cover what the command does not measure:
 * the timing-model check, which compares each hand-off timing model with
   static timing of the routed block.
 
-The layouts of runs 011, 014 and 018 meet every clock limit, the trunk
-shares included. Run 012 rebuilt the first from an empty build and its DRC
-deck found two faults in the power grid; the grid of runs 013 and 014
-removes both. Run 018 is the release run of commit 9601457, whose repair
-stage also keeps the fabric bus off M6, and it ended SIGNOFF PASS with
-every project check passing (runs/index.rst). The README and the release
-record (doc/release.rst) give its verdict and figures.
+The layouts of runs 011, 014, 018 and 021 meet every clock limit, the
+trunk shares included. Run 012 rebuilt the first from an empty build and
+its DRC deck found two faults in the power grid; the grid of runs 013 and
+014 removes both. Run 018 is the release run of release 1.2 (commit
+9601457) and run 021 that of release 1.3 (commit db60216); both ended
+SIGNOFF PASS with every project check passing (runs/index.rst). The README
+and the release record (doc/release.rst) give their verdicts and figures.
+
+A metal-only change has a sign-off configuration of its own. That of
+release 1.4 (signoff/wasaga_demod_eco1.toml) includes the same locked
+limits and shared settings, takes the design and bench of the patched copy
+under build/, and holds the routed 1.3 database as its [frozen] start: base
+layers, pins, ports and outline, and every layer above M4, on which the
+change routes nothing. Its goals allow no cell to be added, removed or
+moved. make signoff runs it beside the base's configuration, and make
+eco-check runs the project's own checks on the patched database, netlist
+and sources.
 
 .. include:: spec/ingress.rst
 

@@ -424,6 +424,40 @@ ingress_carriers, push and pop of one  An estimate returning in the cycle in whi
 carrier in one cycle                   of its carrier leaves. No run aligns the two.
 =====================================  ==================================================================
 
+1.9 Checks of release 1.4
+-------------------------
+
+The change of release 1.4 (STATUS.symbol_lost and layout revision 2) comes
+with the patch eco/symbol_lost.patch, which make applies to a copy of the
+sources with its model, case generator and regenerated cases. The sign-off
+command takes twelve runs at most, so the new checks join the runs that
+already exist, as given in the following table.
+
+============  =============================================================
+Run           New checks in the release 1.4 cases
+============  =============================================================
+every run     ID reads 0x5744_0002
+slot_jump     A sixth slot jump (slot 2 to 26 at edge 13099) makes carrier
+              5 lose data symbol 47 at edge 13115; STATUS reads 0 at the
+              setting edge 13116 and 2 at 13122, then bit 1 is cleared and
+              reads 0
+reset_cfg     A loss sets bit 1 before the reset, and a read accepted at
+              edge H + 3 after rst_cfg_n returns 0
+reset_core    A loss sets bit 1, a third core reset keeps it, and a read at
+              edge H + 3 after that reset returns 2
+============  =============================================================
+
+On the 1.3 RTL with the 1.4 cases all twelve runs fail (ID 0x5744_0001 in
+every run, and the STATUS reads of slot_jump, reset_cfg and reset_core). On
+the patched sources all twelve pass through the sign-off command, and make
+eco-ci runs them in the continuous integration. The configuration unit
+bench checks the set, hold and clear rules of bit 1, a read at the setting
+edge and the set winning over a clear, and the Farrow unit bench compares
+symbol_lost with the model in every cycle of its five runs. With a clear
+that wins over the set the unit bench fails, and with a one-cycle flag the
+Farrow bench fails farrow_jump and the top-level bench fails reset_core and
+reset_cfg, whose losses fall on even edges.
+
 2 Unit benches
 ==============
 
