@@ -230,7 +230,16 @@ clk_cfg     1         14      608
 clk_fab     1         15      514
 ==========  ========  ======  ======================
 
-7 Checks
+7 Spare cells
+=============
+
+From release 1.3 the stage script flow/spares.tcl adds 69 groups of spare
+cells after the chains are stitched, outside the macro rows and channels,
+the fabric stage bands and the clock pins (specification, section 8.8).
+Their flip-flops stay out of the chains with the scan enable held low, and
+the floorplan check counts them apart (138 in run 021).
+
+8 Checks
 ========
 
 The continuous integration runs the floorplan check
