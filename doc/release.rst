@@ -138,14 +138,27 @@ seen to fail so.
 ``make model-check-fault`` shows the check failing on a copy with one arc
 moved by 5 ps, on a copy without the dec\_ arcs and on a cut file.
 
-4 Open items of 1.3
+4 Release 1.4, not yet released
+===============================
+
+Release 1.4 is the metal-only change of STATUS.symbol_lost and layout
+revision 2 on the routed database of release 1.3. Its source patch, ECO
+script and configuration are in the repository, and run 022 built and
+judged it on the build of release 1.3: the change takes 16 spare cells and
+no other cell changes, the own checks all pass on the patched build, and
+the sign-off command passed 29 checks and failed frozen (wires above M4
+that the router changed) and record (no row yet). Until a release run of
+both releases from a clean checkout ends SIGNOFF PASS for both, release
+1.4 is not signed off, and signoff/pending lists what is open.
+
+5 Open items of 1.3
 ===================
 
 signoff/pending holds no item of release 1.3: no item of the sign-off
 command or of the project's checks is open. The weaknesses that no check
 fails are listed in the README.
 
-5 Not covered
+6 Not covered
 =============
 
 The DRC deck judges a sample of the die's windows (a fifth of its 522

@@ -100,6 +100,61 @@ changes, by the bottom enclosures of the new cuts to the cell pins, which
 every reconnection needs. The structure and equivalence checks of the
 command pass on the patched netlist.
 
+4 Sign-off of the change
+========================
+
+The sign-off command ran on the patched build with the change's
+configuration (4 jobs, 4,692 s), without --record. It gave the following
+lines.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  size         2 of 2 items passed, 66 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 131 s
+   PASS  bench        17 of 17 items passed, 133 s
+   PASS  placement    4 of 4 items passed, 166 s
+   PASS  design       14 of 14 items passed, 259 s
+   PASS  coverage     4 of 4 items passed, 461 s
+   PASS  crossings    6 of 6 items passed, 579 s
+   FAIL  frozen       8 of 14 items passed, 623 s
+   PASS  equiv        6 of 6 items passed, 814 s
+   PASS  grid         7 of 7 items passed, 1290 s
+   PASS  lvs          7 of 7 items passed, 1394 s
+   PASS  parasitics   3 of 3 items passed, 1450 s
+   PASS  electrical   13 of 13 items passed, 1450 s
+   PASS  slack        36 of 36 items passed, 1456 s
+   PASS  corners      11 of 11 items passed, 1456 s
+   PASS  power        5 of 5 items passed, 1756 s
+   PASS  rtl          7 of 7 items passed, 1980 s
+   PASS  macros       15 of 15 items passed, 2198 s
+   PASS  ir           2 of 2 items passed, 2456 s
+   PASS  gatesim      24 of 24 items passed, 2511 s
+   PASS  drc          3 of 3 items passed, 3923 s
+   PASS  exceptions   3 of 3 items passed, 4441 s
+   PASS  clocks       22 of 22 items passed, 4442 s
+   PASS  constrained  19 of 19 items passed, 4442 s
+   PASS  sdc          24 of 24 items passed, 4443 s
+   PASS  routing      6 of 6 items passed, 4446 s
+   PASS  mutants      2 of 2 items passed, 4692 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL wasaga_demod-eco1 (not signed off): 29 passed; failed: frozen, record; not applicable: antenna, levels, faults
+
+Every check of timing, equivalence, simulation, layout and the decks
+passed. The worst set-up path at SS is that of release 1.3 (+32.8 ps,
+clk_core), and the worst hold at FF +5.7 ps. The new OR2 in front of the
+read multiplexer of bit 1 makes cfg_araddr[4] to u_cfg.read_data[1] the
+worst clk_cfg set-up path, +33.7 ps against +57.1 ps in release 1.3. The
+frozen figures are 0 cells added, removed, resized or moved and 49 nets
+rerouted. frozen fails on the layers above M4 (section 3), and record
+fails because runs/signoff.csv has no row of this configuration yet; both
+stand in signoff/pending.
+
 4 Not covered
 =============
 

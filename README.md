@@ -37,17 +37,21 @@ STATUS.symbol_lost and layout revision 2 (interface document, section
 6.4). It is **not signed off yet**. The change is a source patch
 (eco/symbol_lost.patch, applied by make to a copy under build/) and a
 stage on the routed 1.3 database (flow/eco_metal.tcl with
-eco/symbol_lost.tcl) that takes 16 spare cells, reconnects them and the
-revision ties, and routes the changed nets. On that database the stage
-leaves no router marker and meets setup, hold and the limits at both
-corners by the flow's extraction, every own check passes on the patched
-build (`make eco-check`), and the sign-off command's structure and
-equivalence checks pass. Open for release 1.4 (see signoff/pending and
-runs/022-eco.rst):
+eco/symbol_lost.tcl) that takes 16 spare cells from 7 groups, reconnects
+them and the revision ties, and routes the changed nets; no cell is added,
+moved, resized or removed. On that database the stage leaves no router
+marker, every own check passes on the patched build (`make eco-check`),
+and a sign-off run of the change's configuration on the build of
+release 1.3 (run 022, ECO script of commit 11740db) passed 29 checks, timing at
+every corner and mode included (setup +32.8 ps, hold +5.7 ps; the new read
+path of STATUS bit 1 +33.7 ps at SS), and failed frozen and record, both
+in signoff/pending. Open for release 1.4 (runs/022-eco.rst):
 
 - the router moves a few neighbouring wires and routes some new branches
   of base nets on M5 to M7, so the [frozen] check fails on the layers above
   M4 that the change should leave as they are;
+- runs/signoff.csv has no row of the change's configuration, which the
+  release run writes;
 - no release run has yet built both releases from a clean checkout with
   both sign-off configurations.
 
