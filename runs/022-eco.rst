@@ -91,9 +91,17 @@ Wires of the 49,123 nets near the      2,155,189 router markers between the copi
 change copied as special wires         stopped
 Only new nets on M2-M4, base nets      V4 and M5 13 changes each, V5 and M6 5, V6 and M7 4
 keep their wire and get branches
+As before, with the OR of bit 1 in      V4 and M5 8 changes each, V5 and M6 3, V6 and M7 2
+front of the buffer that drives the
+multiplexer input, so that the net to
+the multiplexer keeps its wire
 =====================================  ===================================================
 
-The router moves wires of other nets to make way (its
+The last try was judged by the frozen check alone, on a scratch build; the
+committed ECO script is the one before it, which the sign-off run of
+section 4 judged. In it the changes above M4 come from the branches of the
+STATUS decode net _022616_ and of write_commit (net24282) up to M7, and
+from a few neighbouring wires. The router moves wires of other nets to make way (its
 ``-around_routed_nets``), also under dont_touch, and routes a base net's
 new branch on the layers of its nearest piece of wire, up to M7. M1 also
 changes, by the bottom enclosures of the new cuts to the cell pins, which
