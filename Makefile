@@ -25,6 +25,7 @@ LOGS   := $(BUILD)/logs
 
 include tools/flow.mk
 include tools/views.mk
+include tools/eco.mk
 -include tools/sim.mk
 -include tools/scan.mk
 
@@ -160,15 +161,36 @@ ifeq ($(ECO_BASE),)
 $(eval $(call tree_stage,$(DESIGN),flow/finish.tcl,$(ROUTE)/5_3_eco.odb,$(FINAL)))
 else
 # A metal-only change: the base's routed database with the change made on
-# its spare cells, and only the changed nets routed
+# its spare cells, only the changed nets routed in a session of their own,
+# and their wires spliced into the edited DEF
 ECO_SCRIPT ?= eco/symbol_lost.tcl
 export ECO_SCRIPT
+ECO_WORK := $(BUILD)/eco
 
-$(STAMPS)/$(DESIGN).sha: flow/eco_metal.tcl $(ECO_SCRIPT) $(ECO_BASE)/final/$(DESIGN).odb $(STAGE_INPUTS) $(TREE_INPUTS) FORCE
-	$(call stamp,flow/eco_metal.tcl $(ECO_SCRIPT) $(ECO_BASE)/final/$(DESIGN).odb $(STAGE_INPUTS) $(TREE_INPUTS))
+$(STAMPS)/eco_edit.sha: flow/eco_edit.tcl $(ECO_SCRIPT) $(ECO_BASE)/final/$(DESIGN).odb $(STAGE_INPUTS) \
+                        tools/eco.mk tools/eco_stage.tcl FORCE
+	$(call stamp,flow/eco_edit.tcl $(ECO_SCRIPT) $(ECO_BASE)/final/$(DESIGN).odb $(STAGE_INPUTS) tools/eco.mk tools/eco_stage.tcl)
+
+$(ECO_WORK)/edit.odb: $(STAMPS)/eco_edit.sha
+	$(call run_eco_stage,flow/eco_edit.tcl,$(ECO_BASE)/final/$(DESIGN).odb,$(ECO_WORK)/edit)
+
+$(ECO_WORK)/edit.def $(ECO_WORK)/edit.nets: $(ECO_WORK)/edit.odb
+
+$(STAMPS)/eco_route.sha: flow/eco_route.tcl $(ECO_WORK)/edit.def $(ECO_WORK)/edit.nets tools/eco.mk tools/eco_stage.tcl FORCE
+	$(call stamp,flow/eco_route.tcl $(ECO_WORK)/edit.def $(ECO_WORK)/edit.nets tools/eco.mk tools/eco_stage.tcl)
+
+$(ECO_WORK)/route.def: $(STAMPS)/eco_route.sha
+	$(call run_eco_stage,flow/eco_route.tcl,$(ECO_WORK)/edit.def,$(ECO_WORK)/route,$(ECO_WORK)/edit.nets)
+
+$(ECO_WORK)/spliced.def: $(ECO_WORK)/route.def flow/eco_splice.py
+	python3 flow/eco_splice.py --edited $(ECO_WORK)/edit.def --routed $(ECO_WORK)/route.def \
+	    --splice $(ECO_WORK)/route.splice --out $@
+
+$(STAMPS)/$(DESIGN).sha: flow/eco_metal.tcl $(ECO_WORK)/spliced.def $(STAGE_INPUTS) $(TREE_INPUTS) FORCE
+	$(call stamp,flow/eco_metal.tcl $(ECO_WORK)/spliced.def $(STAGE_INPUTS) $(TREE_INPUTS))
 
 $(FINAL)/$(DESIGN).odb: $(STAMPS)/$(DESIGN).sha
-	$(call run_stage,flow/eco_metal.tcl,$(ECO_BASE)/final/$(DESIGN).odb,$(FINAL)/$(DESIGN))
+	$(call run_stage,flow/eco_metal.tcl,$(ECO_WORK)/spliced.def,$(FINAL)/$(DESIGN))
 endif
 
 # The routed netlist is written with the final database

@@ -84,9 +84,17 @@ eco_connect $gate A2 $held_free
 eco_connect $gate B $lost_delay_n
 eco_connect $gate Y $symbol_lost_next
 
+# The flag's flip-flop lies in the next group with a free clk_core
+# flip-flop, about 25 um away, and the OAI21x1 drives that wire at 81 ps
+# against the 70 ps limit, so a buffer beside it takes the wire
+set symbol_lost_far [eco_new_net u_farrow.symbol_lost_next_1]
+set buffer [eco_spare BUFx4f_ASAP7_75t_L {*}$farrow_place]
+eco_connect $buffer A $symbol_lost_next
+eco_connect $buffer Y $symbol_lost_far
+
 set symbol_lost_n [eco_new_net u_farrow.symbol_lost_n]
 set flop [eco_spare SDFHx1_ASAP7_75t_L {*}$farrow_place clk_core]
-eco_connect $flop D $symbol_lost_next
+eco_connect $flop D $symbol_lost_far
 eco_connect $flop QN $symbol_lost_n
 
 # ----------------------------------------------------------------------------
@@ -147,11 +155,19 @@ set gate [eco_spare INVx2_ASAP7_75t_L {*}$cfg_place]
 eco_connect $gate A $lost_status_n
 eco_connect $gate Y $lost_status_q
 
+# The low half of the STATUS decode has no other carrier, and its AND2x2
+# already drives eight loads. A branch of 16 um to this group puts them at
+# 72 ps against the 70 ps limit, so a buffer among those loads takes it.
+set status_word_low_copy [eco_new_net u_cfg.status_word_low]
+set buffer [eco_spare BUFx4f_ASAP7_75t_L {*}[net_centre $status_word_low]]
+eco_connect $buffer A $status_word_low
+eco_connect $buffer Y $status_word_low_copy
+
 # The clear: a committed write to STATUS with strobe 0 and data bit 1
 set gate [eco_spare NAND3x1_ASAP7_75t_L {*}$cfg_place]
 eco_connect $gate A $write_commit
 eco_connect $gate B $status_word_high
-eco_connect $gate C $status_word_low
+eco_connect $gate C $status_word_low_copy
 eco_connect $gate Y $status_write_n
 
 # The bit holds unless cleared, a loss sets it, and the reset wins
@@ -173,11 +189,15 @@ eco_connect $gate A $read_status
 eco_connect $gate B $lost_status_q
 eco_connect $gate Y $lost_read
 
+# The OR goes in front of the buffer that drives read_value_1, so that the
+# net to the multiplexer keeps its wire
+set read_buffer [[$read_value_1 getFirstOutput] getInst]
+set read_value_1_source [[$read_buffer findITerm A] getNet]
 set gate [eco_spare OR2x2_ASAP7_75t_L {*}$cfg_place]
-eco_connect $gate A $read_value_1
+eco_connect $gate A $read_value_1_source
 eco_connect $gate B $lost_read
 eco_connect $gate Y $read_value_1_new
-eco_connect $read_mux_1 B2 $read_value_1_new
+eco_connect $read_buffer A $read_value_1_new
 
 # ----------------------------------------------------------------------------
 # Layout revision 0x0002

@@ -1,14 +1,11 @@
 # ============================================================================
-# eco_metal.tcl
-# Metal-only change on the spare cells of a routed base
+# eco_edit.tcl
+# Netlist edits of a metal-only change on the spare cells
 # ============================================================================
 
 source flow/open.tcl
-set clock_tree_built 1
-source flow/corners.tcl
 
 set reports $::env(REPORTS)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -105,6 +102,7 @@ set eco_used {}
 set eco_changed [dict create]
 set eco_rerouted {}
 set eco_created {}
+set eco_pins [dict create]
 
 proc eco_touch {net} {
     if {$net ne "NULL"} {
@@ -238,6 +236,7 @@ proc eco_connect {inst pin net} {
     }
     $iterm connect $net
     eco_touch $net
+    dict lappend ::eco_pins [$net getName] [list [$inst getName] $pin]
 }
 
 # ----------------------------------------------------------------------------
@@ -247,38 +246,30 @@ proc eco_connect {inst pin net} {
 source $::env(ECO_SCRIPT)
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Nets for the routing session
 # ----------------------------------------------------------------------------
 
-# Only the changed nets are routed, on the layers that the change may use.
-# A net that lost a pin is routed again from scratch, since its old wire
-# would still reach that pin; a net that only gained pins keeps its wire
-# and gets branches.
-set changed_nets [dict values $eco_changed]
-foreach net $changed_nets {
-    $net setDoNotTouch 0
+# A net that lost a pin is routed anew, since its old wire still reaches
+# that pin. A net of the base that only gained pins keeps its wire, and
+# only the branch to its new pins is routed.
+foreach net $eco_rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
-# New nets keep to the change's layers. A net of the base keeps its wire
-# and its layers, so that only its new branch is routed.
-hold_net_layers $eco_layers [get_nets $eco_created]
-puts "eco: [llength $changed_nets] changed nets on $eco_layers: [lsort [dict keys $eco_changed]]"
 
-global_route -start_incremental
-global_route -end_incremental
-
-set drc_report [file join $reports eco_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-source flow/route_markers.tcl
-check_route_markers $drc_report eco_metal
-
-
-# ----------------------------------------------------------------------------
-# Database, DEF, netlist and timing
-# ----------------------------------------------------------------------------
-
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-save_stage
-write_verilog -remove_cells [concat $grade_tap_cell $fillers] $::env(STAGE_OUT).v
+set channel [open $::env(STAGE_OUT).nets w]
+puts $channel [list layers $eco_layers]
+dict for {name net} $eco_changed {
+    if {[lsearch -exact $eco_created $name] >= 0} {
+        puts $channel [list new $name]
+    } elseif {[lsearch -exact $eco_rerouted $net] >= 0} {
+        puts $channel [list lost $name]
+    } else {
+        puts $channel [list tapped $name {*}[dict get $eco_pins $name]]
+    }
+}
+close $channel
 
 set channel [open [file join $reports eco_cells.txt] w]
 puts $channel [format "%-32s %-24s %10s" spare master distance_um]
@@ -288,4 +279,4 @@ foreach entry $eco_used {
 }
 close $channel
 
-source flow/final_timing.tcl
+save_stage
