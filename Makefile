@@ -334,9 +334,11 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := clock-report slvt-check fabric-check scan-check sim-xcheck model-check leakage
 
-# Release 1.3 and the ECO of release 1.4 are signed off side by side, each
-# with its own jobs and folder, and their own checks run after both
-ECO_SIGNOFF_JOBS ?= 3
+# Release 1.3 and the ECO of release 1.4 are signed off one after the
+# other, each in its own folder. Side by side they needed more than the 47 GB
+# of the build machine (each sign-off run holds 15 to 20 GB), and one was
+# stopped for memory. The own checks of both run beside the first.
+ECO_SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_OUT  ?= build/signoff/$(DESIGN)_eco1
 
 signoff:
@@ -347,16 +349,15 @@ signoff:
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	    > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
-	    > build/signoff/$(DESIGN)_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	cat build/signoff/$(DESIGN).log; \
-	wait $$eco || status=1; \
-	cat build/signoff/$(DESIGN)_eco1.log; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff/$(DESIGN).log; \
+	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
+	    > build/signoff/$(DESIGN)_eco1.log 2>&1 || status=1; \
+	cat build/signoff/$(DESIGN)_eco1.log; \
 	exit $$status
 
 # ============================================================================
