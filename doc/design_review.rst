@@ -346,3 +346,31 @@ case, its severity, the fix and the test or run that covers it.
        first cycle after each reset ends, and the ID reads of every run.
      - bench on the 1.3 RTL with the 1.4 cases fails all twelve runs (ID)
        and the STATUS reads of three; on the 1.4 sources all twelve pass
+   * - R25
+     - The change is routed on the base's database. The router moves wires
+       of other nets to make way, and lays a new branch of a base net on the
+       layers of its nearest piece of wire, up to M7, so the [frozen] check
+       fails on V4 to M7 (run 022) and a respin would pay for those masks.
+       dont_touch on the other nets does not hold them.
+     - high
+     - Fixed. The change is routed in a session of its own in which every
+       other net near it is a special net with fixed shapes, and the branch
+       of a base net runs on M2 to M4 from that net's pin nearest to the
+       new pins. The routed wires are spliced into the edited DEF. The OR
+       of bit 1 sits in front of the buffer that drives the read
+       multiplexer, so that net keeps its wire.
+     - [frozen] check of run 023 and of the release run (layers V4 to M9
+       unchanged); sign-off routing check; the routing stage, which fails
+       on any router marker but those of a held wire on its own net's pins
+   * - R26
+     - Each cell of the patch takes the nearest free spare of its type,
+       whatever wire it then has to drive. The flag's OAI21x1 drives 25 um
+       to the next free clk_core flip-flop (81.6 ps), and the branch of the
+       STATUS decode's low half puts its AND2x2 at 72.3 ps, against the
+       70 ps limit.
+     - medium
+     - Fixed. A BUFx4f beside the OAI21x1 and one among the decode's loads
+       take those wires, so the layout of the change takes 18 spare cells
+       against the count of 15 (specification, section 8.8).
+     - limits report of the ECO's last stage, which ends the run on any pin
+       over a limit; sign-off electrical check

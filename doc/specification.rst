@@ -1239,11 +1239,22 @@ two gates. The flag crosses about 340 um from the tracking region to u_cfg,
 which the 70 ps slew limit splits into five pieces of at most about 95 um
 (BUFx4f) or 110 um (BUFx6f) on M4, so four repeaters are needed. The
 revision bits take no cell: the load of each changed bit moves to the idle
-tie beside it. The patch takes 15 of the 1,242 spare cells, at most 7 from
-one group. Its three flip-flops come from the groups nearest u_farrow (two
-on clk_core) and u_cfg (one on clk_cfg). Every group holds a flip-flop of
-each of the two clocks, so every register of the block has a spare
-flip-flop of either clock within 40 um (50 um in a macro channel).
+tie beside it. Every group holds a flip-flop of each of the two clocks, so
+every register of the block has a spare flip-flop of either clock within
+40 um (50 um in a macro channel).
+
+The layout of the change takes 18 of the 1,242 spare cells, three more
+than the count, at most 7 from one group. Its three flip-flops come from
+the groups nearest u_farrow (two on clk_core) and u_cfg (one on clk_cfg).
+The second clk_core flip-flop lies in the next group, about 25 um from the
+flag's OAI21x1, which drives that wire at 81 ps, so a BUFx4f of the first
+group takes it. The QN of SDFHx1 drives only about 20 um under the limit,
+so the first of five BUFx6f repeaters stands beside the flag's
+flip-flop. The low half of the STATUS write decode has no other carrier,
+and its AND2x2 already drives eight loads, which a branch of 16 um to u_cfg
+puts at 72 ps, so a BUFx4f among those loads takes the branch. The OR of
+bit 1 sits in front of the buffer that drives the read multiplexer, so
+that the multiplexer's input keeps its wire.
 
 9 Power grid and IR drop
 ========================
@@ -1413,7 +1424,13 @@ limits and shared settings, takes the design and bench of the patched copy
 under build/, and holds the routed 1.3 database as its [frozen] start: base
 layers, pins, ports and outline, and every layer above M4, on which the
 change routes nothing. Its goals allow no cell to be added, removed or
-moved. make signoff runs it beside the base's configuration, and make
+moved. The router moves wires of other nets to make way, and starts the
+branch of a base net from its nearest piece of wire on any layer, so the
+change is routed in a session of its own (flow/eco_route.tcl) in which
+every other net near it is a special net with fixed shapes. The branch of
+a base net runs from that net's pin nearest to the new pins, on M2 to M4,
+and flow/eco_splice.py adds the routed wires to the edited DEF, which the
+last stage reads as the design. make signoff runs it beside the base's configuration, and make
 eco-check runs the project's own checks on the patched database, netlist
 and sources.
 

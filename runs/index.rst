@@ -46,6 +46,7 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 020  spare-clocks   ff9a6a7  GDS       24.9      0.0       6.1        1 (26 first)     0           record      record
 021  release-1.3    ff9a6a7  sign-off  32.8      0.0       5.7        as run 020       0 (deck)    19,857      58.7 %
 022  eco            patched  ECO       18.2      0.0       6.1        as run 021       0           19,857      58.7 %
+023  eco-held       patched  ECO       24.9      0.0       6.1        as run 021       0 (held)    19,857      58.7 %
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -92,4 +93,9 @@ records, leave out the taps. Run 021 is the release run of commit db60216
 (release 1.3) from an empty build; it rebuilt the layout of run 020 byte
 for byte and ended SIGNOFF PASS, with every project check passing (record
 021). Run 022 is the metal-only change of release 1.4 on that database,
-whose slacks are those of the ECO stage's extraction (record 022).
+whose slacks are those of the ECO stage's extraction (record 022). Run 023
+routes the change in a session of its own with the other nets held as
+fixed shapes (commit cd2fbec), so that no layer above M4 changes; its DRC
+column counts the markers of that session that do not lie on a tapped
+net's own pins, and its slacks are those of the flow's last stage (record
+023).
