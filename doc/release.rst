@@ -138,32 +138,167 @@ seen to fail so.
 ``make model-check-fault`` shows the check failing on a copy with one arc
 moved by 5 ps, on a copy without the dec\_ arcs and on a cut file.
 
-4 Release 1.4, not yet released
-===============================
+4 Release 1.4
+=============
 
-Release 1.4 is the metal-only change of STATUS.symbol_lost and layout
-revision 2 on the routed database of release 1.3. Its source patch, ECO
-script and configuration are in the repository, and run 022 built and
-judged it on the build of release 1.3: the change takes 16 spare cells and
-no other cell changes, the own checks all pass on the patched build, and
-the sign-off command passed 29 checks and failed frozen (wires above M4
-that the router changed) and record (no row yet). Until a release run of
-both releases from a clean checkout ends SIGNOFF PASS for both, release
-1.4 is not signed off, and signoff/pending lists what is open.
+Release 1.4 of Wasaga-DEMOD is commit 846b63f. It is release 1.3 with
+its first metal-only change: STATUS bit 1 (symbol_lost, RW1C) reports the
+loss of a held interpolant in u_farrow, and the layout revision moves to 2,
+so ID reads 0x5744_0002 (interface document, section 6.4). The RTL, bench
+and model change is the patch eco/symbol_lost.patch, which make applies to
+a copy of the sources under build/. The layout change is made on the
+routed database of release 1.3, which make rebuilds from its own scripts
+byte for byte (DEF md5 db387093...), in three stages:
 
-5 Open items of 1.3
-===================
+- flow/eco_edit.tcl with eco/symbol_lost.tcl reconnects 18 spare cells of
+  eight groups and the two revision ties, and no other cell;
+- flow/eco_route.tcl routes the changed nets on M2 to M4 in a session in
+  which every other net near them is held as fixed shapes;
+- flow/eco_splice.py adds those wires to the edited DEF, and
+  flow/eco_metal.tcl writes the database, netlist and timing from it.
 
-signoff/pending holds no item of release 1.3: no item of the sign-off
-command or of the project's checks is open. The weaknesses that no check
-fails are listed in the README.
+No cell is added, moved, resized or removed, and every layer from V4 up is
+that of release 1.3. A respin for the change pays for the masks of M1, V1,
+M2, V2, M3, V3 and M4: each reconnected pin needs a V1 cut with its M1
+enclosure, and the flag's way of about 340 um to u_cfg needs routing in
+both directions (specification, section 8.8; run 023).
 
-6 Not covered
+``make eco-views`` writes the views of release 1.4 from the changed
+layout into build/wasaga_demod_eco1/views, and eco/views holds the
+committed copies that the change's rebuilt check compares. Its LEF
+abstract has the pins and obstructions of release 1.3 in another order,
+and its port constraints and grade script are those of release 1.3. The
+two timing models are written from the changed layout.
+
+5 Release run of 1.3 and 1.4
+============================
+
+The release run of both releases (run 024) cloned commit 846b63f into a
+new folder with an empty build/ and ran ``make signoff
+SIGNOFF_FLAGS=--record``. It built synthesis, the layout and the views of
+release 1.3, the patched copy, its synthesis, the change and its views,
+all at 6 threads, ran the sign-off command on the configuration of
+release 1.3 with the own checks of both releases beside it, and then the
+sign-off command on the change's configuration, each with 4 jobs. The DEF
+of release 1.3 equals that of run 021 byte for byte (md5 db387093...), and
+that of release 1.4 equals the layout of run 023 (md5 adf00836...). The
+views of both equal the committed ones. The target took 9,985 s and
+ended with exit 0.
+
+Both configurations ended SIGNOFF PASS, and every own check of both passed
+on its own database. The change's frozen, timing, routing and goals lines
+and the verdicts of both are the following; the record of run 024 gives
+every check line. The frozen check found 0 changes in the base layers,
+pins, ports, outline and each layer from V4 to M9, and the goals 0 cells
+added, removed or moved.
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed, 426 s
+   PASS  slack        36 of 36 items passed, 1387 s
+   PASS  routing      6 of 6 items passed, 4845 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS wasaga_demod-eco1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS wasaga_demod: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The worst set-up path of each clock at SS and the worst hold path at FF
+of release 1.4, from the command's path reports of mode func, are given in
+the following table.
+
+=========  =====  ====================================  ====================================  ========
+Clock      Check  Start                                 End                                   Slack
+=========  =====  ====================================  ====================================  ========
+clk_core   setup  u_freq.u_cordic.step[2]               u_freq.u_cordic.x[22]                 +32.8 ps
+clk_cfg    setup  cfg_araddr[4]                         u_cfg.read_data[1]                    +40.3 ps
+clk_fab    setup  u_fab.g_slice[0].second_data[57]      fab_out_data[57]                      +276.0 ps
+clk_core   hold   u_corr.u_peak.last_metric[12][2]      u_corr.u_peak.last_metric[18][2]/SI   +6.1 ps
+clk_cfg    hold   u_cfg.response_valid                  cfg_wready                            +6.3 ps
+clk_fab    hold   fab_in_data[49]                       u_fab.g_slice[0].first_data[49]       +5.7 ps
+=========  =====  ====================================  ====================================  ========
+
+The change leaves the paths of release 1.3 as they were, except the read
+of STATUS bit 1, which is now the worst clk_cfg set-up path. It starts at
+the 900 ps input budget of cfg_araddr[4], runs through the read decode and
+selection of u_cfg, and passes the new OR2x2 (spare_g01_OR2x2_0) in front
+of the buffer that drives the read multiplexer. It binds at +40.3 ps,
+where the base's worst clk_cfg path, the write decode into a carrier
+entry, stays at +57.1 ps. The clk_core set-up path is the CORDIC rotation
+of u_freq, as in release 1.3. The three flip-flops of the flag have 288
+to 450 ps of set-up margin at SS and 12 to 69 ps of hold margin at FF, in
+the extraction of the flow's last stage. The last cells of the path are the
+following.
+
+.. code-block:: text
+
+   Startpoint: cfg_araddr[4] (input port clocked by clk_cfg)
+   Endpoint: u_cfg.read_data[1]$_DFFE_PP_
+                              0.9000    1.2870 ^ input external delay
+     1    3.1735    0.0302    0.0621    1.8537 v _156006_/Y (AO332x2_ASAP7_75t_L)
+     1    0.9468    0.0148    0.0287    1.9868 v _156032_/Y (AO21x1_ASAP7_75t_L)
+     1    0.6757    0.0112    0.0287    2.0155 v spare_g01_OR2x2_0/Y (OR2x2_ASAP7_75t_L)
+     1    5.0147    0.0223    0.0382    2.0537 v rebuffer26922/Y (BUFx4_ASAP7_75t_L)
+     1    0.5396    0.0135    0.0350    2.0887 v _156033_/Y (AO22x1_ASAP7_75t_L)
+                    0.0093    0.0001    2.1580 v u_cfg.read_data[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                        2.1983   data required time
+                                        0.0403   slack (MET)
+
+The own checks of release 1.4 read its database, netlist and patched
+sources. Their lines are the following.
+
+.. code-block:: text
+
+   PASS skew, insertion delay, clock transition, clk_cfg offset and trunk layers
+   PASS SLVT 856 of 138988 cells, 0.62% against a limit of 25.0%
+   PASS fabric bus: 3912 nets, all wire on M2-M5
+   138 spare flip-flops out of the chains, 3 of them in use: spare_g01_SDFHx1_0 spare_g32_SDFHx1_0 spare_g59_SDFHx1_0
+   PASS chain trace: 16 chains, 20854 flip-flops
+   PASS scan shift: 16 chains, 2852 shifts, 24794 bits compared
+   xcheck: PASS, 215385 samples of control outputs known after reset, 12 writes, 600 reads
+   model check: PASS 2948 arcs within 2 ps       (SS model)
+   model check: PASS 2948 arcs within 2 ps       (FF model)
+
+The main figures of the two releases are given in the following table.
+
+=====================================  =====================  =====================
+Figure                                 Run 024 (release 1.3)  Run 024 (release 1.4)
+=====================================  =====================  =====================
+Verdict of the sign-off command        SIGNOFF PASS           SIGNOFF PASS
+Cells after synthesis                  99,346                 99,796
+Standard cells in the layout           138,988                138,988
+Spare cells in use                     0                      18 of 1,242
+Setup slack, worst (func, SS)          +32.8 ps               +32.8 ps
+clk_cfg setup slack (func, SS)         +57.1 ps               +40.3 ps
+Hold slack, worst (func, FF)           +5.7 ps                +5.7 ps
+Static drop VDD / VSS                  0.45 % / 0.61 %        0.45 % / 0.61 %
+Power in the workload (TT)             242.9 mW               242.9 mW
+Wire length                            836,683 um             837,123 um
+Clock skew, clk_core / clk_cfg         28.2 / 35.6 ps         28.2 / 35.6 ps
+Trunk share on M6/M7, clk_cfg          97.9 %                 97.9 %
+Coverage, lines / branches             1994/2000, 782/787     2004/2010, 786/791
+Mutants caught, all / control          29/30, 19/20           29/30, 19/20
+Chains, flip-flops traced              16, 20,854             16, 20,854
+=====================================  =====================  =====================
+
+The cells after synthesis are those of each configuration's own synthesis
+of its sources; the layout of release 1.4 holds the cells of release 1.3.
+
+6 Open items
+============
+
+signoff/pending holds no item of release 1.3 or 1.4. The weaknesses that
+no check fails are listed in the README. Those of release 1.4 are the
+three spare flip-flops in use, which are on no scan chain, the loss of a
+pending interpolant that symbol_lost does not report, and three faults of
+one net's own wires that the router's wiring check finds in the change
+(run 023).
+
+7 Not covered
 =============
 
 The DRC deck judges a sample of the die's windows (a fifth of its 522
-windows of 10 um). No capture cycle of the scan chains is simulated. The
-power and drop rest on typical-only macro models with the power of the
-specification added to each macro, so they are estimates. The spare cells
-are checked to be placed, clocked and held, not used; their use is the
-change of release 1.4.
+windows of 10 um). No capture cycle of the scan chains is simulated, and
+the flag logic of release 1.4 is outside the chains. The power and drop
+rest on typical-only macro models with the power of the specification
+added to each macro, so they are estimates. Release 1.4 is one metal-only
+change; the 1,224 spare cells that it leaves free are only checked to be
+placed, clocked and held.

@@ -47,6 +47,7 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 021  release-1.3    ff9a6a7  sign-off  32.8      0.0       5.7        as run 020       0 (deck)    19,857      58.7 %
 022  eco            patched  ECO       18.2      0.0       6.1        as run 021       0           19,857      58.7 %
 023  eco-held       patched  ECO       24.9      0.0       6.1        as run 021       0 (held)    19,857      58.7 %
+024  release-1.4    patched  sign-off  32.8      0.0       5.7        as run 023       0 (deck)    19,857      58.7 %
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -98,4 +99,8 @@ routes the change in a session of its own with the other nets held as
 fixed shapes (commit cd2fbec), so that no layer above M4 changes; its DRC
 column counts the markers of that session that do not lie on a tapped
 net's own pins, and its slacks are those of the flow's last stage (record
-023).
+023). Run 024 is the release run of commit 846b63f (release 1.4) from an
+empty build; it rebuilt the layouts of runs 021 and 023 byte for byte, and
+both sign-off configurations ended SIGNOFF PASS with every project check
+of both passing (record 024). Its row gives the figures of release 1.4;
+those of release 1.3 equal run 021.

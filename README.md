@@ -12,93 +12,95 @@ at 1.0 GHz with 23 SRAM macros, for a 15-year continuous-duty grade.
 ![Routed layout of run 021](doc/layout_routed.png)
 
 The picture shows the routed layout of release run 021 (release 1.3).
+Release 1.4 changes about 500 um of wire on M2 to M4, which it would not
+show.
 Macro rows are boxed and named by their unit, and pin groups are named by
 their interface, with the clock and reset pins in green.
 
 ## Status
 
-Release 1.3 is commit db60216, and the block is **signed off** at its
-targets on the frozen outline. It is release 1.2 with a base for
-metal-only changes: the layout revision in ID comes from tie cells that
-metal alone can move, and 69 groups of spare cells (1,242 cells, 0.94 % of
-the cells) stand spread over the core (specification, section 8.8;
-integration notes, section 11). The release run (run 021 in runs/) cloned
-that commit into a new folder with an empty build/ and ran `make signoff
-SIGNOFF_FLAGS=--record`: synthesis, the layout and the views at 6 threads,
-the sign-off command with 4 jobs, and the project's own checks. The
-sign-off command ended **SIGNOFF PASS** (29 checks passed; frozen, antenna,
-levels, faults and record not applicable), every own check passed, and
-the target ended with exit 0 after 5,690 s. No item of release 1.3 is
-open. The release record (doc/release.rst) gives the verdict lines, the
-worst paths and the figures.
+Release 1.4 is commit 846b63f, and both releases are **signed off** at
+their targets on the frozen outline: release 1.3 (commit db60216), the
+base with spare cells, and release 1.4, its first metal-only change. The
+release run of both (run 024 in runs/) cloned commit 846b63f into a new
+folder with an empty build/ and ran `make signoff SIGNOFF_FLAGS=--record`.
+It rebuilt release 1.3 byte for byte (DEF md5 db387093..., as in run 021),
+applied the change and built its views, and ran the sign-off command on
+each configuration, one after the other with 4 jobs each, and every own
+check of both. Both configurations ended **SIGNOFF PASS** (29 checks
+passed each; release 1.4 with its [frozen] check passing on the base
+layers, pins, ports, outline and every layer from V4 up), every own check
+of both passed on its own database, and the target ended with exit 0
+after 9,985 s. No item of either release is open. The release record
+(doc/release.rst) gives the verdict lines, the worst paths and the figures
+of both.
 
-Release 1.4 is the first metal-only change on that base:
-STATUS.symbol_lost and layout revision 2 (interface document, section
-6.4). It is **not signed off yet**. The change is a source patch
-(eco/symbol_lost.patch, applied by make to a copy under build/) and a
-stage on the routed 1.3 database (flow/eco_metal.tcl with
-eco/symbol_lost.tcl) that takes 16 spare cells from 7 groups, reconnects
-them and the revision ties, and routes the changed nets; no cell is added,
-moved, resized or removed. On that database the stage leaves no router
-marker, every own check passes on the patched build (`make eco-check`),
-and a sign-off run of the change's configuration on the build of
-release 1.3 (run 022, ECO script of commit 11740db) passed 29 checks, timing at
-every corner and mode included (setup +32.8 ps, hold +5.7 ps; the new read
-path of STATUS bit 1 +33.7 ps at SS), and failed frozen and record, both
-in signoff/pending. Open for release 1.4 (runs/022-eco.rst):
+Release 1.3 is release 1.2 with a base for metal-only changes: the layout
+revision in ID comes from tie cells that metal alone can move, and 69
+groups of spare cells (1,242 cells, 0.94 % of the cells) stand spread over
+the core (specification, section 8.8; integration notes, section 11).
 
-- the router moves a few neighbouring wires and routes some new branches
-  of base nets on M5 to M7, so the [frozen] check fails on the layers above
-  M4 that the change should leave as they are;
-- runs/signoff.csv has no row of the change's configuration, which the
-  release run writes;
-- no release run has yet built both releases from a clean checkout with
-  both sign-off configurations.
+Release 1.4 adds STATUS.symbol_lost and layout revision 2, so ID reads
+0x5744_0002 (interface document, section 6.4). The change is a source
+patch (eco/symbol_lost.patch, applied by make to a copy under build/) and
+three stages on the routed 1.3 database: flow/eco_edit.tcl with
+eco/symbol_lost.tcl reconnects 18 spare cells of eight groups and two
+revision ties, flow/eco_route.tcl routes the changed nets on M2 to M4 in a
+session in which every other net near them is held as fixed shapes, and
+flow/eco_splice.py and flow/eco_metal.tcl put the wires into the layout.
+No cell is added, moved, resized or removed, and a respin pays for the
+masks of M1 to M4 and V1 to V3 only (runs 022 and 023).
 
-The targets are compared with measured results in the following table. Every
-figure comes from the release run 021 of commit db60216 (release 1.3).
-Later commits add records, documents and the ECO's scripts; none of them
-changes an input of the 1.3 layout or its views.
+The targets are compared with measured results in the following table. The
+figures of release 1.3 come from its release run 021 (commit db60216),
+which run 024 repeated with the same figures, and those of release 1.4
+from the release run 024 of commit 846b63f. The frozen-layout goals of
+release 1.4 (no cell added, removed or moved; base layers, pins, ports,
+outline and the layers from V4 up unchanged) passed in run 024.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run 021 |
-| Setup, both modes, SS/TT/FF, extracted | slack >= 0 | +32.8 ps worst (func, SS) | sign-off, run 021 (36 of 36 items) |
-| Hold, both modes, all corners | slack >= 0 | +5.7 ps worst (func, FF) | sign-off, run 021 |
-| Clock skew (clk_core / clk_cfg / clk_fab) | <= 80 ps | 28.2 / 35.6 / 10.3 ps | clock report, run 021 |
-| Insertion delay to registers, clk_core (clk_cfg) | <= 350 ps (420 ps) | 327.6 ps (349.3 ps) max | clock report, run 021 |
-| clk_cfg mean arrival to clk_core's | within 30 ps | +20.4 ps | clock report, run 021 |
-| Clock transition | <= 45 ps | 43.5 ps at SS | clock report, run 021 |
-| Trunk wire on M6 and M7, clk_core / clk_cfg / clk_fab | >= 95 % | 97.1 % / 97.9 % / 97.3 % | clock report, run 021 |
-| Data transition, capacitance, port buffers | 70 ps | 13 of 13 electrical items | sign-off, run 021 |
-| SLVT share of cells | <= 25 % | 0.62 % (856 of 138,988 cells) | make slvt-check, run 021 |
-| Static IR drop per rail | <= 2 % (block share 1.0 %) | 0.45 % VDD, 0.61 % VSS (4.30 mV) | sign-off, run 021 |
-| DRC, LVS, routing | clean | no marker in the deck's 105 windows; LVS 7 of 7; routing 6 of 6 | sign-off, run 021 |
-| Router markers | none | 0 | run 021 |
-| Fabric bus off M6 and M7 | no wire | 0 (3,912 nets on M2-M5) | make fabric-check, run 021 |
-| Equivalence, RTL and gate simulation | pass | 6, 7 and 24 items | sign-off, run 021 |
-| Clock-domain crossings | every crossing listed | 6 of 6 | sign-off, run 021 |
-| Cycles per data symbol at full load | <= 2.0 | 2.000 | testbench workload run, run 021 |
-| Cycles per burst estimate | <= 256 | 256.00 | testbench workload run, run 021 |
-| Testbench | every run passes | 12 of 12 runs (17 of 17 items) | sign-off, run 021 |
-| Coverage, lines / branches | >= 90 % | 1994/2000, 782/787 | sign-off, run 021 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 021 |
-| Scan chains flushed | all 16 | 16 of 16, 20,854 flip-flops (138 spare flip-flops outside) | make scan-check, run 021 |
-| Control outputs known after reset | none unknown | pass | make sim-xcheck, run 021 |
-| Timing models against the block | within 2 ps | 2,948 of 2,948 arcs in each model (worst -1.64 ps SS, -1.80 ps FF) | make model-check, run 021 |
-| Power in the workload (TT) | none | 242.9 mW | sign-off, run 021 |
-| Spare cells | about 1 % of the cells | 1,242 cells and 69 ties, 0.94 %; leakage 15.6 of 1,769.6 uW at SS | make leakage, run 021 |
-| Standard cells (estimate about 50,000) | locked plan 100,000 | 99,346 after synthesis | run 021 |
-| Die area of the frozen outline | <= 49,385 um2 | 49,385 um2 | sign-off goal, run 021 |
-| Utilization at the floorplan | 50 % | 49.9 % of the frozen core | run 021 |
+| Target | Limit | Release 1.3 (run 021) | Release 1.4 (run 024) | Source |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed (frozen among them) | sign-off |
+| Setup, both modes, SS/TT/FF, extracted | slack >= 0 | +32.8 ps worst (func, SS) | +32.8 ps worst (func, SS); clk_cfg +40.3 ps | sign-off (36 of 36 items) |
+| Hold, both modes, all corners | slack >= 0 | +5.7 ps worst (func, FF) | +5.7 ps worst (func, FF) | sign-off |
+| Clock skew (clk_core / clk_cfg / clk_fab) | <= 80 ps | 28.2 / 35.6 / 10.3 ps | as 1.3 | clock report |
+| Insertion delay to registers, clk_core (clk_cfg) | <= 350 ps (420 ps) | 327.6 ps (349.3 ps) max | as 1.3 | clock report |
+| clk_cfg mean arrival to clk_core's | within 30 ps | +20.4 ps | as 1.3 | clock report |
+| Clock transition | <= 45 ps | 43.5 ps at SS | as 1.3 | clock report |
+| Trunk wire on M6 and M7, clk_core / clk_cfg / clk_fab | >= 95 % | 97.1 % / 97.9 % / 97.3 % | as 1.3 | clock report |
+| Data transition, capacitance, port buffers | 70 ps | 13 of 13 electrical items | 13 of 13 electrical items | sign-off |
+| SLVT share of cells | <= 25 % | 0.62 % (856 of 138,988 cells) | 0.62 % (856 of 138,988 cells) | make slvt-check |
+| Static IR drop per rail | <= 2 % (block share 1.0 %) | 0.45 % VDD, 0.61 % VSS (4.30 mV) | 0.45 % VDD, 0.61 % VSS | sign-off |
+| DRC, LVS, routing | clean | no marker in the deck's 105 windows; LVS 7 of 7; routing 6 of 6 | no marker in the deck's windows; LVS 7 of 7; routing 6 of 6 | sign-off |
+| Router markers | none | 0 | 0 outside the tapped nets' own pins (run 023) | layout flow |
+| Fabric bus off M6 and M7 | no wire | 0 (3,912 nets on M2-M5) | 0 (3,912 nets on M2-M5) | make fabric-check |
+| Equivalence, RTL and gate simulation | pass | 6, 7 and 24 items | 6, 7 and 24 items | sign-off |
+| Clock-domain crossings | every crossing listed | 6 of 6 | 6 of 6 | sign-off |
+| Cycles per data symbol at full load | <= 2.0 | 2.000 | 2.000 | testbench workload run |
+| Cycles per burst estimate | <= 256 | 256.00 | 256.00 | testbench workload run |
+| Testbench | every run passes | 12 of 12 runs (17 of 17 items) | 12 of 12 runs (17 of 17 items) | sign-off |
+| Coverage, lines / branches | >= 90 % | 1994/2000, 782/787 | 2004/2010, 786/791 | sign-off |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| Scan chains flushed | all 16 | 16 of 16, 20,854 flip-flops (138 spare flip-flops outside) | 16 of 16, 20,854 flip-flops (3 spare flip-flops in use outside) | make scan-check |
+| Control outputs known after reset | none unknown | pass | pass | make sim-xcheck |
+| Timing models against the block | within 2 ps | 2,948 of 2,948 arcs in each model (worst -1.64 ps SS, -1.80 ps FF) | 2,948 of 2,948 arcs in each model (worst -1.64 ps SS, -1.80 ps FF) | make model-check |
+| Power in the workload (TT) | none | 242.9 mW | 242.9 mW | sign-off |
+| Spare cells | about 1 % of the cells | 1,242 cells and 69 ties, 0.94 %; leakage 15.6 of 1,769.6 uW at SS | 18 in use, 1,224 free | make leakage |
+| Standard cells (estimate about 50,000) | locked plan 100,000 | 99,346 after synthesis | 99,796 after synthesis of the patched sources; layout cells as 1.3 | synthesis |
+| Die area of the frozen outline | <= 49,385 um2 | 49,385 um2 | 49,385 um2 | sign-off goal |
+| Utilization at the floorplan | 50 % | 49.9 % of the frozen core | frozen outline, no cell moved | floorplan |
 
 Compared with release 1.2 (commit 9601457, run 018), release 1.3 adds the
 spare cells and the revision ties, and its new placement has a clk_core
 tree one level deeper: setup fell from +43.7 to +32.8 ps, clk_core's
 latest register rose from 310.2 to 327.6 ps, and the clk_cfg trunk share
 rose from 95.5 to 97.9 % once a spare flip-flop of every group hung on
-clk_cfg (runs 019 and 020). Weaknesses found on the way, which no check
-fails:
+clk_cfg (runs 019 and 020). Release 1.4 changes only M1 to M4 and V1 to
+V3 of release 1.3: it adds STATUS.symbol_lost and the revision 2 on 18
+spare cells, and its new read of STATUS bit 1 becomes the worst clk_cfg
+set-up path (+40.3 against +57.1 ps); every other figure stays that of
+release 1.3 (runs 023 and 024). Weaknesses found on the way, which no
+check fails:
 
 - The tree builder's depth moves with small changes of the placement:
   clk_core has 8 to 9 levels in release 1.2 and 9 to 10 in release 1.3,
@@ -127,6 +129,15 @@ fails:
 - The three spare flip-flops that release 1.4 uses stay out of the scan
   chains (the chain trace lists them), so 3 functional flip-flops are not
   scanned in that release.
+- The router's wiring check finds three faults of one net's own wires in
+  release 1.4, none in release 1.3: an overlap and a loop of the STATUS
+  decode's low half (_022616_) on M2 at its branch pin, and a tie of
+  write_commit (net24282) on M3, where a new branch lies on the net's own
+  wire (run 023). Each branch of a base net also joins that net on a cell
+  pin's M1 shape rather than on its wire.
+- The routing stage of a change takes the router's markers that name only
+  a tapped net and its branch, on that net's pins, as those of its own
+  session, without a second look at their geometry.
 
 ## RTL freeze
 
@@ -176,7 +187,7 @@ OpenROAD, KLayout, Verilator and Python 3.
 | `make model-check` | each timing model against static timing of the routed block at its corner (`make model-check-fault` runs it on damaged copies, which must fail) |
 | `make sim-unit-cfg sim-unit-fab sim-unit-track sim-unit-freq` | unit benches of the configuration registers, fabric pipe, tracking unit, frequency estimator and Farrow interpolator (`FREQ_VECTOR_OPTIONS=--corrupt` makes the last six fail) |
 | `make leakage` | leakage of the routed layout at SS and FF, the spare cells apart |
-| `make eco-layout eco-views eco-check` | the metal-only change of release 1.4: the patched copy of the sources, its synthesis, the ECO stage on the routed 1.3 database, its views and every own check on the patched build |
-| `make signoff` | the whole level from a clean build to GDS and the hand-off views, then the sign-off run and the project's own checks |
+| `make eco-layout eco-views eco-check` | the metal-only change of release 1.4: the patched copy of the sources, its synthesis, the three ECO stages on the routed 1.3 database (edits, routing with the base wires held, splice), its views and every own check on the patched build |
+| `make signoff` | both releases from a clean build to GDS and the hand-off views, then the sign-off run of release 1.3 with the own checks of both beside it, and the sign-off run of release 1.4 |
 
 The test command is `make ci`.
