@@ -1430,9 +1430,9 @@ change is routed in a session of its own (flow/eco_route.tcl) in which
 every other net near it is a special net with fixed shapes. The branch of
 a base net runs from that net's pin nearest to the new pins, on M2 to M4,
 and flow/eco_splice.py adds the routed wires to the edited DEF, which the
-last stage reads as the design. make signoff runs it beside the base's configuration, and make
-eco-check runs the project's own checks on the patched database, netlist
-and sources.
+last stage reads as the design. make signoff runs it after the base's
+configuration, and make eco-check runs the project's own checks on the
+patched database, netlist and sources.
 
 .. include:: spec/ingress.rst
 
