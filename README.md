@@ -56,7 +56,9 @@ figures of release 1.3 come from its release run 021 (commit db60216),
 which run 024 repeated with the same figures, and those of release 1.4
 from the release run 024 of commit 846b63f. The frozen-layout goals of
 release 1.4 (no cell added, removed or moved; base layers, pins, ports,
-outline and the layers from V4 up unchanged) passed in run 024.
+outline and the layers from V4 up unchanged) passed in run 024. Later
+commits add records and documents only; none changes an input of either
+layout or its views.
 
 | Target | Limit | Release 1.3 (run 021) | Release 1.4 (run 024) | Source |
 |---|---|---|---|---|
