@@ -1378,8 +1378,9 @@ No free burst record               The detection is dropped and counted         
 Disable or generation change       A queued or waiting burst is removed and counted             ingress, 8
                                    (COUNT_DROP_CONFIG), an estimating one is dropped when its
                                    estimate returns, and a running replay ends with
-                                   replay_abort at its next sample. Detection on the carrier
-                                   is ignored until those bursts are gone.
+                                   replay_abort at its next sample, unless that sample is
+                                   its final one. Detection on the carrier is ignored until
+                                   those bursts are gone.
 Disable during a replay            The last interpolant carries dec_last. A burst with no       farrow, 6
                                    data symbol yet gives no output.                             egress, 4
 Map write touching a busy or       Refused, STATUS.map_refused set, response OKAY.              cfg, 2

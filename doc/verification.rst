@@ -105,14 +105,20 @@ back_to_back   27,000  Bursts sent back to back, so that each UW ends while the 
 queue_order    11,300  Fifteen 1-slot bursts take records 0 to 14. Two more arrive      none
                        between the release of records 0 and 1, take records 0 and 15,
                        and are queued behind the rest in arrival order.
-reconfigure     9,400  A disable with a job queued, then a resize to 4 slots. A         R7
+reconfigure    12,400  A disable with a job queued, then a resize to 4 slots. A         R7
                        disable with the estimate running, then a resize refused
                        because the carrier is busy. Three replays cut short by a
                        disable, one of them on a 1-slot carrier whose resize is
                        refused while it is enabled and taken after the disable.
                        Refused map writes (slot overlap, carrier number, length
                        change on an enabled carrier), with STATUS.map_refused read,
-                       cleared and read again.
+                       cleared and read again. Two 8-slot replays whose final
+                       sample a disable reaches. The first has negative timing,
+                       so its final sample completes no symbol, and the disable
+                       commits at the latest clk_cfg edge that reaches that
+                       sample. The second has positive timing, and the disable
+                       writes a new length at the clk_cfg edge one or two cycles
+                       after the tick of its final sample.
 reset_core     11,301  rst_core_n during a replay, falling 300 ps before an edge at     R8
                        which a symbol leaves, and while one estimate runs and
                        another waits (at 0.8 of a period). The symbols that leave
@@ -321,8 +327,12 @@ back_to_back   Every burst is detected. At least nine bursts whose UW ends durin
 queue_order    Every burst is served, the two late bursts take records 0 and 15, and their
                estimates come in arrival order
 reconfigure    At least two bursts are dropped for configuration, STATUS.map_refused is set at
-               the end, carriers 0, 1, 2, 3 and 5 give 3, 2, 1, 1 and 1 bursts, and those of
-               carriers 0 and 5 are each closed by dec_last
+               the end, carriers 0, 1, 2, 3 and 5 give 5, 2, 1, 1 and 1 bursts, and those of
+               carriers 0 and 5 are each closed by dec_last. The two bursts disabled at their
+               final sample have negative and positive header timing, give exactly their
+               length of data symbols with dec_last on the last alone, and have their
+               disables where the run places them. COUNT_BURSTS equals the number of dec_last
+               symbols
 reset_core     Carrier 0 gives at least 3 bursts and carrier 1 at least 1. Exactly three
                interpolants are lost, all held data symbols after the first. The first is
                flagged before the STATUS read that expects it. The others are taken one edge

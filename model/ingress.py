@@ -93,6 +93,7 @@ class Ingress:
         self.lag = [0] * CARRIERS
         self.remaining = [0] * CARRIERS
         self.played_size = [0] * CARRIERS
+        self.played_length = [0] * CARRIERS
         self.hold_frame = [0] * CARRIERS
         self.hold_lane = [0] * CARRIERS
         self.burst_first = [0] * RECORDS
@@ -129,6 +130,7 @@ class Ingress:
         self.compare_fields = (0, 0, 0, 0, 0)
         self.read_fields = (0,) * 16
         self.decide_fields = (0, 0, 0, 0, 0, 0, 0, 0)
+        self.decide_length = 0
         self.output_3 = (0, 0, 0, 0, 0, 0, 0)
         self.output_4 = (0, 0, 0, 0, 0, 0, 0, 0, 0)
         self.cycle = 0
@@ -344,7 +346,7 @@ class Ingress:
         replay_start = start_allowed and start_legal
         replay_drop = start_allowed and not start_legal
         replay_deliver = bool(self.decide_replay and self.active[c_carrier])
-        deliver_abort = replay_deliver and bool(self.abort[c_carrier])
+        deliver_abort = replay_deliver and bool(self.abort[c_carrier]) and c_remaining != 0
         replay_finish = replay_deliver and (c_remaining == 0 or bool(self.abort[c_carrier]))
         pop_decide = replay_start or replay_drop
 
@@ -415,7 +417,7 @@ class Ingress:
         o_header = self.header[o_record]
         output_4_next = (o_carrier, o_size, o_record, o_first, o_last, o_abort,
                          None if o_header is None else (o_header >> 30) & 0x3FF,
-                         map_length[o_carrier], o_slot)
+                         self.played_length[o_carrier], o_slot)
         est_2_next = (self.est_1[0], self.record_carrier[self.est_1[0]])
         removal_queued = [1 if (self.queued[index] and self.cancel[self.record_carrier[index]])
                           else 0 for index in range(RECORDS)]
@@ -706,6 +708,7 @@ class Ingress:
             self.lag[c_carrier] = c_age & 0xFF
             self.remaining[c_carrier] = c_samples
             self.played_size[c_carrier] = c_size
+            self.played_length[c_carrier] = self.decide_length
         elif replay_deliver:
             self.remaining[c_carrier] = (c_remaining - 1) & 0xFFF
             if replay_finish:
@@ -780,6 +783,7 @@ class Ingress:
                               r_playing if r_active else r_head, r_remaining,
                               (2 * r_length + REPLAY_EXTRA) & 0xFFF,
                               r_played_size if r_active else r_size)
+        self.decide_length = r_length
         self.read_own = 1 if (self.tick and self.owner_valid and not self.tick_jump) else 0
         self.read_fields = read_next
 

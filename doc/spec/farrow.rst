@@ -158,6 +158,11 @@ with the burst's fraction. Its number follows the last one produced, or is 0
 when none was. An abort in replay samples 0 to 2 interpolates over the zeros
 of the cleared history.
 
+The ingress never sets replay_abort on the final sample of a replay
+(ingress chapter, section 8). A disable or a slot jump that reaches only
+that sample therefore leaves the burst whole, with its last flag on number
+23 + replay_length, and for t < 0 the final sample completes no interpolant.
+
 7 Release
 =========
 

@@ -391,8 +391,10 @@ A replay delivers 51 + 2 * length samples, carrier samples n_peak - 48 to
 n_peak + 2 + 2 * length, one at each tick of the carrier. The first has
 replay_first with replay_timing, replay_length and replay_record. The last
 has replay_last. The length is the carrier's map_length in the tick cycle of
-the start. A sample of tick cycle T is on the replay\_ outputs in cycle
-T + 5, so at most one sample comes in a cycle.
+the start. It is kept in the carrier's registers and given on replay_length
+with every sample of the replay, whatever the map holds after the start. A
+sample of tick cycle T is on the replay\_ outputs in cycle T + 5, so at most
+one sample comes in a cycle.
 
 A replay keeps its carrier's slots after a disable, so its last sample still
 comes at the carrier's next tick. Until its replay ends, no other carrier may
@@ -513,7 +515,9 @@ Estimating                       The estimate completes, and the burst is droppe
 Waiting                          Removed and counted in list order, after the carrier's queued
                                  bursts. Its replay does not start
 Replay                           The replay ends at its first sample whose tick is in cycle E or
-                                 later. That sample carries replay_abort and replay_last
+                                 later. That sample carries replay_abort and replay_last. When it
+                                 is the replay's final sample in any case, it carries
+                                 replay_last alone, and the burst ends whole
 Disabled and enabled again       The generation stays different, so the bursts are dropped as
                                  above, and detection resumes when they are gone
 No burst                         Nothing. A later detection needs the carrier enabled
@@ -536,7 +540,8 @@ Case                                        Outcome
 The jump sample itself                      Written to the buffer. It starts, delivers or checks no replay
 Running replay                              Ends at its first sample from a tick in cycle J - 1 or later,
                                             J being the jump tick's cycle, with replay_abort and
-                                            replay_last
+                                            replay_last. The replay's final sample carries
+                                            replay_last alone, as in section 8
 Replay check of a tick in cycle J - 2 or    Not made. The burst stays waiting
 J - 1
 Queued, estimating or waiting burst         Dropped at its replay check (COUNT_DROP_AGE), because its first

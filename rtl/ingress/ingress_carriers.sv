@@ -136,10 +136,11 @@ module ingress_carriers
   // Running replay
   logic [CARRIERS-1:0] active;
   logic [CARRIERS-1:0] abort;
-  logic [4:0]          playing     [CARRIERS];
-  logic [7:0]          lag         [CARRIERS];
-  logic [11:0]         remaining   [CARRIERS];
-  logic [1:0]          played_size [CARRIERS];
+  logic [4:0]          playing       [CARRIERS];
+  logic [7:0]          lag           [CARRIERS];
+  logic [11:0]         remaining     [CARRIERS];
+  logic [1:0]          played_size   [CARRIERS];
+  logic [LEN_BITS-1:0] played_length [CARRIERS];
 
   // Detection hold-off and the sample that ends it
   logic [CARRIERS-1:0] hold;
@@ -609,16 +610,17 @@ module ingress_carriers
     end
   end
 
-  logic        decide_start;
-  logic        decide_replay;
-  logic [4:0]  decide_carrier;
-  logic [4:0]  decide_slot;
-  logic [8:0]  decide_age;
-  logic [8:0]  decide_history;
-  logic [4:0]  decide_record;
-  logic [11:0] decide_remaining;
-  logic [11:0] decide_samples;
-  logic [1:0]  decide_size;
+  logic                decide_start;
+  logic                decide_replay;
+  logic [4:0]          decide_carrier;
+  logic [4:0]          decide_slot;
+  logic [8:0]          decide_age;
+  logic [8:0]          decide_history;
+  logic [4:0]          decide_record;
+  logic [11:0]         decide_remaining;
+  logic [11:0]         decide_samples;
+  logic [1:0]          decide_size;
+  logic [LEN_BITS-1:0] decide_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -637,6 +639,7 @@ module ingress_carriers
     decide_history   <= read_history;
     decide_remaining <= read_remaining;
     decide_samples   <= {1'b0, read_length, 1'b0} + REPLAY_EXTRA;
+    decide_length    <= read_length;
     if (read_active) begin
       decide_record <= read_playing;
       decide_size   <= read_played_size;
@@ -679,8 +682,11 @@ module ingress_carriers
   assign start_legal    = (decide_age != 9'd0) && (decide_age < decide_history);
   assign replay_start   = start_allowed && start_legal;
   assign replay_drop    = start_allowed && !start_legal;
+
+  // The final sample of a replay takes no abort, so it ends the burst whole.
+  // With negative timing an abort there would add an interpolant.
   assign replay_deliver = decide_replay && active[decide_carrier];
-  assign deliver_abort  = replay_deliver && abort[decide_carrier];
+  assign deliver_abort  = replay_deliver && abort[decide_carrier] && (decide_remaining != 12'd0);
   assign replay_finish  = replay_deliver && ((decide_remaining == 12'd0) || abort[decide_carrier]);
   assign pop_decide     = replay_start || replay_drop;
 
@@ -737,7 +743,7 @@ module ingress_carriers
     output_size_4    <= output_size_3;
     output_slot_4    <= output_slot_3;
     output_timing_4  <= timing;
-    output_length_4  <= map_length[LEN_BITS*output_carrier_3 +: LEN_BITS];
+    output_length_4  <= played_length[output_carrier_3];
   end
 
   assign timing_index       = output_record_3;
@@ -967,10 +973,11 @@ module ingress_carriers
   always_ff @(posedge clk) begin
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
       if (replay_start && (decide_carrier == carrier[4:0])) begin
-        playing[carrier]     <= decide_record;
-        lag[carrier]         <= decide_age[7:0];
-        remaining[carrier]   <= decide_samples;
-        played_size[carrier] <= decide_size;
+        playing[carrier]       <= decide_record;
+        lag[carrier]           <= decide_age[7:0];
+        remaining[carrier]     <= decide_samples;
+        played_size[carrier]   <= decide_size;
+        played_length[carrier] <= decide_length;
       end else if (replay_deliver && (decide_carrier == carrier[4:0])) begin
         remaining[carrier] <= decide_remaining - 12'd1;
       end

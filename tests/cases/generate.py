@@ -432,9 +432,77 @@ def queue_order():
     return case, intent
 
 
+# Bursts of carrier 0 on eight slots, each disabled near the final sample of
+# its replay, as (length, delay, cycles from the final sample's tick to the
+# disable, length written). The delay of 0.375 symbol gives negative timing,
+# so that the final sample completes no symbol, and the disable reaches that
+# sample. The delay of 0.1 symbol gives positive timing, so that the last
+# data symbol completes on the final sample, and the disable writes a new
+# length while that sample is still in the ingress. Each disable takes the
+# clk_cfg edge at or before its cycle.
+REPLAY_END_PLAN = (
+    (20, 0.375, 0, 20),
+    (23, 0.1, 2, 40),
+)
+
+# The ingress log gives the end of a replay three edges after the tick cycle
+# of its final sample. A disable at edge E reaches the samples whose tick is
+# in cycle E or later, and a sample stays in the ingress for three cycles
+# after its tick.
+END_TO_TICK = 3
+
+
+# Each disable is placed from a model run without it
+def replay_end(case, edge):
+    from model import demod
+    placed = []
+    for length, delay, after, written in REPLAY_END_PLAN:
+        case.enable(edge, 0, 3, length)
+        burst = case.burst_ending(0, 3, edge + 700, length, delay=delay, phase=0.9 + delay)
+        trial = demod.run(case.stimulus(), case.model_events())
+        cycle = replay_history(trial, 0)[-1]['end'] - END_TO_TICK + after
+        commit = cycle - cycle % 2
+        case.disable(commit, 0, 3, written)
+        placed.append((burst, after, commit))
+        edge = commit + 100
+    return placed
+
+
+# Each burst gives exactly its length in data symbols with one dec_last, and
+# COUNT_BURSTS counts every dec_last
+def replay_end_checks(result, placed):
+    outputs = result['outputs']
+    bursts = []
+    for _, owner, _, _, first, last, _ in outputs:
+        if owner == 0:
+            if first:
+                bursts.append([])
+            bursts[-1].append(last)
+    count = len(placed)
+    headers = headers_by_carrier(outputs)[0][-count:]
+    replays = replay_history(result, 0)[-count:]
+    for (burst, after, commit), flags, header, replay in zip(placed, bursts[-count:], headers,
+                                                              replays):
+        tick = replay['end'] - END_TO_TICK
+        if after:
+            reached = tick < commit <= tick + END_TO_TICK
+        else:
+            reached = tick - 1 <= commit <= tick
+        require(reached, f'disable at edge {commit}, final tick in cycle {tick}')
+        timing = signed((header >> C.HDR_TIMING_LSB) & 0x3FF, 10)
+        require((timing < 0) == (after == 0),
+                f'carrier 0: timing {timing} for a delay of {burst.delay} symbol')
+        require(flags == [0] * (burst.length - 1) + [1],
+                f'carrier 0: a burst of length {burst.length} gives {len(flags)} symbols and '
+                f'{sum(flags)} dec_last')
+    lasts = sum(last for *_, last, _ in outputs)
+    require(result['status'][C.COUNT_BURSTS] == lasts,
+            f'COUNT_BURSTS reads {result["status"][C.COUNT_BURSTS]} after {lasts} dec_last')
+
+
 @run
 def reconfigure():
-    case = Case('reconfigure', edges=9400, seed=53, esn0_db=18.0)
+    case = Case('reconfigure', edges=12400, seed=53, esn0_db=18.0)
     setup(case, [(0, 3, 200), (1, 2, 16), (2, 1, 16), (3, 1, 24), (5, 0, 40)])
 
     # Four UWs end together, so the jobs run in the order 3, 0, 1, 2
@@ -494,13 +562,17 @@ def reconfigure():
     case.burst_ending(0, 2, 7200, 40, delay=0.4, phase=1.2)
     case.disable(8400, 0, 2, 40)
 
+    # Two replays that a disable reaches at their final sample
+    placed = replay_end(case, 8600)
+
     def intent(result):
         status = result['status']
         counts = bursts_by_carrier(result['outputs'])
         require(status[C.COUNT_DROP_CONFIG] >= 2,
                 f'{status[C.COUNT_DROP_CONFIG]} bursts dropped for configuration')
-        require(counts == {0: 3, 1: 2, 2: 1, 3: 1, 5: 1}, f'bursts out per carrier {counts}')
-        for carrier, bursts in ((0, 3), (5, 1)):
+        require(counts == {0: 5, 1: 2, 2: 1, 3: 1, 5: 1}, f'bursts out per carrier {counts}')
+        replay_end_checks(result, placed)
+        for carrier, bursts in ((0, 5), (5, 1)):
             lasts = [edge for edge, c, _, _, _, last, _ in result['outputs'] if c == carrier and last]
             require(len(lasts) == bursts, f'carrier {carrier} closed {len(lasts)} bursts of {bursts}')
 
