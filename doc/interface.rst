@@ -293,13 +293,19 @@ LOOP           15:12   soft_shift        RW      2        Right shift from track
 STATUS         0       map_refused       RW1C    0        Set when a CARRIER write was refused
 STATUS         1       symbol_lost       RW1C    0        Set when the interpolator lost a symbol, from revision 2
 BUSY           31:0    carrier_busy      RO      core     Bit c is CARRIER[c].busy
-COUNT\_\*      15:0    count             RO      0        Event count
+COUNT\_\*      15:0    count             RO      0        Event count, changed at the edge given in the
+                                                          ingress chapter, section 10, or for COUNT_BURSTS
+                                                          in the output chapter, section 4
 CARRIER[c]     0       enable            RW      0        Carrier is enabled
 CARRIER[c]     2:1     size              RW      0        The carrier has 1 << size slots
-CARRIER[c]     13:4    length            RW      0        Data symbols in each burst
+CARRIER[c]     13:4    length            RW      0        Data symbols in each burst, 0 to 1,000. Larger
+                                                          values are not supported
 CARRIER[c]     18:16   generation        RO      0        Advanced by every disable, modulo 8
 CARRIER[c]     31      busy              RO      core     A burst detected and not yet replayed, or a replay running
 =============  ======  ================  ======  =======  ===================================================
+
+A LOOP write committed at clk_cfg edge E applies to every symbol whose
+dec_valid is high in cycle E + 2 or later.
 
 6.2 Access rules
 ----------------
@@ -349,7 +355,11 @@ is not busy is taken without effect. Note that a write of enable 1 to a busy
 carrier is refused even when it would change nothing.
 
 The core sees a change made at clk_cfg edge E from the clk_core cycle that
-starts at E, so the first clk_core edge to capture it is E + 1.
+starts at E, so the first clk_core edge to capture it is E + 1. A sample
+taken at clk_core edge N has its tick in cycle N + 1 (ingress chapter,
+section 2.1). The map is read in the cycle before the tick, so a change
+committed at clk_cfg edge E first applies to the sample whose tick is in
+cycle E + 1, which is the sample taken at clk_core edge E.
 
 6.4 Symbol loss and layout revision
 -----------------------------------
@@ -483,9 +493,10 @@ Access during rst_cfg_n                      Accepted up to E + 1 as in section 
 
 A carrier is busy from the detection of a burst until the end of its
 replay, and as long as any later burst of it waits for its estimate or its
-replay. A refused map write changes nothing in the core. The outcomes of a
-change made at edge E against a carrier's own traffic are given in the
-following table.
+replay. The busy bit of a replay falls in cycle T + 3, T being the tick
+cycle of its last sample. A refused map write changes nothing in the core.
+The outcomes of a change made at edge E against a carrier's own traffic are
+given in the following table.
 
 ==========================================  ============================================================
 Case                                        Outcome
@@ -500,6 +511,9 @@ Disable against a running replay            The replay ends at the next symbol, 
                                             and the record is freed.
 Enable, resize or slot overlap while busy   Refused (section 6.3).
 Detection after the disable                 Ignored and not counted.
+Enable or end of a core reset mid-burst     A peak in the data of the burst on the air on the carrier's
+                                            slots can be detected and output as a burst. Enable a
+                                            carrier between its bursts.
 ==========================================  ============================================================
 
 An enable is refused while the carrier is busy, so all bursts of a carrier

@@ -40,7 +40,10 @@ The block is designed for the signal range given in the following table.
 Quantity                            Range
 ==================================  ==================================================
 Amplitude                           about 40 a rail, samples within -127 to 127
-Es/N0                               12 dB or more
+Es/N0                               12 dB or more, with Es the signal power at a
+                                    symbol instant and N0 the noise power of one
+                                    complex sample (at 40 a rail, 12 dB is noise of
+                                    10.0 rms a rail)
 Frequency offset                    up to 0.02 of the symbol rate
 Timing offset and carrier phase     any
 Data length                         16 to 300 symbols
@@ -116,7 +119,8 @@ EQ_TAPS             3        Equalizer taps, 3 to 5, set by the size rule (secti
 SLOTS, CARRIERS     32       Slots a frame, carriers a sub-band
 RECORDS             32       Burst records
 UW_SYMBOLS          24       UW length in symbols
-LEN_BITS            10       Data length field, 0 to 1,023 symbols
+LEN_BITS            10       Data length field, 0 to 1,000 symbols. Larger values are not
+                             supported
 GEN_BITS            3        Configuration generation, modulo 8
 METRIC_BITS         13       Correlation metric and threshold
 STAT_BITS           23       Timing statistic sums, I and Q

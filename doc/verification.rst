@@ -289,7 +289,9 @@ UW_PATTERN in rtl/common/wasaga_pkg.sv, and random QPSK data. Symbols are
 shaped with a root-raised-cosine pulse of roll-off 0.35 over 8 symbols each
 side at two samples a symbol, scaled to 40 at the symbol instant, then
 delayed, rotated by the frequency offset and phase, given Gaussian noise at
-the run's Es/N0 (14 to 20 dB), rounded and saturated to -127 to 127. All
+the run's Es/N0, rounded and saturated to -127 to 127. The generator counts
+Es over all samples of the pulse, so its esn0_db of 14 to 20 dB is an Es/N0
+of 11.8 to 17.8 dB as the specification defines it (section 1.1). All
 random values come from fixed seeds, so the files are reproduced exactly.
 
 1.7 Regenerating

@@ -213,8 +213,9 @@ sidelobe is 9.1. In 1,000 model bursts at Es/N0 = 12 dB with random timing
 and frequency offsets up to 0.02, the detected peak lay within 0.76 sample
 of the UW symbol 23 instant, inside the range of est_timing.
 
-THRESHOLD_RESET is 260. With the model, bursts at Es/N0 = 12 dB, amplitude
-40 a rail, frequency offsets up to 0.02 cycles a symbol and random timing
+THRESHOLD_RESET is 260. With the model, bursts at Es/N0 = 12 dB (on the
+definition of the specification's signal range, section 1.1), amplitude 40 a
+rail, frequency offsets up to 0.02 cycles a symbol and random timing
 and phase give the figures in the following table (600 bursts).
 
 =============================================  ========

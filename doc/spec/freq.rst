@@ -242,15 +242,16 @@ symbols in the statistic's window add a bias below 0.01 symbol.
 9 Accuracy
 ==========
 
-The model was run on synthetic bursts at Es/N0 = 12 dB, with frequency offsets
-drawn uniformly up to 0.02 of the symbol rate either way and phases drawn
-uniformly, 300 bursts a row.
-Es counts the symbol's energy over its samples, as the project's burst cases
-do. The pulse is a raised cosine (rc, the matched filter output) or a root
-raised cosine (rrc, as the project's cases send), with roll-off 0.35, and the
-timing statistic is that of the timing model. The delay is that of the symbol
-centres from the even carrier samples, in symbols. The errors are given in the
-following table.
+The model was run on synthetic bursts with frequency offsets drawn uniformly
+up to 0.02 of the symbol rate either way and phases drawn uniformly, 300
+bursts a row. The pulse is a raised cosine (rc, the matched filter output) or
+a root raised cosine (rrc, as the project's cases send), with roll-off 0.35,
+and the timing statistic is that of the timing model. The noise was set to
+12 dB with Es counted over all samples of the symbol's pulse. On the
+definition of Es/N0 in the specification's signal range (section 1.1) this is
+9.4 dB for the raised cosine and 9.8 dB for the root raised cosine. The delay
+is that of the symbol centres from the even carrier samples, in symbols. The
+errors are given in the following table.
 
 =====  =====  ===============  =============  ===============  ================
 Pulse  Delay  Frequency RMS,   Phase RMS,     Timing RMS,      Timing mean,

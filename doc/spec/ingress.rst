@@ -123,6 +123,10 @@ live_first is taken from one flag for each carrier. The flag is cleared in
 every cycle in which the carrier's map_enable is low and by the reset, and it
 is set by a live sample of the carrier.
 
+The map is read in the cycle before the tick, so a change committed at
+clk_cfg edge E first applies to the sample whose tick is in cycle E + 1,
+which is the sample taken at clk_core edge E.
+
 3 Burst buffer
 ==============
 
@@ -342,10 +346,10 @@ of the following hold.
 
 When the check fails only on the age, the burst is dropped, counted in
 COUNT_DROP_AGE and taken from the list. A replay whose last sample is
-decided in cycle D runs until cycle D, and ticks from cycle D + 1 on see the
-carrier free. A burst is therefore checked at the first tick of lane j0 in or
-after the latest of the following cycles, and this gives the smallest lag it
-can have.
+decided in cycle D (D = T + 2 for the tick T of the last sample) runs until
+cycle D, and ticks from cycle D + 1 on see the carrier free. A burst is
+therefore checked at the first tick of lane j0 in or after the latest of the
+following cycles, and this gives the smallest lag it can have.
 
 * e + 3, for its estimate in cycle e.
 * D + 1, for the last sample of the carrier's previous replay decided in
@@ -512,8 +516,8 @@ Queued, counter in cycle E + 3   If the job that starts at the next counter 0 is
                                  Otherwise it is removed in the cycle with counter 0
 Estimating                       The estimate completes, and the burst is dropped and counted when
                                  it returns
-Waiting                          Removed and counted in list order, after the carrier's queued
-                                 bursts. Its replay does not start
+Waiting                          Removed and counted in list order. A list head can be removed
+                                 before the carrier's queued bursts. Its replay does not start
 Replay                           The replay ends at its first sample whose tick is in cycle E or
                                  later. That sample carries replay_abort and replay_last. When it
                                  is the replay's final sample in any case, it carries
@@ -524,9 +528,10 @@ No burst                         Nothing. A later detection needs the carrier en
 ===============================  ==================================================================
 
 A configuration reset disables every carrier at once. Their removals then
-follow one every second cycle, queued bursts by record index before list heads
-by carrier, and a queued burst that is still waiting for its removal when the
-counter reads 254 gets its job and is dropped when its estimate returns.
+follow one every second cycle, queued bursts by record index and list heads
+by carrier as selected above, and a queued burst that is still waiting for
+its removal when the counter reads 254 gets its job and is dropped when its
+estimate returns.
 
 9 Slot jumps, gaps and resets
 =============================
@@ -569,7 +574,8 @@ edge e + N + 3, four edges after the release.
 10 Latencies
 ============
 
-The fixed latencies of the unit are listed in the following table.
+The fixed latencies of the unit are listed in the following table. A counter
+row runs from the cycle of the event to the edge at which the count changes.
 
 ===================================================  ==========
 From                                                 Cycles
@@ -586,6 +592,11 @@ est_valid to waiting                                 3
 List head leaving to the next head                   2
 record index to record data                          1
 record_free to the record free for a detection       1
+detect_valid to COUNT_DETECT or COUNT_DROP_RECORD    2
+Tick of a replay check to COUNT_DROP_AGE             3
+Tick of a slot jump to COUNT_SLOT_JUMP               1
+Removal to COUNT_DROP_CONFIG                         1
+est_valid of a dropped burst to COUNT_DROP_CONFIG    3
 ===================================================  ==========
 
 11 Implementation

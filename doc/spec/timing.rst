@@ -155,7 +155,8 @@ stat_q after the common right shift of the job normalization.
 ------------
 
 The model was run with bursts of 32 preamble symbols, the UW and data,
-raised-cosine pulses with a roll-off of 0.35, Es/N0 = 12 dB and frequency
+raised-cosine pulses with a roll-off of 0.35, Es/N0 = 12 dB on the
+definition of the specification's signal range (section 1.1) and frequency
 offsets up to 0.02 cycles a symbol. The error of d against the true symbol
 instant, for three bursts at each timing, is given in the following table.
 

@@ -333,15 +333,15 @@ symbol 0, never a word of the previous burst.
 
 The unit's timing at its ports is given in the following table.
 
-===================  =====  ================================================================
-Signal               Cycle  Note
-===================  =====  ================================================================
-symbol_*             0      Registered at the end of the cycle
-record_a_index       1      symbol_record of the symbol in stage 1, driven every cycle
-record_a_data        2      Bits 15:0 (est_freq) and 29:16 (est_phase) used at symbol 0
-tracked_*            10     Registered, tracked_valid high for one cycle per symbol
-loop_kp_shift etc.   11     Sampled per symbol, lms_mu_shift held with the LMS rows
-===================  =====  ================================================================
+==========================================  =====  ================================================================
+Signal                                      Cycle  Note
+==========================================  =====  ================================================================
+symbol_*                                    0      Registered at the end of the cycle
+record_a_index                              1      symbol_record of the symbol in stage 1, driven every cycle
+record_a_data                               2      Bits 15:0 (est_freq) and 29:16 (est_phase) used at symbol 0
+tracked_*                                   10     Registered, tracked_valid high for one cycle per symbol
+loop_kp_shift, loop_ki_shift, lms_mu_shift  11     Sampled per symbol
+==========================================  =====  ================================================================
 
 tracked_data is high from symbol_index 24 on, tracked_first at index 24 and
 tracked_last with symbol_last. symbol_size is not used, because the update
@@ -363,7 +363,8 @@ burst writes them before it reads them.
 ==================
 
 The loop was run in the model on QPSK bursts of 24 UW and 300 data symbols
-at Es/N0 = 12 dB and a sample amplitude of 40. Each burst has a random phase
+at Es/N0 = 12 dB, on the definition of the specification's signal range
+(section 1.1), and a sample amplitude of 40. Each burst has a random phase
 and a frequency offset up to 0.02 of the symbol rate, and its estimates are
 off by 0.001 of the symbol rate in frequency and up to 5 degrees in phase.
 Half of the runs add a post-cursor echo of 0.2. The residual phase error is
