@@ -27,7 +27,7 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Each reset pin has no clock and drives only the first stage of its
-# domain's two-stage synchronizer, for assertion and release alike. The
+# domain's three-stage synchronizer, for assertion and release alike. The
 # bound of one period keeps the pin's net from adding an edge of its own to
 # the reset sequence.
 set_max_delay -ignore_clock_latency $period(clk_core) -from [get_ports rst_core_n]

@@ -158,7 +158,8 @@ set notes(func) {
 
 set notes(shift) {
 # Scan shift mode of the block, all times in ps and loads in fF.
-# All three clocks run at a period of 5000, with no relation between them.
+# All three clocks have a period of 5000 and rise at time 0. No clock group
+# is declared, so the three are timed as one synchronous set.
 # scan_en and scan_mode are held at 1. The tester drives every input up to
 # 2000 ps after the edge of the port's clock and needs every output 2000 ps
 # before the next edge. Drivers and loads are as in the functional mode,

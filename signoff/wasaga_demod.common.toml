@@ -113,32 +113,46 @@ scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_sync_core.first_stage"]
 modes  = ["func"]
-reason = "two-stage synchronizer of rst_core_n in clk_core, which also delays assertion to a clock edge"
+stages = 3
+reason = "three-stage synchronizer of rst_core_n in clk_core, which also delays assertion to a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_cfg_n"]
 to     = ["u_sync_cfg.first_stage"]
 modes  = ["func"]
-reason = "two-stage synchronizer of rst_cfg_n in clk_cfg, which also delays assertion to a clock edge"
+stages = 3
+reason = "three-stage synchronizer of rst_cfg_n in clk_cfg, which also delays assertion to a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_fab_n"]
 to     = ["u_sync_fab.first_stage"]
 modes  = ["func"]
-reason = "two-stage synchronizer of rst_fab_n in clk_fab, which also delays assertion to a clock edge"
+stages = 3
+reason = "three-stage synchronizer of rst_fab_n in clk_fab, which also delays assertion to a clock edge"
 
 # In test mode each synchronizer passes its pin straight to the domain's
 # reset, so that the tester controls it. The functional mode holds
 # scan_mode at 0, but the search follows the core and fabric pins through
 # the gates that synthesis made of those two bypasses. It finds the
-# configuration bypass closed.
+# configuration bypass closed. The gates get made-up names in synthesis, so
+# each entry lists the registers behind its own bypass, by unit, and a path
+# from the pin to any other register stays unlisted.
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "rst_fab_n"]
+from   = ["rst_core_n"]
+to     = ["u_ingress.*", "u_corr.*", "u_timing.*", "u_freq.*", "u_farrow.*", "u_track.*",
+          "u_egress.*", "u_cfg.lost_status"]
 modes  = ["func"]
-reason = "the core and fabric reset pins reach their logic only through the scan_mode bypass of sync_reset, which the functional mode holds at 0, so that logic sees the pin only through the three-stage synchronizer; in test mode the tester drives the reset directly"
+reason = "rst_core_n reaches the core units and STATUS.symbol_lost only through the scan_mode bypass of u_sync_core, which the functional mode holds at 0, so that logic sees the pin only through the three-stage synchronizer; in test mode the tester drives the reset directly"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_fab_n"]
+to     = ["u_fab.*"]
+modes  = ["func"]
+reason = "rst_fab_n reaches u_fab only through the scan_mode bypass of u_sync_fab, which the functional mode holds at 0, so that logic sees the pin only through the three-stage synchronizer; in test mode the tester drives the reset directly"
 
 # ----------------------------------------------------------------------------
 # Registers that synthesis merged or moved
