@@ -459,7 +459,9 @@ partial sum, which is at most 64 in magnitude. Twenty-four such terms reach
 at most 24 x 64 = 1,536, which fits the 12-bit signed range of -2,048 to
 2,047. The 24 partial sums of I and Q then take 24 x 2 x 12 = 576 bits, which
 is nine 64-bit macro words. An entry is addressed by carrier (its lowest
-slot) and sample phase, which gives 32 x 2 = 64 entries.
+slot) and sample phase, which gives 32 x 2 = 64 entries. A sample that a
+slot jump brings before the write of the previous sample of its carrier and
+phase takes that entry through forwarding (correlator chapter, section 4).
 
 4.4 Timing statistic
 --------------------
@@ -471,7 +473,9 @@ by 16. The previous sample x(k-1) of each carrier is kept in a 32-entry
 flip-flop array. The update is leaky (the sum plus the new term less the sum
 divided by 64), which keeps each sum within 2,097,216 in magnitude, below
 2^22. The first update after a carrier is enabled or after a core reset
-writes the term alone.
+writes the term alone. A sample that a slot jump brings before the write of
+its carrier's previous sample takes that word through forwarding (timing
+chapter, section 3), so no update is lost.
 
 4.5 Tracking state
 ------------------
@@ -541,9 +545,11 @@ The last column gives the figure of the unit chapter.
 Item                           Budget                               Reason                                  Design
 =============================  ===================================  ======================================  ====================
 Correlator read-modify-write   under 8 cycles from read to write    An 8-slot carrier revisits its entry    3 cycles
-                                                                    every 8 cycles.
+                                                                    every 8 cycles. Closer samples after
+                                                                    a slot jump are forwarded.
 Timing statistic               under 4 cycles from read to write    An 8-slot carrier has a sample every    3 cycles
-                                                                    4 cycles.
+                                                                    4 cycles. Closer samples after a slot
+                                                                    jump are forwarded.
 Farrow history                 1 cycle                              Same sample spacing, and no macro.      1 cycle
 Phase loop                     14 cycles from derotator input to    Requirement.                            10 cycles
                                the corrected rotation
@@ -731,11 +737,11 @@ Unit       Planned       Planned       Synthesized     Synthesized
            cells         registers     cells           registers
 =========  ============  ============  ==============  ==============
 u_ingress  13,000        4,100         36,639          8,312
-u_corr     7,000         1,300         7,780           2,066
-u_timing   2,500         600           2,630           757
+u_corr     7,000         1,300         12,423          2,673
+u_timing   2,500         600           3,613           805
 u_farrow   7,000         2,600         11,617          3,487
 u_freq     7,000         900           5,309           952
-Sum        36,500        9,500         63,975          15,574
+Sum        36,500        9,500         69,601          16,229
 =========  ============  ============  ==============  ==============
 
 These five units alone exceed the plan's 50,000 cells. The u_ingress figures

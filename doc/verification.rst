@@ -151,7 +151,7 @@ stream          9,000  Register reset values, SLVERR on unmapped addresses, byte
                        apart while carriers 0 and 2 replay would make both wait for
                        release at once if the release positions were not delayed,
                        and gaps fill about 3 % of the cycles over the last replays.
-slot_jump      13,300  Six slot jumps while replays of 8-, 4- and 2-slot carriers are   R19
+slot_jump      22,300  Six slot jumps while replays of 8-, 4- and 2-slot carriers are   R19
                        in their data: slot 24 to slot 0, slot 2 to slot 26, 8 to 14,
                        28 to 6, 3 to 16 and 2 to 26 again. The first slot 2 to slot 26
                        meets the replay read of slot 2 and the word write on macro 2,
@@ -163,7 +163,19 @@ slot_jump      13,300  Six slot jumps while replays of 8-, 4- and 2-slot carrier
                        without the rule, dec_valid would be high in consecutive cycles
                        after it. The fifth jump releases carrier 0 two cycles after
                        carrier 1, which no unbroken stream does. The sixth loses a
-                       data symbol (section 1.9).
+                       data symbol (section 1.9). Eight more jumps then bring two
+                       samples of one carrier 1 to 3 cycles apart. Carriers 1, 3
+                       and 2 build a large timing statistic on a 64-symbol preamble
+                       at THRESHOLD 0x1FFF, are disabled and enabled again, and jump
+                       onto their next slot 1, 3 and 2 cycles after the restart
+                       sample. Carrier 5 jumps onto its next slot in a preamble. The
+                       header timing of the four bursts that follow depends on the
+                       forwarded sums. At THRESHOLD 380, carrier 0 jumps onto its
+                       next slot 1 cycle after its UW peak, and carriers 3, 4 and 7
+                       jump from UW symbol 10 onto the slot of the same phase 1, 2
+                       and 3 cycles later. Each of these four UWs is detected only
+                       through the forwarded correlator state, and the jump drops it
+                       for age.
 =============  ======  ===============================================================  ==========
 
 The fabric pass-through carries traffic and is checked in every run. The
@@ -349,11 +361,18 @@ stream         Three slot jumps are counted, and carriers 0, 1 and 2 give 3, 1 a
                interpolant is lost, and every burst whose replay no slot jump cuts has all 24
                data symbols. The model with the release positions taken from the undelayed
                ticks loses a data symbol
-slot_jump      Six slot jumps are counted, and dec_valid is never high in consecutive cycles.
-               The first four jumps and the sixth each skip a release, and without the rule the
-               first four give symbols in consecutive cycles. After the fifth, carrier 0 leaves
-               two cycles after carrier 1. Exactly one interpolant is lost, a held data symbol
-               after the first, and it sets the bit at the edge that the STATUS reads expect
+slot_jump      Fourteen slot jumps are counted, and dec_valid is never high in consecutive
+               cycles. The first four jumps and the sixth each skip a release, and without the
+               rule the first four give symbols in consecutive cycles. After the fifth, carrier
+               0 leaves two cycles after carrier 1. Exactly one interpolant is lost, a held data
+               symbol after the first, and it sets the bit at the edge that the STATUS reads
+               expect. The live samples hold the close pairs of the last eight jumps in their
+               order, with a restart first where planned and the same phase for the UW jumps.
+               Each burst after a restart or preamble jump gives 20 data symbols, and the model
+               without forwarding in the timing estimator gives it another header timing. Each
+               UW of those jumps is detected, gets its job and is dropped for age, and the model
+               without forwarding of the correlator state that its jump meets detects nothing
+               on that carrier
 =============  ==================================================================================
 
 1.8 Coverage and mutants

@@ -135,28 +135,47 @@ and the work of each is given in the following table.
 Cycle  Work                                                                 Registers loaded
 =====  ===================================================================  =================
 0      live inputs registered, which also address the macro read            37
-1      macro read, quantization, warm-up count and phase flags, peak        32
-       frame and lane
-2      S, D, -S, -D, read data registered                                   52 + 552
+1      macro read, quantization, warm-up count and phase flags, peak        33 + 552
+       frame and lane, write registers compared with the carrier and
+       phase
+2      S, D, -S, -D, read data or forwarded entry registered                53 + 552
 3      24 shifted 12-bit additions of I and Q                               595
 4      macro write, magnitudes of the completed sum                         41
-5      metric, carrier history read                                         46
+5      metric, carrier history read or forwarded                            46
 6      threshold and local maximum compares, carrier history written        31
 7      detect_hold sampled, detect outputs registered                       31
 8      detect_valid high
 =====  ===================================================================  =================
 
-The entry is read in cycle 1 and written in cycle 4. The next sample of the
-same carrier and phase comes at least 8 cycles later (an 8-slot carrier
-has a sample every 4 cycles), so its read falls in cycle 9 or later and
-sees the written word. The read-to-write distance is 3 cycles against the
-limit of 7. Note that a read in the cycle of a write to the same address
-would return the old word, which this window never allows. A gap in
-live_valid only spaces the samples further.
+The entry is read in cycle 1 and written in cycle 4. In an unbroken stream
+the next sample of the same carrier and phase comes at least 8 cycles later
+(an 8-slot carrier has a sample every 4 cycles) and reads the written word.
+A slot jump can bring it 1 to 3 cycles after the last one, before that
+write, and a read in the cycle of a write to the same address returns the
+old word. The write registers are therefore compared with the carrier and
+phase of the sample in cycles 1, 2 and 3, and the entry of a match replaces
+the entry read, as given in the following table. Where several samples of
+the carrier and phase are ahead, the latest one wins, so every sample adds
+to the sums that the sample before it wrote.
+
+==========  ===========  ==========================================================
+Distance    Compared in  Entry used
+==========  ===========  ==========================================================
+3 cycles    cycle 1      held in a 552-bit forwarding register and registered in
+                         cycle 2 in place of the read data
+2 cycles    cycle 2      registered in place of the read data
+1 cycle     cycle 3      taken by the additions in place of the registered entry
+==========  ===========  ==========================================================
+
+Only P_0 to P_22 (552 bits) are forwarded, because the old P_23 is shifted
+out. A gap in live_valid only spaces the samples further.
 
 The carrier history (metric and rising flag of the carrier's last sample)
-is read in cycle 5 and written in cycle 6, and the next sample of the
-carrier reads it in cycle 9 at the earliest.
+is read in cycle 5 and written in cycle 6. A slot jump can put the
+carrier's previous sample 1 cycle ahead, in cycle 6 during the read, and
+its metric and flag are then taken from the stage 6 registers and the
+compare of cycle 6. A sample 2 or more cycles later reads the written
+history.
 
 5 Detection rule
 ================
@@ -232,10 +251,10 @@ detection while a burst is processed.
 8 Figures
 =========
 
-The unit has 2,066 flip-flops after synthesis: 1,128 for the macro read
-and write words, 448 for the carrier history, 256 for the warm-up counts
-and phase flags and the rest in the pipeline. A unit synthesis at the slow
-corner with the late derate gave 7,780 cells and met 1.0 GHz by its own
-estimate of the layout, which is not a sign-off figure.
+The unit has 2,673 flip-flops after synthesis: 1,680 for the macro read,
+forwarding and write words, 448 for the carrier history, 256 for the
+warm-up counts and phase flags and the rest in the pipeline. A unit
+synthesis at the slow corner with the late derate gave 12,423 cells and met
+1.0 GHz by its own estimate of the layout, which is not a sign-off figure.
 The longest stage is the shifted addition in cycle 3, from the read data
-registers to the write registers.
+registers and the forwarding select to the write registers.

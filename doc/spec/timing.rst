@@ -102,17 +102,33 @@ Cycle  Work
 2      squares I^2 and Q^2 and products I I' and Q Q'
 3      sums I^2 + Q^2 and I I' + Q Q'
 4      sign (-1)^k
-5      macro read, addressed by the cycle 5 registers
-6      read data registered
+5      macro read, addressed by the cycle 5 registers, write registers
+       compared with the carrier
+6      read data or forwarded word registered
 7      leaky update of both sums
 8      stat_* valid, macro write of the same word
 =====  ===================================================================
 
 The terms are complete before the read. The word is read in cycle 5 and
-written in cycle 8, 3 cycles later. The next sample of an 8-slot carrier
-arrives 4 cycles later and reads in cycle 9, after the write, so no
-forwarding is needed. The previous-sample array is read and written in
-cycle 1 and closes its update in one cycle.
+written in cycle 8. In an unbroken stream the next sample of a carrier comes
+at least 4 cycles later and reads after the write, but a slot jump can bring
+it 1 to 3 cycles after the last one, before that write. The write registers
+(stat_*) are therefore compared with the carrier of the sample in cycles 5,
+6 and 7, and the word of a match replaces the word read, as given in the
+following table. Where several samples of the carrier are ahead, the latest
+one wins, so every sample updates the sum that the sample before it wrote.
+
+==========  ===========  ========================================================
+Distance    Compared in  Word used
+==========  ===========  ========================================================
+3 cycles    cycle 5      held in a 46-bit forwarding register and registered in
+                         cycle 6 in place of the read data
+2 cycles    cycle 6      registered in place of the read data
+1 cycle     cycle 7      taken by the leaky update in place of the registered sum
+==========  ===========  ========================================================
+
+The previous-sample array is read and written in cycle 1 and closes its
+update in one cycle.
 
 4 Timing offset
 ===============
@@ -175,9 +191,10 @@ statistic follows the carrier's own sample sequence.
 5 Figures
 =========
 
-The unit has 757 flip-flops after synthesis: 384 for the previous samples,
-32 carrier flags, 46 for the read data and the rest in the pipeline, whose
-last stage is also the macro write register. A unit synthesis at the slow
-corner with the late derate gave 2,630 cells and met 1.0 GHz by its own
-estimate of the layout, which is not a sign-off figure. The longest stage
-is the 23-bit leaky update in cycle 7.
+The unit has 805 flip-flops after synthesis: 384 for the previous samples,
+32 carrier flags, 46 for the read data, 46 for the forwarding register and
+the rest in the pipeline, whose last stage is also the macro write register.
+A unit synthesis at the slow corner with the late derate gave 3,613 cells
+and met 1.0 GHz by its own estimate of the layout, which is not a sign-off
+figure. The longest stage is the 23-bit leaky update in cycle 7, from the
+forwarding select to the write registers.

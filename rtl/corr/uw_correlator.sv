@@ -38,6 +38,12 @@ module uw_correlator
   localparam int KEPT_BITS    = WORD_BITS - PART_BITS;
   localparam int WARMUP       = 2 * UW_SYMBOLS;
 
+  // Stage 4 write registers, compared by the reads of later samples
+  logic                 write_enable;
+  logic [WORD_BITS-1:0] write_word;
+  logic [4:0]           stage4_carrier;
+  logic                 stage4_phase;
+
   // ==========================================================================
   // Stage 1: input registers, which also address the read
   // ==========================================================================
@@ -139,6 +145,8 @@ module uw_correlator
   logic [2:0]              stage2_peak_lane;
   logic signed [5:0]       stage2_i;
   logic signed [5:0]       stage2_q;
+  logic                    stage2_forward;
+  logic [KEPT_BITS-1:0]    stage2_forward_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,6 +155,15 @@ module uw_correlator
       stage2_valid <= stage1_valid;
     end
   end
+
+  // A slot jump can bring the next sample of a carrier and phase 1 to 3
+  // cycles after the last, so its read misses that sample's write. The entry
+  // is then taken from the write registers in cycle 1, 2 or 3, the latest
+  // one winning.
+  logic write_matches_read;
+
+  assign write_matches_read = write_enable
+                              && ({stage4_carrier, stage4_phase} == {stage1_carrier, stage1_phase});
 
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
@@ -158,6 +175,13 @@ module uw_correlator
       stage2_peak_lane  <= peak_lane_now;
       stage2_i          <= quantized_i;
       stage2_q          <= quantized_q;
+      stage2_forward    <= write_matches_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid && write_matches_read) begin
+      stage2_forward_word <= write_word[KEPT_BITS-1:0];
     end
   end
 
@@ -176,6 +200,7 @@ module uw_correlator
   logic                    stage3_phase;
   logic                    stage3_clear;
   logic                    stage3_warm;
+  logic                    stage3_forward;
   logic [7:0]              stage3_peak_frame;
   logic [2:0]              stage3_peak_lane;
   logic signed [7:0]       stage3_total;
@@ -197,6 +222,8 @@ module uw_correlator
       stage3_phase              <= stage2_phase;
       stage3_clear              <= stage2_clear;
       stage3_warm               <= stage2_warm;
+      stage3_forward            <= stage3_valid
+                                   && ({stage3_carrier, stage3_phase} == {stage2_carrier, stage2_phase});
       stage3_peak_frame         <= stage2_peak_frame;
       stage3_peak_lane          <= stage2_peak_lane;
       stage3_total              <= total;
@@ -212,10 +239,21 @@ module uw_correlator
   /* verilator lint_on UNUSEDSIGNAL */
   logic [KEPT_BITS-1:0] old_word;
 
+  logic write_matches_data;
+
+  assign write_matches_data = write_enable
+                              && ({stage4_carrier, stage4_phase} == {stage2_carrier, stage2_phase});
+
   // Read data is X after a cycle without a read
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
-      old_word <= read_word[KEPT_BITS-1:0];
+      if (write_matches_data) begin
+        old_word <= write_word[KEPT_BITS-1:0];
+      end else if (stage2_forward) begin
+        old_word <= stage2_forward_word;
+      end else begin
+        old_word <= read_word[KEPT_BITS-1:0];
+      end
     end
   end
 
@@ -253,12 +291,17 @@ module uw_correlator
       endcase
     end
 
+    // The entry of the sample one cycle ahead is still in the write registers
     if (j == 0) begin : gen_first
       assign old_i = '0;
       assign old_q = '0;
     end else begin : gen_next
-      assign old_i = stage3_clear ? '0 : old_word[PART_BITS*(j-1) +: SUM_BITS];
-      assign old_q = stage3_clear ? '0 : old_word[PART_BITS*(j-1)+SUM_BITS +: SUM_BITS];
+      assign old_i = stage3_clear   ? '0
+                   : stage3_forward ? write_word[PART_BITS*(j-1) +: SUM_BITS]
+                   :                  old_word[PART_BITS*(j-1) +: SUM_BITS];
+      assign old_q = stage3_clear   ? '0
+                   : stage3_forward ? write_word[PART_BITS*(j-1)+SUM_BITS +: SUM_BITS]
+                   :                  old_word[PART_BITS*(j-1)+SUM_BITS +: SUM_BITS];
     end
 
     assign new_word[PART_BITS*j +: SUM_BITS]          = old_i + SUM_BITS'(term_i);
@@ -269,10 +312,6 @@ module uw_correlator
   // Stage 4: write registers
   // ==========================================================================
 
-  logic                 write_enable;
-  logic [WORD_BITS-1:0] write_word;
-  logic [4:0]           stage4_carrier;
-  logic                 stage4_phase;
   logic                 stage4_warm;
   logic [7:0]           stage4_peak_frame;
   logic [2:0]           stage4_peak_lane;

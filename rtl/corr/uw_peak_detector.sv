@@ -89,6 +89,14 @@ module uw_peak_detector
     end
   end
 
+  // A slot jump can put the carrier's previous sample in cycle 6, whose
+  // history is written only at the end of this cycle. It is taken from
+  // stage 6 instead.
+  logic peak_not_below;
+  logic history_forward;
+
+  assign history_forward = stage6_valid && (stage6_carrier == stage5_carrier);
+
   always_ff @(posedge clk) begin
     if (stage5_valid) begin
       stage6_carrier     <= stage5_carrier;
@@ -97,8 +105,8 @@ module uw_peak_detector
       stage6_peak_frame  <= stage5_peak_frame;
       stage6_peak_lane   <= stage5_peak_lane;
       stage6_metric      <= METRIC_BITS'(stage5_magnitude_i) + METRIC_BITS'(stage5_magnitude_q);
-      stage6_peak_metric <= last_metric[stage5_carrier];
-      stage6_peak_rising <= last_rising[stage5_carrier];
+      stage6_peak_metric <= history_forward ? stage6_metric : last_metric[stage5_carrier];
+      stage6_peak_rising <= history_forward ? !peak_not_below : last_rising[stage5_carrier];
     end
   end
 
@@ -106,13 +114,11 @@ module uw_peak_detector
   // Cycle 6: local maximum and threshold
   // ==========================================================================
 
-  logic peak_not_below;
   logic peak_above_threshold;
 
   assign peak_not_below       = (stage6_peak_metric >= stage6_metric);
   assign peak_above_threshold = (stage6_peak_metric >= detect_threshold);
 
-  // The next sample of a carrier reads the history 3 cycles after this write
   always_ff @(posedge clk) begin
     if (stage6_valid) begin
       last_metric[stage6_carrier] <= stage6_metric;

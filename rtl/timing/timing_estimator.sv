@@ -238,6 +238,8 @@ module timing_estimator
   logic                        stage6_restart;
   logic signed [TERM_BITS-1:0] stage6_term_i;
   logic signed [TERM_BITS-1:0] stage6_term_q;
+  logic                        stage6_forward;
+  logic [2*STAT_BITS-1:0]      stage6_forward_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,12 +249,26 @@ module timing_estimator
     end
   end
 
+  // A slot jump can bring the next sample of a carrier 1 to 3 cycles after
+  // the last, so its read misses that sample's write. The word is then taken
+  // from the write registers in cycle 5, 6 or 7, the latest one winning.
+  logic write_matches_read;
+
+  assign write_matches_read = stat_valid && (stat_carrier == stage5_carrier);
+
   always_ff @(posedge clk) begin
     if (stage5_valid) begin
       stage6_carrier <= stage5_carrier;
       stage6_restart <= stage5_restart;
       stage6_term_i  <= stage5_term_i;
       stage6_term_q  <= stage5_term_q;
+      stage6_forward <= write_matches_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage5_valid && write_matches_read) begin
+      stage6_forward_word <= {stat_q, stat_i};
     end
   end
 
@@ -268,12 +284,28 @@ module timing_estimator
   logic signed [TERM_BITS-1:0] stage7_term_q;
   logic signed [STAT_BITS-1:0] stage7_sum_i;
   logic signed [STAT_BITS-1:0] stage7_sum_q;
+  logic                        stage7_forward;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage7_valid <= 1'b0;
     end else begin
       stage7_valid <= stage6_valid;
+    end
+  end
+
+  logic                   write_matches_data;
+  logic [2*STAT_BITS-1:0] stored_word;
+
+  assign write_matches_data = stat_valid && (stat_carrier == stage6_carrier);
+
+  always_comb begin
+    if (write_matches_data) begin
+      stored_word = {stat_q, stat_i};
+    end else if (stage6_forward) begin
+      stored_word = stage6_forward_word;
+    end else begin
+      stored_word = read_word;
     end
   end
 
@@ -284,8 +316,9 @@ module timing_estimator
       stage7_restart <= stage6_restart;
       stage7_term_i  <= stage6_term_i;
       stage7_term_q  <= stage6_term_q;
-      stage7_sum_i   <= read_word[STAT_BITS-1:0];
-      stage7_sum_q   <= read_word[2*STAT_BITS-1:STAT_BITS];
+      stage7_sum_i   <= stored_word[STAT_BITS-1:0];
+      stage7_sum_q   <= stored_word[2*STAT_BITS-1:STAT_BITS];
+      stage7_forward <= stage7_valid && (stage7_carrier == stage6_carrier);
     end
   end
 
@@ -300,6 +333,13 @@ module timing_estimator
   assign scaled_term_i = STAT_BITS'(stage7_term_i) <<< TERM_SHIFT;
   assign scaled_term_q = STAT_BITS'(stage7_term_q) <<< TERM_SHIFT;
 
+  // Stored sum, or the new sum of the sample one cycle ahead
+  logic signed [STAT_BITS-1:0] sum_i;
+  logic signed [STAT_BITS-1:0] sum_q;
+
+  assign sum_i = stage7_forward ? stat_i : stage7_sum_i;
+  assign sum_q = stage7_forward ? stat_q : stage7_sum_q;
+
   // Each sum stays within 2^21 + 63, so neither add can overflow 23 bits
   logic signed [STAT_BITS-1:0] next_sum_i;
   logic signed [STAT_BITS-1:0] next_sum_q;
@@ -309,8 +349,8 @@ module timing_estimator
       next_sum_i = scaled_term_i;
       next_sum_q = scaled_term_q;
     end else begin
-      next_sum_i = stage7_sum_i + scaled_term_i - (stage7_sum_i >>> LEAK_SHIFT);
-      next_sum_q = stage7_sum_q + scaled_term_q - (stage7_sum_q >>> LEAK_SHIFT);
+      next_sum_i = sum_i + scaled_term_i - (sum_i >>> LEAK_SHIFT);
+      next_sum_q = sum_q + scaled_term_q - (sum_q >>> LEAK_SHIFT);
     end
   end
 
@@ -334,7 +374,7 @@ module timing_estimator
     end
   end
 
-  // Read in cycle 5 and written in cycle 8, before the next sample's read in cycle 9
+  // Read in cycle 5 and written in cycle 8
   rf_1r1w_32x46 u_state (
     .clk           (clk),
     .read_enable   (stage5_valid),

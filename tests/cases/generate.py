@@ -920,6 +920,90 @@ def unspaced_run(stimulus, events):
         demod.farrow_model.Release = kept
 
 
+# Cycles after the live cycle in which the timing statistic word, the
+# correlator entry of a carrier and phase, and the correlator's carrier
+# history are read and written
+STATE_ACCESS = {'statistic': (5, 8), 'entry': (1, 4), 'history': (5, 6)}
+
+
+class Unforwarded:
+    """A unit's state as a read sees it without forwarding. A sample misses
+    the write of an earlier one that came at most write - read cycles before."""
+
+    def __init__(self, unit):
+        read, write = STATE_ACCESS[unit]
+        self.reach = write - read
+        self.words = {}
+
+    def read(self, key, edge, default):
+        for written, value in reversed(self.words.get(key, [])):
+            if written + self.reach < edge:
+                return value
+        return default
+
+    def write(self, key, edge, value):
+        words = self.words.setdefault(key, [])
+        words.append((edge, value))
+        del words[:-(self.reach + 1)]
+
+
+# The system model with the units named in units reading their state without
+# forwarding. The result also lists every live sample as (edge, carrier,
+# size, lane, phase, first).
+def unforwarded_run(stimulus, events, units=()):
+    from model import demod
+
+    class Statistic(demod.timing_model.TimingStatistic):
+        def __init__(self):
+            super().__init__()
+            self.state = Unforwarded('statistic')
+
+        def sample(self, carrier, *inputs):
+            self.sum_i[carrier], self.sum_q[carrier] = self.state.read(carrier, self.edge, (0, 0))
+            sums = super().sample(carrier, *inputs)
+            self.state.write(carrier, self.edge, sums)
+            return sums
+
+    class Correlator(demod.corr_model.Correlator):
+        def __init__(self, threshold):
+            super().__init__(threshold)
+            self.entries = Unforwarded('entry') if 'entry' in units else None
+            self.history = Unforwarded('history') if 'history' in units else None
+
+        def sample(self, edge, carrier, size, lane, phase, *inputs):
+            key = (carrier, phase)
+            if self.entries:
+                self.sums[key] = self.entries.read(key, edge, None)
+            if self.history:
+                self.last_metric[carrier], self.rising[carrier] = \
+                    self.history.read(carrier, edge, (0, False))
+            detection = super().sample(edge, carrier, size, lane, phase, *inputs)
+            if self.entries:
+                self.entries.write(key, edge, self.sums[key])
+            if self.history:
+                self.history.write(carrier, edge, (self.last_metric[carrier], self.rising[carrier]))
+            return detection
+
+    class System(demod.System):
+        def __init__(self):
+            super().__init__(stimulus, events)
+            if 'statistic' in units:
+                self.statistic = Statistic()
+            self.correlator = Correlator(self.correlator.threshold)
+            self.live = []
+
+        def _correlate(self, entry, hold):
+            edge, live, _ = entry
+            self.statistic.edge = edge
+            self.live.append((edge,) + tuple(live[:5]))
+            super()._correlate(entry, hold)
+
+    system = System()
+    result = system.run()
+    result['live'] = system.live
+    return result
+
+
 # From slot, to slot, frames after the previous jump, the bursts as
 # (carrier, size, length, lane of the UW end), and the outcome. The lane sets
 # which replay samples complete a symbol, and so whether the second carrier of
@@ -942,6 +1026,165 @@ JUMP_PLAN = (
 # STATUS.symbol_lost
 LOSS_SET_DELAY = 17
 
+# Jumps that bring two samples of one carrier 1 to 3 cycles together, after
+# the replays of JUMP_PLAN. For the timing statistic, the carrier, its size,
+# the cycles from the first sample to the second, which takes the carrier's
+# next slot, and whether the first is the restart after an enable or a
+# sample in a burst's preamble.
+STATISTIC_PLAN = (
+    (1, 2, 1, 'restart'),
+    (3, 2, 3, 'restart'),
+    (2, 3, 2, 'restart'),
+    (5, 2, 1, 'running'),
+)
+
+# For the correlator, the carrier, its size, the UW symbol of the first
+# sample, the cycles to the second and the state that the second reads. A
+# history jump takes the carrier's next slot after the UW end, so the second
+# sample reveals the peak. An entry jump takes the slot two lanes on, so both
+# samples have the same phase.
+DETECTION_PLAN = (
+    (0, 2, 23, 1, 'history'),
+    (3, 2, 10, 1, 'entry'),
+    (4, 2, 10, 2, 'entry'),
+    (7, 1, 10, 3, 'entry'),
+)
+CLOSE_START = 13400
+DETECTION_START = 17800
+
+# These UWs peak at about 480, and a lost update leaves them below 310
+DETECTION_THRESHOLD = 380
+
+
+# First tick of a carrier at or after edge whose slot lies at least step
+# slots before the end of the frame
+def carrier_tick(case, carrier, size, edge, step):
+    slots = C.carrier_slots(carrier, size)
+    ticks = case.stream.ticks()
+    while ticks[edge] is None or ticks[edge][1] not in slots or ticks[edge][1] + step >= C.SLOTS:
+        edge += 1
+    return edge
+
+
+# Jump spacing ticks after the tick at edge onto the slot step after its
+# slot, and return the edge of the jump sample
+def jump_onto(case, edge, spacing, step):
+    slot = case.stream.ticks()[edge][1]
+    case.stream.jump(edge + spacing, (slot + step) % C.SLOTS)
+    return edge + spacing
+
+
+# The jumps of STATISTIC_PLAN and DETECTION_PLAN. Each restart carrier first
+# builds a large sum on a 64-symbol preamble at a threshold that finds
+# nothing, and is then disabled and enabled again, so that a lost restart
+# leaves that sum in its statistic. Its burst starts right after the jump.
+def close_samples(case):
+    rng = random.Random(case.seed)
+    start = CLOSE_START
+    restarts = [item for item in STATISTIC_PLAN if item[3] == 'restart']
+    running = [item for item in STATISTIC_PLAN if item[3] == 'running']
+    case.write(start, C.THRESHOLD, 0x1FFF)
+    edge = start + 8
+    for carrier, size, _, _ in running:
+        case.disable(edge, carrier, size, 20)
+        case.enable(edge + 8, carrier, size, 20)
+        edge += 16
+    delays = {carrier: rng.random() for carrier, *_ in STATISTIC_PLAN}
+    for carrier, size, _, _ in restarts:
+        on_air = 2 * (64 + C.UW_SYMBOLS) * (C.SLOTS >> size)
+        case.burst_starting(carrier, size, start + 1500 - on_air, 0, preamble=64,
+                            delay=(delays[carrier] + 0.25) % 1.0, phase=rng.uniform(0.0, 6.0))
+    for carrier, size, _, _ in running:
+        case.burst_starting(carrier, size, start + 1400, 20, delay=delays[carrier],
+                            phase=rng.uniform(0.0, 6.0))
+
+    edge = start + 1600
+    for carrier, size, _, _ in restarts:
+        case.disable(edge, carrier, size, 20)
+        edge += 8
+    case.write(edge, C.THRESHOLD, C.THRESHOLD_RESET)
+    jumps = []
+    for carrier, size, spacing, kind in STATISTIC_PLAN:
+        step = C.SLOTS >> size
+        tick = carrier_tick(case, carrier, size, edge + 8, step)
+        if kind == 'restart':
+            case.enable(tick - tick % 2, carrier, size, 20)
+        jumps.append(jump_onto(case, tick, spacing, step))
+        if kind == 'restart':
+            case.burst_starting(carrier, size, jumps[-1] + 1, 20, delay=delays[carrier],
+                                phase=rng.uniform(0.0, 6.0))
+        edge = jumps[-1]
+
+    case.write(DETECTION_START, C.THRESHOLD, DETECTION_THRESHOLD)
+    uw_end = DETECTION_START + 800
+    for carrier, size, symbol, spacing, state in DETECTION_PLAN:
+        burst = case.burst_ending(carrier, size, uw_end, 0)
+        tick = case.edge_of_sample(carrier, size, burst.uw_end - 2 * (C.UW_SYMBOLS - 1 - symbol))
+        step = (C.SLOTS >> size) * (1 if state == 'history' else 2)
+        jumps.append(jump_onto(case, tick, spacing, step))
+        uw_end = jumps[-1] + 900
+    return jumps
+
+
+# Pairs of samples of one carrier less than 4 cycles apart from edge on, as
+# (carrier, cycles, first a restart, same phase)
+def close_pairs(live, edge):
+    last = {}
+    pairs = []
+    for sample in live:
+        sample_edge, carrier, _, _, phase, first = sample
+        before = last.get(carrier)
+        if before is not None and sample_edge >= edge and sample_edge - before[0] < 4:
+            pairs.append((carrier, sample_edge - before[0], bool(before[5]), phase == before[4]))
+        last[carrier] = sample
+    return pairs
+
+
+# The model must show the close pairs of the plans in their order, and each
+# must change an output when its unit reads without forwarding: the header
+# timing of the statistic plan's bursts, and the detection of the detection
+# plan's peaks, which the jump then drops for age. A jump of 2 or 3 ticks
+# also brings the carriers of the slots that it passes closer, which adds
+# pairs of their own.
+def check_close_samples(case, result):
+    stimulus = case.stimulus()
+    events = case.model_events()
+    planned = [(carrier, spacing, kind == 'restart', False)
+               for carrier, _, spacing, kind in STATISTIC_PLAN]
+    planned += [(carrier, spacing, False, state == 'entry')
+                for carrier, _, _, spacing, state in DETECTION_PLAN]
+    pairs = iter(close_pairs(unforwarded_run(stimulus, events)['live'], CLOSE_START))
+    missing = [pair for pair in planned if pair not in pairs]
+    require(not missing, f'close samples {missing} not found in their order')
+
+    def timings(outputs):
+        return {carrier: signed((header >> C.HDR_TIMING_LSB) & 0x3FF, 10)
+                for edge, carrier, _, _, first, _, header in outputs
+                if first and CLOSE_START < edge < DETECTION_START}
+
+    served = timings(result['outputs'])
+    stale = timings(unforwarded_run(stimulus, events, ('statistic',))['outputs'])
+    for carrier, _, spacing, kind in STATISTIC_PLAN:
+        require(carrier in served, f'carrier {carrier}: no burst served after the {kind} jump')
+        require(stale.get(carrier) != served[carrier],
+                f'carrier {carrier}: the same header timing without forwarding')
+        case.notes.append(f'carrier {carrier} {kind} {spacing} cycles: timing {served[carrier]}, '
+                          f'{stale.get(carrier)} without forwarding')
+    later = [output for output in result['outputs'] if output[0] > CLOSE_START]
+    lengths = {carrier: burst_lengths(later, carrier) for carrier, *_ in STATISTIC_PLAN}
+    require(all(counts == [20] for counts in lengths.values()), f'bursts out {lengths}')
+
+    def found(log, carrier):
+        return [entry for entry in log if entry[0] > DETECTION_START and entry[2] == carrier]
+
+    for carrier, _, _, _, state in DETECTION_PLAN:
+        kinds = [entry[1] for entry in found(result['log'], carrier)]
+        require(kinds == ['accept', 'issue', 'estimate', 'drop_age'],
+                f'carrier {carrier}: {kinds} after its {state} jump')
+        stale = unforwarded_run(stimulus, events, (state,))
+        require(not any(entry[1] == 'accept' for entry in found(stale['log'], carrier)),
+                f'carrier {carrier}: detected without {state} forwarding')
+
 
 @run
 def slot_jump(plan=JUMP_PLAN):
@@ -951,8 +1194,9 @@ def slot_jump(plan=JUMP_PLAN):
     # replay read and the word write on macro m, and a jump forward and back.
     # The fifth puts an even carrier two cycles after the odd one above it,
     # which the tap refresh of the tracking unit must tell apart. The last
-    # loses an interpolant, which STATUS.symbol_lost reports.
-    case = Case('slot_jump', edges=13300, seed=97, esn0_db=18.0)
+    # loses an interpolant, which STATUS.symbol_lost reports. Eight more jumps
+    # then bring two samples of one carrier 1 to 3 cycles apart.
+    case = Case('slot_jump', edges=22300, seed=97, esn0_db=18.0)
     setup(case, [(0, 2, 120), (4, 2, 120), (2, 3, 200), (1, 2, 120), (5, 2, 120),
                  (7, 1, 60), (3, 2, 120)])
     jumps = []
@@ -974,11 +1218,12 @@ def slot_jump(plan=JUMP_PLAN):
     case.write(lost_edge + 12, C.STATUS, C.STATUS_LOST)
     case.read(lost_edge + 18, C.STATUS, 0)
     case.read(lost_edge + 24, C.ID, C.ID_VALUE)
+    close = close_samples(case)
 
     def intent(result):
         status = result['status']
-        require(status[C.COUNT_SLOT_JUMP] == len(jumps),
-                f'{status[C.COUNT_SLOT_JUMP]} slot jumps counted of {len(jumps)}')
+        require(status[C.COUNT_SLOT_JUMP] == len(jumps) + len(close),
+                f'{status[C.COUNT_SLOT_JUMP]} slot jumps counted of {len(jumps) + len(close)}')
         require(not back_to_back_outputs(result['outputs']), 'dec_valid in consecutive cycles')
 
         set_edge, = held_losses(case, result, 1)
@@ -1004,6 +1249,8 @@ def slot_jump(plan=JUMP_PLAN):
                         f'no symbols of carriers {first} and {second} two cycles apart after '
                         f'edge {jump}')
         case.notes.append(f'jumps at edges {jumps}, releases skipped at {skipped}')
+        check_close_samples(case, result)
+        case.notes.append(f'close samples from jumps at edges {close}')
 
     return case, intent
 
