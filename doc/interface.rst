@@ -372,7 +372,9 @@ occupied and the pending register is taken. If the pending register holds a
 symbol of another carrier, the held symbol is replaced and lost. If it holds
 an earlier symbol of the same carrier, that symbol is replaced and lost. In
 both cases the burst lacks that symbol number, and STATUS.symbol_lost is
-set.
+set. Where the lost symbol is the burst's first data symbol, the next data
+symbol carries dec_first and the header, and the burst record is freed with
+it.
 
 The interpolator raises a loss flag for two clk_core cycles after the
 clk_core edge that takes the replacing symbol. One of the two edges that

@@ -748,7 +748,7 @@ These five units alone exceed the plan's 50,000 cells. The u_ingress figures
 are those of the unit with its waiting lists and the on-air hold-off. The
 u_farrow run predates the burst timing registers, which add 288 flip-flops.
 The other units were not synthesized alone. The tracking chapter estimates
-3,586 flip-flops at EQ_TAPS = 3, and u_egress has 160, u_cfg 608 and u_fab
+3,618 flip-flops at EQ_TAPS = 3, and u_egress has 160, u_cfg 608 and u_fab
 514.
 
 7.4 Block synthesis

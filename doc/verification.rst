@@ -87,9 +87,15 @@ delays         16,400  Fractional delays of 0, 0.25 and 0.5 symbol on a 1-slot a
                        1-slot job runs first and its header leaves last.
 frequency       6,600  Four 8-slot carriers at full load with frequency offsets of      R3, R4
                        -0.02, -0.007, 0.011 and 0.02 cycles a symbol, two bursts each.
-simultaneous   16,600  32 one-slot carriers. Six bursts are served first, then 26 UWs   R3, R6
+simultaneous   33,800  32 one-slot carriers. Six bursts are served first, then 26 UWs   R3, R6
                        end in one frame. The bursts that are served match the model,
-                       and the rest are dropped and counted in COUNT_DROP_AGE.
+                       and the rest are dropped and counted in COUNT_DROP_AGE. Then
+                       carriers 30 and 31 are disabled six edges apart while both hold
+                       an interpolant. Carrier 30's abort waits in the pending
+                       register, and carrier 31's abort replaces its data symbol 24,
+                       so carrier 31 gives symbol 25 alone, with dec_first and the
+                       header. At the end 32 UWs end in one frame and need all 32
+                       records.
 back_to_back   27,000  Bursts sent back to back, so that each UW ends while the         R14
                        carrier's previous burst is still replayed. An 8-slot carrier
                        on lane 2 sends three after the 32-symbol preamble, five jobs
@@ -332,7 +338,12 @@ delays         Every burst is served, an 8-slot header leaves before the first 1
                and the header timing of every burst gives its fractional delay (twice the delay
                in samples, modulo one sample) within 1/8 sample
 frequency      Both bursts of every carrier are served
-simultaneous   All 32 UWs are detected, 1 to 4 bursts are dropped for age and the rest are served
+simultaneous   The first 32 UWs are all detected, 1 to 4 of them are dropped for age and the rest
+               are served. Exactly one interpolant is lost, the held symbol 24 of carrier 31, and
+               it is flagged. Between the disables and the last 32 UWs only carrier 31 gives
+               output, one symbol with dec_first, dec_last and a header. The last 32 UWs are
+               detected into 32 different records, none is dropped for lack of a record, and
+               each is served or dropped for age
 back_to_back   Every burst is detected. At least nine bursts whose UW ends during the carrier's
                previous replay have their estimate before that replay ends. The lags along the
                chain grow by exactly 3 frames, and only the last one exceeds 255 and is dropped
@@ -488,6 +499,9 @@ are accepted.
 Run           Checks
 ============  ===============================================================
 every run     ID reads 0x5744_0003
+simultaneous  Disables of carriers 30 and 31 at edges 19084 and 19090 make
+              carrier 31 lose data symbol 24 at edge 19116. STATUS reads 2
+              at the end of the run
 slot_jump     A sixth slot jump (slot 2 to 26 at edge 13099) makes carrier 5
               lose data symbol 47 at edge 13115. STATUS reads 0 at the
               setting edge 13116 and 2 at 13122, then bit 1 is cleared and

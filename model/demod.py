@@ -32,8 +32,9 @@ drops, each as (edge, kind, carrier, record, ...), with the lag after a start
 or an age drop.
 lost_symbols counts interpolants that the interpolator's single pending
 register could not keep. The outputs of a burst that lost one are exact only
-where the lost one is a data symbol after the first, because the model
-tracks the released symbols in their order.
+where the lost one is a data symbol, because the model tracks the released
+symbols in their order. The first data symbol released carries the header
+and frees the record, whatever its number.
 skipped_releases lists the edges at which a release position was passed
 over because a symbol was released in the cycle before.
 lost_flags lists (edge, set_edge, carrier, index, pending) for every
@@ -190,6 +191,7 @@ class Burst:
         self.abort_at = None
         self.header = None
         self.released = {}
+        self.data_released = False
         self.lost = set()
         self.complete_numbers = set(
             number for _, _, _, _, number in farrow_model.interpolate_burst(
@@ -432,11 +434,13 @@ class System:
         burst = released["burst"]
         index = released["index"]
         symbol_edge = edge + RELEASE_TO_SYMBOL
+        first_data = index >= UW_SYMBOLS and not burst.data_released
         burst.released[index] = symbol_edge
         tracked_edge = symbol_edge + SYMBOL_TO_TRACKED
-        if index == UW_SYMBOLS or (released["last"] and index < UW_SYMBOLS):
+        if first_data or (released["last"] and index < UW_SYMBOLS):
             self._at(tracked_edge + TRACKED_TO_FREE, "free", burst.record)
             burst.header = self.unit.header[burst.record]
+        burst.data_released |= first_data
         self._finish_burst(burst)
 
     def _flag_loss(self, edge):

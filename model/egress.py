@@ -22,9 +22,10 @@ def soft(i10, q10, soft_shift):
 def burst_outputs(tracked, soft_shift, header):
     """Decoder words of one burst: (soft_i, soft_q, first, last, hdr).
 
-    tracked holds the (i10, q10) of every symbol of the burst from index 0;
-    the last entry carries symbol_last.  Only data symbols (index 24 on)
-    are output, and the header goes with the first of them.
+    tracked holds the (i10, q10) of every symbol of the burst that reached
+    the unit, in their order; the last entry carries symbol_last.  Only the
+    data symbols (entry 24 on) are output, and the header goes with the
+    first of them, which is symbol 24 unless the interpolator lost it.
     """
     words = []
     for index in range(24, len(tracked)):

@@ -54,9 +54,11 @@ symbol but the first data symbol of a burst.
 ==========================
 
 record_free is high in cycle 2, with record_free_index, for the first data
-symbol (symbol_index 24), after its header read in cycle 1. A burst that ends
-before its first data symbol releases its record with its last symbol, and
-gives no output.
+symbol of a burst (tracked_first), after its header read in cycle 1. This is
+symbol_index 24, or the next data symbol where the interpolator lost symbol
+24 (tracking chapter, section 8), which then carries dec_first and the
+header. A burst that ends before its first data symbol releases its record
+with its last symbol, and gives no output.
 
 count_bursts is 16 bits and stops at 0xFFFF. It counts the bursts whose last
 symbol was output, and it changes at the edge that loads dec_last.

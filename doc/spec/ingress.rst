@@ -456,7 +456,9 @@ dropped or until the output stage frees the record at its first data symbol.
 A dropped burst leaves at its check, at most 273 frames after its detection
 (section 6.2). A burst that starts does so with a lag of at most 255 frames,
 so its first data symbol, 50 samples after f0, is replayed at most 256 frames
-after its peak, and the record is free about 20 cycles later. Every burst
+after its peak, and the record is free about 20 cycles later. Where the
+interpolator lost symbol 24, the data symbol that replaced it in the holding
+register leaves at the same release position and frees the record. Every burst
 therefore holds its record for at most about 274 frames after its peak,
 whatever the carrier size, and the bound per carrier is floor(274 k / 80) + 1
 bursts, as the following table gives.

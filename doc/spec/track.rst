@@ -214,8 +214,8 @@ written by one symbol is used by a symbol of the same carrier that arrives
 The unit has 15 clock gates. Stage k's registers share one gate, enabled by
 the stage's valid bit ORed with !rst_n, and one more gate serves the macro
 data registers, enabled only for a symbol that read the macros. The valid
-bits, the loop registers and the macro write enables are on the ungated
-clock.
+bits, the carriers' data flags (section 8), the loop registers and the macro
+write enables are on the ungated clock.
 
 5 Loop registers
 ================
@@ -343,21 +343,27 @@ tracked_*                                   10     Registered, tracked_valid hig
 loop_kp_shift, loop_ki_shift, lms_mu_shift  11     Sampled per symbol
 ==========================================  =====  ================================================================
 
-tracked_data is high from symbol_index 24 on, tracked_first at index 24 and
-tracked_last with symbol_last. symbol_size is not used, because the update
+tracked_data is high from symbol_index 24 on and tracked_last with
+symbol_last. tracked_first is high on the first data symbol of a burst that
+reaches the unit, which is a data symbol whose carrier's previous symbol was
+a UW symbol. It is symbol_index 24 unless the interpolator lost that symbol
+(Farrow chapter, section 7), and otherwise the data symbol after it. Each
+carrier has a flag, written by each of its symbols, that holds whether its
+last symbol was a data symbol. symbol_size is not used, because the update
 rules follow the actual symbol times.
 
 The unit relies on three conditions. Symbols arrive at least two cycles
 apart, which the release schedule guarantees. A burst's symbols arrive in
-index order from 0 on one carrier with one record. A carrier's next burst
-starts at least 16 cycles after the last symbol of the previous one, so that
-none of the older burst's writes lands after the new burst start. The block
-leaves far more, because detection on a carrier waits for the end of its
-replay and an estimate takes 255 cycles.
+index order from 0 on one carrier with one record, with a gap where the
+interpolator lost a symbol. A carrier's next burst starts at least 16 cycles
+after the last symbol of the previous one, so that none of the older burst's
+writes lands after the new burst start. The block leaves far more, because
+detection on a carrier waits for the end of its replay and an estimate takes
+255 cycles.
 
-rst_n clears the valid bits and the write enables, so the symbols in flight
-are dropped and the loop registers and macros keep their contents. A new
-burst writes them before it reads them.
+rst_n clears the valid bits, the write enables and the carriers' data flags,
+so the symbols in flight are dropped and the loop registers and macros keep
+their contents. A new burst writes them before it reads them.
 
 9 Loop performance
 ==================
@@ -397,12 +403,12 @@ adds 444.
 Group                      EQ_TAPS 3  EQ_TAPS 4  EQ_TAPS 5
 =========================  =========  =========  =========
 Loop registers             1,536      1,536      1,536
-Control and entry          490        526        562
+Control and entry          522        558        594
 Derotator                  92         92         92
 Equalizer                  356        440        524
 Slicer and loop            140        140        140
 LMS and merge              972        1,296      1,620
-Total                      3,586      4,030      4,474
+Total                      3,618      4,062      4,506
 =========================  =========  =========  =========
 
 The LMS group holds the taps carried from cycle 7 to the merge (120 bits per

@@ -108,8 +108,9 @@ module tracking
     return signs;
   endfunction
 
-  front_t     entry;
-  logic [1:0] entry_signs;
+  front_t      entry;
+  logic [1:0]  entry_signs;
+  logic [31:0] carrier_data;
 
   assign entry_signs = training_signs(symbol_index);
 
@@ -117,11 +118,21 @@ module tracking
   assign entry.record              = symbol_record;
   assign entry.first               = (symbol_index == '0);
   assign entry.data                = (symbol_index >= LEN_BITS'(UW_SYMBOLS));
-  assign entry.first_data          = (symbol_index == LEN_BITS'(UW_SYMBOLS));
+  assign entry.first_data          = entry.data && !carrier_data[symbol_carrier];
   assign entry.last                = symbol_last;
   assign entry.training            = (symbol_index < LEN_BITS'(UW_SYMBOLS));
   assign entry.training_negative_i = entry_signs[1];
   assign entry.training_negative_q = entry_signs[0];
+
+  // The interpolator can lose symbol 24, so a burst's first data symbol is
+  // the one that follows a UW symbol of its carrier, whatever its number
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carrier_data <= '0;
+    end else if (symbol_valid) begin
+      carrier_data[symbol_carrier] <= entry.data;
+    end
+  end
 
   // Stages 1 to 10 carry everything up to the tracked outputs
   for (genvar k = 1; k <= 10; k++) begin : g_front

@@ -156,8 +156,8 @@ def expect_bursts(result, served):
 
 
 # The held interpolants that a run loses, each flagged on symbol_lost. Each
-# must be a data symbol after the first, so that its burst keeps its header
-# and training. Returns the edges that set STATUS.symbol_lost.
+# must be a data symbol after the first, as the runs that use this plan it.
+# Returns the edges that set STATUS.symbol_lost.
 def held_losses(case, result, count):
     flags = result['lost_flags']
     require(result['lost_symbols'] == count and len(flags) == count,
@@ -293,10 +293,27 @@ def frequency():
     return case, intent
 
 
+# Detections accepted, age drops and bursts served between two edges
+def detections_between(result, low, high):
+    log = [entry for entry in result['log'] if low <= entry[0] < high]
+    accepted = [entry for entry in log if entry[1] == 'accept']
+    dropped = sum(1 for entry in log if entry[1] == 'drop_age')
+    served = sum(1 for edge, *_, first, _, _ in result['outputs'] if first and low <= edge < high)
+    return accepted, dropped, served
+
+
+# Carrier 30 is disabled at edge LOSS_DISABLE while both it and carrier 31
+# hold an interpolant, and carrier 31 six edges later, when its held one is
+# data symbol 24. Carrier 30's abort waits in the pending register, and
+# carrier 31's abort (symbol 25) then replaces symbol 24.
+LOSS_CARRIERS = (30, 31)
+LOSS_DISABLE = 19084
+
+
 @run
 def simultaneous():
     # 32 one-slot carriers: six bursts first, then 26 UWs ending in one frame
-    case = Case('simultaneous', edges=16600, seed=43, esn0_db=18.0)
+    case = Case('simultaneous', edges=33800, seed=43, esn0_db=18.0)
     setup(case, [(c, 0, 32) for c in range(32)])
     for index, carrier in enumerate(range(26, 32)):
         case.burst_ending(carrier, 0, 4000 + 256 * index, 32, delay=0.2 * index, phase=index)
@@ -305,14 +322,51 @@ def simultaneous():
         case.burst_ending(carrier, 0, 32 * group_frame, 32, delay=(carrier % 3) * 0.3,
                           freq=0.005 * ((carrier % 7) - 3), phase=0.9 * carrier)
 
+    # Data symbol 24 of carrier 31 lost to two disables, then 32 UWs ending in
+    # one frame, which need every record
+    waiting, losing = LOSS_CARRIERS
+    second_start = 16600
+    case.burst_ending(losing, 0, 17000, 32, phase=0.5)
+    case.burst_ending(waiting, 0, 17032, 32, phase=1.5)
+    case.disable(LOSS_DISABLE, waiting, 0, 32)
+    case.disable(LOSS_DISABLE + 6, losing, 0, 32)
+    third_start = 19300
+    setup(case, [(waiting, 0, 32), (losing, 0, 32)], edge=third_start)
+    for carrier in range(32):
+        case.burst_ending(carrier, 0, 32 * 730, 32, delay=(carrier % 4) * 0.25,
+                          freq=0.004 * ((carrier % 5) - 2), phase=0.7 * carrier)
+
     def intent(result):
         status = result['status']
-        served = sum(bursts_by_carrier(result['outputs']).values())
-        dropped = status[C.COUNT_DROP_AGE]
-        require(status[C.COUNT_DETECT] == 32, f'{status[C.COUNT_DETECT]} detections of 32')
+        outputs = result['outputs']
+        accepted, dropped, served = detections_between(result, 0, second_start)
+        require(len(accepted) == 32, f'{len(accepted)} detections of 32')
         require(1 <= dropped <= 4, f'{dropped} bursts dropped for age')
         require(served + dropped == 32, f'{served} served and {dropped} dropped of 32')
         case.notes.append(f'{served} served, {dropped} dropped for age')
+
+        flags = result['lost_flags']
+        require(result['lost_symbols'] == 1 and len(flags) == 1,
+                f'{result["lost_symbols"]} interpolants lost, {len(flags)} flagged, 1 planned')
+        edge, set_edge, carrier, index, pending = flags[0]
+        require((carrier, index, pending) == (losing, C.UW_SYMBOLS, False) and set_edge is not None,
+                f'carrier {carrier} lost symbol {index}, pending {pending}, set at edge {set_edge}')
+        cut = [entry for entry in outputs if second_start <= entry[0] < third_start]
+        require([entry[1] for entry in cut] == [losing],
+                f'carriers {[entry[1] for entry in cut]} output after the disables')
+        first, last, header = cut[0][4:]
+        require(first and last and header,
+                f'symbol after the loss has first {first}, last {last}, header {header:016x}')
+
+        accepted, dropped, served = detections_between(result, third_start, case.edges)
+        records = {entry[3] for entry in accepted}
+        require(len(accepted) == 32 and len(records) == 32,
+                f'{len(accepted)} detections in {len(records)} records of 32')
+        require(status[C.COUNT_DROP_RECORD] == 0,
+                f'{status[C.COUNT_DROP_RECORD]} detections dropped for lack of a record')
+        require(served + dropped == 32, f'{served} served and {dropped} dropped of 32')
+        case.notes.append(f'symbol 24 of carrier {losing} lost at edge {edge}, '
+                          f'{served} served and {dropped} dropped for age of the last 32')
 
     return case, intent
 

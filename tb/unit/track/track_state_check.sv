@@ -51,6 +51,7 @@ module track_state_check
     logic [4:0]          carrier;
     logic [4:0]          record;
     logic [LEN_BITS-1:0] index;
+    logic                first_data;
     logic                last;
     int                  burst;
   } entry_t;
@@ -59,6 +60,7 @@ module track_state_check
   int     cycle;
   int     burst_count;
   int     burst_of [CARRIERS];
+  bit     in_data [CARRIERS];
   bit     armed;
 
   // Delay line and newest merge write per carrier, as seen by the checker
@@ -118,6 +120,7 @@ module track_state_check
     taps_forwarded = 0;
     for (int c = 0; c < CARRIERS; c++) begin
       burst_of[c]      = -1;
+      in_data[c]       = 1'b0;
       line_burst[c]    = -1;
       line_count[c]    = 0;
       line_at[c]       = 0;
@@ -225,7 +228,7 @@ module track_state_check
         assert ((tracked_carrier === output_symbol.carrier)
                 && (tracked_record === output_symbol.record)
                 && (tracked_data === (output_symbol.index >= LEN_BITS'(UW_SYMBOLS)))
-                && (tracked_first === (output_symbol.index == LEN_BITS'(UW_SYMBOLS)))
+                && (tracked_first === output_symbol.first_data)
                 && (tracked_last === output_symbol.last))
           else fail($sformatf("tracked c%0d r%0d %b%b%b, expected c%0d r%0d symbol %0d last %b",
                               tracked_carrier, tracked_record, tracked_data, tracked_first,
@@ -255,6 +258,9 @@ module track_state_check
       for (int k = 0; k < RING; k++) begin
         entries[k].valid = 1'b0;
       end
+      for (int c = 0; c < CARRIERS; c++) begin
+        in_data[c] = 1'b0;
+      end
       armed = 1'b1;
     end else begin
       entries[cycle % RING].valid = (symbol_valid === 1'b1);
@@ -268,6 +274,11 @@ module track_state_check
         entries[cycle % RING].index   = symbol_index;
         entries[cycle % RING].last    = symbol_last;
         entries[cycle % RING].burst   = burst_of[symbol_carrier];
+
+        // A burst's first data symbol follows a UW symbol of its carrier
+        entries[cycle % RING].first_data = (symbol_index >= LEN_BITS'(UW_SYMBOLS))
+                                           && !in_data[symbol_carrier];
+        in_data[symbol_carrier] = (symbol_index >= LEN_BITS'(UW_SYMBOLS));
       end
     end
     cycle++;
