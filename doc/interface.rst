@@ -583,7 +583,7 @@ carrier's next symbol arrives before the rotation of symbol n is written.
 
 The estimate jobs are served in arrival order, one started every 256 cycles.
 A detection holds off further detection on its carrier while its burst is on
-air, until the carrier's sample index passes n_peak + 2 L + 48 for a data
+air, until the carrier's sample index passes n_peak + 2 L + 47 for a data
 length L. A later burst of the carrier is detected as usual. After its
 estimate it waits in its carrier's list and is replayed once the replay
 ahead of it has ended. If its first replay frame has left the buffer by then,

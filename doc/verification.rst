@@ -81,10 +81,17 @@ workload       19,600  Twenty carriers of 1, 2, 4 and 8 slots filling all 32 slo
                        then keep all 32 slots in their data sections together, and the
                        8-slot carrier ends with two bursts 80 symbols apart. Measures
                        both figures and gives the activity for power.
-delays         16,400  Fractional delays of 0, 0.25 and 0.5 symbol on a 1-slot and an   R1, R2, R5
+delays         24,400  Fractional delays of 0, 0.25 and 0.5 symbol on a 1-slot and an   R1, R2, R5
                        8-slot carrier. Three back-to-back 1-slot bursts with different
                        delays. Each 1-slot UW ends just before an 8-slot UW, so the
-                       1-slot job runs first and its header leaves last.
+                       1-slot job runs first and its header leaves last. Then nine
+                       pairs of bursts on 4-, 2- and 1-slot carriers, the second of
+                       each pair sent right after the first one's data without a
+                       preamble, at delays within 0.005 symbol of half a sample. In
+                       five pairs the first peak is the later of the two samples
+                       around UW symbol 23 and the second the earlier, so the second
+                       UW peaks on n_end. Carrier 27 detects a longer burst between
+                       the two UWs of the 1-slot pair (carrier 26).
 frequency       6,600  Four 8-slot carriers at full load with frequency offsets of      R3, R4
                        -0.02, -0.007, 0.011 and 0.02 cycles a symbol, two bursts each.
 simultaneous   33,800  32 one-slot carriers. Six bursts are served first, then 26 UWs   R3, R6
@@ -111,7 +118,7 @@ back_to_back   27,000  Bursts sent back to back, so that each UW ends while the 
 queue_order    11,300  Fifteen 1-slot bursts take records 0 to 14. Two more arrive      none
                        between the release of records 0 and 1, take records 0 and 15,
                        and are queued behind the rest in arrival order.
-reconfigure    12,400  A disable with a job queued, then a resize to 4 slots. A         R7
+reconfigure    18,600  A disable with a job queued, then a resize to 4 slots. A         R7
                        disable with the estimate running, then a resize refused
                        because the carrier is busy. Three replays cut short by a
                        disable, one of them on a 1-slot carrier whose resize is
@@ -124,7 +131,13 @@ reconfigure    12,400  A disable with a job queued, then a resize to 4 slots. A 
                        commits at the latest clk_cfg edge that reaches that
                        sample. The second has positive timing, and the disable
                        writes a new length at the clk_cfg edge one or two cycles
-                       after the tick of its final sample.
+                       after the tick of its final sample. COUNT_BURSTS is read
+                       after them. From edge 12,000 three 8-slot carriers detect
+                       noise at THRESHOLD 0 until the records run out. A disable
+                       removes ten queued bursts of carrier 0 while
+                       COUNT_DROP_CONFIG is read every fourth edge. After a 4-edge
+                       core reset a disable cancels carrier 1 in the cycle in which
+                       its oldest queued burst takes its job.
 reset_core     11,301  rst_core_n during a replay, falling 300 ps before an edge at     R8
                        which a symbol leaves, and while one estimate runs and
                        another waits (at 0.8 of a period). The symbols that leave
@@ -334,9 +347,12 @@ every run      The last symbol comes at least 100 edges before the end, and BUSY
 workload       Every burst is detected and served, the two measured jobs lie exactly 20 jobs
                apart with jobs starting every 256 cycles between them, and the full-load window
                is at least 512 cycles long
-delays         Every burst is served, an 8-slot header leaves before the first 1-slot header,
-               and the header timing of every burst gives its fractional delay (twice the delay
-               in samples, modulo one sample) within 1/8 sample
+delays         Every burst is served, an 8-slot header leaves before the first 1-slot header, and
+               the header timing of every burst gives its fractional delay (twice the delay in
+               samples, modulo one sample) within 1/8 sample. Every UW of the pairs is detected,
+               each second UW peaks at n_end or later and at least three on n_end, and the model
+               with a hold one sample longer misses exactly those. Carrier 27 is detected between
+               the two UWs of carrier 26, and its hold-off ends after the second
 frequency      Both bursts of every carrier are served
 simultaneous   The first 32 UWs are all detected, 1 to 4 of them are dropped for age and the rest
                are served. Exactly one interpolant is lost, the held symbol 24 of carrier 31, and
@@ -351,13 +367,18 @@ back_to_back   Every burst is detected. At least nine bursts whose UW ends durin
                the 2-slot peak is on lane 1
 queue_order    Every burst is served, the two late bursts take records 0 and 15, and their
                estimates come in arrival order
-reconfigure    At least two bursts are dropped for configuration, STATUS.map_refused is set at
-               the end, carriers 0, 1, 2, 3 and 5 give 5, 2, 1, 1 and 1 bursts, and those of
-               carriers 0 and 5 are each closed by dec_last. The two bursts disabled at their
-               final sample have negative and positive header timing, give exactly their
-               length of data symbols with dec_last on the last alone, and have their
-               disables where the run places them. COUNT_BURSTS equals the number of dec_last
-               symbols
+reconfigure    Before edge 12,000 at least two bursts are dropped for configuration, carriers 0,
+               1, 2, 3 and 5 give 5, 2, 1, 1 and 1 bursts, and those of carriers 0 and 5 are each
+               closed by dec_last. STATUS.map_refused is set at the end. The two bursts disabled
+               at their final sample have negative and positive header timing, give exactly
+               their length of data symbols with dec_last on the last alone, and have their
+               disables where the run places them. COUNT_BURSTS, read after them, equals the
+               number of dec_last symbols. The records run out before carrier 0 is disabled at
+               edge E, and ten of its queued bursts are removed at edges E + 4 to E + 22. For
+               the disable of carrier 1 at edge E, the job that starts as carrier 1 is
+               cancelled is its own, at least three other queued bursts are removed at edges
+               E + 4, E + 6 and so on, and the burst of the job is dropped when its estimate
+               returns
 reset_core     Carrier 0 gives at least 3 bursts and carrier 1 at least 1. Exactly three
                interpolants are lost, all held data symbols after the first. The first is
                flagged before the STATUS read that expects it. The others are taken one edge
@@ -440,8 +461,9 @@ Mutant  Change                                               Caught by
 14      Record 15 also taken as oldest when record 0 is      queue_order (records 0 and 15 queued together,
         queued before it                                     record 0 first)
 21      Statistic shift of u_normalize held at 4 or more     stream (weak bursts, whose header timing changes)
-91      Hold-off end of carrier 26 taken from every          back_to_back (carrier 26 sends a second burst
-        detection                                            while later detections end further on)
+91      Hold-off end of carrier 26 taken from every          delays (carrier 27 is detected between the two
+        detection                                            UWs of a 1-slot pair on carrier 26, and its
+                                                             hold-off ends after the second)
 93      Head lane of carrier 8 reloaded from the refill      back_to_back (2-slot carrier 8 with its peak
         record in every cycle                                on lane 1)
 102     removal_waiting of carrier 25 inverted               back_to_back (waiting bursts of carriers 25 and

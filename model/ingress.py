@@ -32,7 +32,7 @@ RELEASE_LATENCY = 4        # rst_core_n rise to the edge of the first sample
 MAX_LAG = 255              # largest replay lag in frames
 REPLAY_EXTRA = 49          # count loaded beyond 2 * length, last at zero
 FRAME_MASK = 0x1FFF        # frame counter, 13 bits
-HOLD_EXTRA = 48            # hold-off end beyond 2 * length, in samples after the peak
+HOLD_EXTRA = 47            # hold-off end beyond 2 * length, in samples after the peak
 
 # Frames from the first replay sample to the peak, 48 samples at k slots
 HISTORY_SPAN = (48, 24, 12, 6)
@@ -419,7 +419,14 @@ class Ingress:
                          None if o_header is None else (o_header >> 30) & 0x3FF,
                          self.played_length[o_carrier], o_slot)
         est_2_next = (self.est_1[0], self.record_carrier[self.est_1[0]])
-        removal_queued = [1 if (self.queued[index] and self.cancel[self.record_carrier[index]])
+        # A record that leaves the queue at this edge is no candidate after it
+        leaving = set()
+        if issue:
+            leaving.add(self.select)
+        if removal_act and not self.removal_kind:
+            leaving.add(removal_record)
+        removal_queued = [1 if (self.queued[index] and self.cancel[self.record_carrier[index]]
+                                and index not in leaving)
                           else 0 for index in range(RECORDS)]
         cancel_vector = [1 if (not enable[carrier] or map_generation[carrier] != self.gen[carrier])
                          else 0 for carrier in range(CARRIERS)]

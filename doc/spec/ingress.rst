@@ -256,24 +256,42 @@ further detection on its carrier until the burst has passed on air.
 detect_hold[c] is high from cycle t + 2 and ends with the carrier's first
 live sample whose index n = frame * k + lane exceeds
 
-   n_end = n_peak + 2 * length + 48
+   n_end = n_peak + 2 * length + 47
 
 where n_peak is the reported peak sample and length is map_length of the
 carrier in cycle t + 1. For that sample in tick cycle X, detect_hold[c] is
 low from cycle X + 2. It is also low from the cycle after one in which
 map_enable[c] is low, and the core reset clears it. The index is counted with
-the 13-bit frame counter, which spans the longest hold, 2,094 frames on a
+the 13-bit frame counter, which spans the longest hold, 2,093 frames on a
 one-slot carrier at length 1,023.
 
-The last data sample of the burst is n_peak + 2 * length + 1. The hold runs
-47 samples further because the correlator window reaches 46 samples back from
-a peak, so a peak before n_end still correlates over data of this burst and
+The last data sample of the burst is n_peak + 2 * length + 1. The
+correlator window of a peak p takes every second sample from p - 46 to p, so
+the window of a peak before n_end holds data of this burst, and such a peak
 can pass the threshold. At the reset threshold the system model finds such
 peaks one and two samples after the last data sample in two of the eight
-200-symbol bursts of the frequency run. The UW of a burst sent right after
-this one, without preamble or guard time, peaks at n_end at the earliest, and
-the sample that reveals that peak ends the hold in time for its detection.
-With the 32-symbol preamble in between, the next UW peaks 64 samples after
+200-symbol bursts of the frequency run. The window of a peak at n_end holds
+the last data sample in the place of UW symbol 0 and samples after the burst
+in the other 23 places. On an 8-slot carrier without a gap in chn_valid, the
+sample after n_end comes four cycles after sample n_end, and the hold is low
+when the correlator samples it for the peak at n_end - 1 that sample n_end
+reveals, so that peak is taken as well. Its window holds the last data
+symbol in the place of UW symbol 0. In 600 model bursts at Es/N0 = 12 dB with
+random timing and phase, frequency offsets up to 0.02 and lengths of 16 to
+200 symbols, the windows of n_end - 1 and n_end reached a metric of at most
+120 where noise followed the burst and 240 where the 32-symbol preamble of
+the next burst followed without guard time. The windows of the 12 samples
+after n_end, which hold no data sample, reached 124 and 242.
+
+The UW of a burst sent right after this one, without preamble or guard time,
+ends 2 * length + 48 samples after the UW of this one. Each peak lies within
+0.76 sample of its UW symbol 23 (correlator chapter, section 7), so the next
+peak comes at n_end at the earliest, and the sample that reveals it ends the
+hold in time for its detection. It comes on n_end when this peak is the
+later of the two samples around UW symbol 23 and the next peak the earlier,
+which a delay near half a sample brings about. In 600 such pairs of model
+bursts the next peak came 47 to 49 samples after n_peak + 2 * length. With
+the 32-symbol preamble in between, the next UW peaks about 65 samples after
 n_end.
 
 detect_hold is high from the tenth cycle after the live sample that found the
@@ -497,15 +515,17 @@ removal is selected in one cycle and made in the next, one every second
 cycle. The selection takes the queued burst of a cancelled carrier with the
 lowest record index, and otherwise the lowest cancelled carrier whose waiting
 list has a head. The queued candidates are registered, so the removal sees a
-cancellation one cycle after the rest of the unit. A removal frees the record,
-takes a queued burst from the queue or a waiting one from the head of its
-list, and counts COUNT_DROP_CONFIG. A list loses its head at most every third
-cycle, because the next head is ready two cycles after a removal. No removal
-is made in a cycle in which the job counter reads 254 or 255, so the record
-selected for a job stays queued until its job starts. A list head is also
-not removed in a cycle in which a replay decision takes a list head, and it
-is then removed in a later cycle. The outcome of a change at edge E, with the
-removal idle, is given in the following table.
+cancellation one cycle after the rest of the unit. A record that leaves the
+queue at an edge, by its removal or by its job, is no candidate from that
+edge on. A removal frees the record, takes a queued burst from the queue or a
+waiting one from the head of its list, and counts COUNT_DROP_CONFIG. A list
+loses its head at most every third cycle, because the next head is ready two
+cycles after a removal. No removal is made in a cycle in which the job
+counter reads 254 or 255, so the record selected for a job stays queued until
+its job starts. A list head is also not removed in a cycle in which a replay
+decision takes a list head, and it is then removed in a later cycle. The
+outcome of a change at edge E, with the removal idle, is given in the
+following table.
 
 ===============================  ==================================================================
 Burst state at the change        Outcome

@@ -248,10 +248,11 @@ module ingress_carriers
     end
   end
 
-  // The hold ends 2 * length + 48 samples after the peak, with the peak
-  // lane in the offset. A UW whose window still holds data of this burst
-  // peaks before that sample, and the first UW of a burst sent right after
-  // this one peaks on it.
+  // The hold ends 2 * length + 47 samples after the peak, with the peak
+  // lane in the offset. The UW of a burst sent right after this one peaks
+  // on that sample at the earliest, which it does when this peak is the
+  // later of the two samples around UW symbol 23 and that one the earlier.
+  // A window ending there holds at most one data sample of this burst.
   always_ff @(posedge clk) begin
     detect_carrier_2 <= detect_carrier_1;
     detect_record_2  <= free_index;
@@ -259,7 +260,7 @@ module ingress_carriers
     detect_age_2     <= tick_frame[7:0] - detect_frame_1;
     detect_now_2     <= tick_frame;
     detect_offset_2  <= {1'b0, map_length[LEN_BITS*detect_carrier_1 +: LEN_BITS], 1'b0}
-                        + 12'd48 + {9'd0, detect_lane_1};
+                        + 12'd47 + {9'd0, detect_lane_1};
   end
 
   always_comb begin
@@ -448,7 +449,10 @@ module ingress_carriers
   // their list. No removal lands in the two cycles before a job start, so
   // the record picked for the job stays queued until it leaves. The queued
   // candidates are registered to keep the carrier lookup of every record
-  // out of the selection path, and the removal checks them again.
+  // out of the selection path, and the removal checks them again. A record
+  // that leaves the queue at an edge, by its removal or its job, is no
+  // candidate after that edge, so that the next selection does not take it
+  // again and waste a removal.
   logic [RECORDS-1:0]  removal_queued;
   logic [CARRIERS-1:0] removal_waiting;
   logic                removal_found;
@@ -471,7 +475,9 @@ module ingress_carriers
         removal_queued[record] <= 1'b0;
       end else begin
         removal_queued[record] <= queued[record]
-                                  && cancel[record_carrier[5*record +: 5]];
+                                  && cancel[record_carrier[5*record +: 5]]
+                                  && !(remove && (remove_record == record[4:0]))
+                                  && !(issue && (issue_record == record[4:0]));
       end
     end
   end

@@ -25,6 +25,7 @@ sys.path.insert(0, str(ROOT))
 from model import cases as C
 from model.cases import Case
 from model.farrow import TICK_DELAY
+from model.ingress import HOLD_EXTRA
 
 RUNS = {}
 
@@ -233,13 +234,46 @@ def workload():
     return case, intent
 
 
+# Pairs of bursts from one terminal, the second sent right after the first's
+# data without a preamble: carrier, size, length, first UW end edge and the
+# delay and phase of each pair. A delay near half a sample leaves the two
+# samples around UW symbol 23 close in metric, and the sides on which the
+# two peaks fall are given in the comment (0 for the earlier sample).
+CHAIN_PAIRS = (
+    (1, 2, 16, 16400, ((0.25, 1.2), (0.254, 1.0), (0.252, 2.0))),     # 10 11 01
+    (6, 2, 16, 16440, ((0.25, 0.0), (0.248, 0.4), (0.248, 0.2))),     # 10 01 00
+    (2, 1, 24, 16480, ((0.252, 0.2), (0.25, 0.6))),                   # 10 10
+    (26, 0, 16, 13300, ((0.252, 0.0),)),                              # 10
+)
+
+
+# Peak sample of each job of a carrier, in job order
+def job_peaks(result, carrier, size):
+    count = 1 << size
+    return [frame * count + lane for _, _, owner, _, frame, lane, _, _ in result['jobs']
+            if owner == carrier]
+
+
+# The system model with the detection hold-off one sample longer
+def held_longer_run(stimulus, events):
+    from model import demod
+    from model import ingress
+
+    kept = ingress.HOLD_EXTRA
+    ingress.HOLD_EXTRA = kept + 1
+    try:
+        return demod.run(stimulus, events)
+    finally:
+        ingress.HOLD_EXTRA = kept
+
+
 @run
 def delays():
     # Fractional delays on a 1-slot and an 8-slot carrier. Each 1-slot UW
     # ends just before an 8-slot UW, so the 1-slot job comes first and its
     # header leaves last.
-    case = Case('delays', edges=16400, seed=23, esn0_db=20.0)
-    setup(case, [(0, 3, 16), (3, 0, 16)])
+    case = Case('delays', edges=24400, seed=23, esn0_db=20.0)
+    setup(case, [(0, 3, 16), (3, 0, 16)] + [entry[:3] for entry in CHAIN_PAIRS] + [(27, 0, 24)])
     delays = (0.0, 0.25, 0.5)
 
     slow = case.burst_ending(3, 0, 3700, 16, delay=delays[0], freq=0.003, phase=0.3)
@@ -256,21 +290,73 @@ def delays():
                               freq=-0.004, phase=0.2 * fast)
             fast += 1
 
+    # Pairs without a preamble between, the 1-slot one after the last detection
+    # above and the others after the bursts above have left
+    pairs = []
+    for carrier, size, length, edge, plan in CHAIN_PAIRS:
+        for delay, phase in plan:
+            first = case.burst_ending(carrier, size, edge, length, delay=delay, phase=phase)
+            second = case.burst_after(first, 0, length, preamble=0, delay=delay, phase=phase)
+            pairs.append((first, second))
+            edge = case.edge_of_sample(carrier, size, second.end) + 32 * (112 >> size) + 64
+
+    # Carrier 27 detects a longer burst two frames after the first one of
+    # carrier 26, and its hold ends after the second UW of carrier 26
+    case.burst_ending(27, 0, case.uw_end_edge(pairs[-1][0]) + 64, 24, delay=0.1, phase=0.6)
+
     def intent(result):
-        expect_bursts(result, {3: 3, 0: 7})
+        expect_bursts(result, {3: 3, 0: 7, 27: 1} | {carrier: 2 * len(plan)
+                                                     for carrier, _, _, _, plan in CHAIN_PAIRS})
         outputs = result['outputs']
         first_slow = first_edges(outputs, 3)[0]
         first_fast = first_edges(outputs, 0)[0]
         require(first_fast < first_slow, 'headers left in job order')
 
         # The header timing must give the fractional delay of every burst
-        sent = {carrier: [b for b in case.bursts if b.carrier == carrier] for carrier in (0, 3)}
+        sent = {}
+        for burst in case.bursts:
+            sent.setdefault(burst.carrier, []).append(burst)
         for carrier, header in headers_by_carrier(outputs).items():
             for burst, word in zip(sent[carrier], header):
                 timing = signed((word >> C.HDR_TIMING_LSB) & 0x3FF, 10) / 256.0
                 error = (timing - 2.0 * burst.delay + 0.5) % 1.0 - 0.5
                 require(abs(error) <= 0.125,
                         f'carrier {carrier}: timing {timing:.3f} samples for a delay of {burst.delay} symbol')
+
+        # Each second UW of a pair peaks at n_end or later, and on n_end
+        # itself where the first peak is on the later sample and the second
+        # on the earlier one. A hold one sample longer misses exactly those.
+        status = result['status']
+        require(status[C.COUNT_DETECT] == len(case.bursts),
+                f'{status[C.COUNT_DETECT]} detections, {len(case.bursts)} bursts sent')
+        on_end = 0
+        for carrier, size, length, _, _ in CHAIN_PAIRS:
+            window = 256 << size
+            peaks = job_peaks(result, carrier, size)
+            sent_pairs = [pair for pair in pairs if pair[0].carrier == carrier]
+            for index, (first, second) in enumerate(sent_pairs):
+                taken = peaks[2 * index:2 * index + 2]
+                sides = [(peak - burst.uw_end) % window for peak, burst in zip(taken, (first, second))]
+                require(all(side in (0, 1) for side in sides),
+                        f'carrier {carrier}: peaks {sides} samples after the UW ends')
+                spacing = (taken[1] - taken[0]) % window
+                require(spacing >= 2 * length + HOLD_EXTRA,
+                        f'carrier {carrier}: second UW peaks {spacing} samples after the first')
+                on_end += spacing == 2 * length + HOLD_EXTRA
+
+        # Carrier 27 is detected between the two UWs of carrier 26, and its
+        # hold-off runs past the second of them
+        accepted = [entry[2] for entry in result['log']
+                    if entry[1] == 'accept' and entry[2] in (26, 27)]
+        require(accepted == [26, 27, 26], f'detections on carriers 26 and 27 in the order {accepted}')
+        beyond = job_peaks(result, 27, 0)[0] + 2 * 24 + HOLD_EXTRA - job_peaks(result, 26, 0)[1]
+        require(0 < beyond % 256 < 128, 'the hold-off of carrier 27 ends before the second UW of carrier 26')
+
+        longer = held_longer_run(case.stimulus(), case.model_events())
+        missed = status[C.COUNT_DETECT] - longer['status'][C.COUNT_DETECT]
+        require(on_end >= 3 and missed == on_end,
+                f'{on_end} second UWs peak on n_end, a hold one sample longer misses {missed}')
+        case.notes.append(f'{on_end} second UWs of {len(pairs)} pairs peak on n_end')
 
     return case, intent
 
@@ -523,8 +609,8 @@ def replay_end(case, edge):
 
 
 # Each burst gives exactly its length in data symbols with one dec_last, and
-# COUNT_BURSTS counts every dec_last
-def replay_end_checks(result, placed):
+# COUNT_BURSTS, read after the last of them, counts every dec_last
+def replay_end_checks(result, placed, counted):
     outputs = result['outputs']
     bursts = []
     for _, owner, _, _, first, last, _ in outputs:
@@ -550,13 +636,19 @@ def replay_end_checks(result, placed):
                 f'carrier 0: a burst of length {burst.length} gives {len(flags)} symbols and '
                 f'{sum(flags)} dec_last')
     lasts = sum(last for *_, last, _ in outputs)
-    require(result['status'][C.COUNT_BURSTS] == lasts,
-            f'COUNT_BURSTS reads {result["status"][C.COUNT_BURSTS]} after {lasts} dec_last')
+    require(counted == lasts, f'COUNT_BURSTS reads {counted} after {lasts} dec_last')
+
+
+# Removals for a configuration change of a carrier after an edge, as the
+# edges that end them
+def removal_edges(result, carrier, after):
+    return [edge for edge, kind, owner, _ in result['drops']
+            if kind == 'drop_config' and owner == carrier and edge > after]
 
 
 @run
 def reconfigure():
-    case = Case('reconfigure', edges=12400, seed=53, esn0_db=18.0)
+    case = Case('reconfigure', edges=18600, seed=53, esn0_db=18.0)
     setup(case, [(0, 3, 200), (1, 2, 16), (2, 1, 16), (3, 1, 24), (5, 0, 40)])
 
     # Four UWs end together, so the jobs run in the order 3, 0, 1, 2
@@ -618,17 +710,70 @@ def reconfigure():
 
     # Two replays that a disable reaches at their final sample
     placed = replay_end(case, 8600)
+    counted = case.read(11900, C.COUNT_BURSTS)
+
+    # Carriers 0 to 2 on 8 slots with THRESHOLD at 0 detect noise as fast
+    # as the hold-off allows, faster than the jobs start, so their bursts
+    # queue until the records run out
+    queue_start = 12000
+    for index, (carrier, size, length) in enumerate(((1, 2, 16), (2, 2, 16), (3, 2, 24), (5, 1, 40))):
+        case.disable(queue_start + 8 * index, carrier, size, length)
+    edge = setup(case, [(carrier, 3, 4) for carrier in range(3)], queue_start + 32)
+    case.write(edge, C.THRESHOLD, 0)
+
+    # Carrier 0 disabled with its bursts queued, away from a job start
+    disable = 16000
+    case.disable(disable, 0, 3, 4)
+    for edge in range(disable + 4, disable + 32, 4):
+        case.read(edge, C.COUNT_DROP_CONFIG, lead=1)
+
+    # A core reset of 4 edges moves the job starts to even edges. Carrier 1
+    # is then disabled so that it is cancelled in the cycle in which the
+    # oldest of its queued bursts takes its job.
+    case.reset(disable + 200, 'core', 4)
+    issue = 17996
+    case.disable(issue, 1, 3, 4)
+    for edge in range(issue + 4, issue + 20, 4):
+        case.read(edge, C.COUNT_DROP_CONFIG, lead=1)
+    case.disable(issue + 40, 2, 3, 4)
 
     def intent(result):
-        status = result['status']
-        counts = bursts_by_carrier(result['outputs'])
-        require(status[C.COUNT_DROP_CONFIG] >= 2,
-                f'{status[C.COUNT_DROP_CONFIG]} bursts dropped for configuration')
+        early = {'outputs': [entry for entry in result['outputs'] if entry[0] < queue_start],
+                 'log': [entry for entry in result['log'] if entry[0] < queue_start]}
+        drops = [entry for entry in result['drops'] if entry[0] < queue_start]
+        counts = bursts_by_carrier(early['outputs'])
+        require(sum(kind == 'drop_config' for _, kind, _, _ in drops) >= 2,
+                'fewer than 2 bursts dropped for configuration')
         require(counts == {0: 5, 1: 2, 2: 1, 3: 1, 5: 1}, f'bursts out per carrier {counts}')
-        replay_end_checks(result, placed)
+        replay_end_checks(early, placed, counted.data)
         for carrier, bursts in ((0, 5), (5, 1)):
-            lasts = [edge for edge, c, _, _, _, last, _ in result['outputs'] if c == carrier and last]
+            lasts = [edge for edge, c, _, _, _, last, _ in early['outputs'] if c == carrier and last]
             require(len(lasts) == bursts, f'carrier {carrier} closed {len(lasts)} bursts of {bursts}')
+
+        # Ten queued bursts of carrier 0 leave one every second cycle, the
+        # first at edge E + 4
+        require(any(kind == 'drop_record' and queue_start < edge < disable
+                    for edge, kind, _, _ in result['drops']), 'the records never ran out')
+        first = removal_edges(result, 0, disable)
+        require(first[:10] == list(range(disable + 4, disable + 24, 2)),
+                f'carrier 0 removals at edges {first[:12]}')
+
+        # The job that starts as carrier 1 is cancelled is its own. The rest
+        # of its queued bursts still leave from edge E + 4, and the burst of
+        # the job is dropped when its estimate returns.
+        jobs = [entry for entry in result['log'] if entry[1] == 'issue' and entry[0] == issue + 2]
+        require(len(jobs) == 1 and jobs[0][2] == 1, f'job at edge {issue + 2}: {jobs}')
+        removed = removal_edges(result, 1, issue)
+        queued = [edge for edge in removed if edge < issue + 100]
+        require(len(queued) >= 3 and queued == list(range(issue + 4, issue + 4 + 2 * len(queued), 2)),
+                f'carrier 1 removals at edges {removed}')
+        dropped = [edge for edge, kind, carrier, record in result['drops']
+                   if kind == 'drop_config' and record == jobs[0][3] and edge > issue + 2]
+        require(dropped and dropped[0] > issue + 255, f'burst of the job at edge {issue + 2} '
+                                                       f'dropped at {dropped[:1]}')
+        case.notes.append(f'removals at edges {first[0]} to {first[9]} and {queued[0]} to '
+                          f'{queued[-1]}, the burst of the job at edge {issue + 2} dropped at '
+                          f'{dropped[0]}')
 
     return case, intent
 
