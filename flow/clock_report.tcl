@@ -13,6 +13,8 @@ source flow/clock_nets.tcl
 # ----------------------------------------------------------------------------
 
 set limit_skew        80.0
+set limit_spread      40.0
+set budget_derate     35.0
 set limit_insertion   {clk_core 350.0 clk_cfg 420.0 clk_fab 350.0}
 set limit_slew        $grade_max_slew_clock
 set limit_offset      30.0
@@ -116,8 +118,94 @@ proc stats {values} {
         [tcl::mathfunc::max {*}$values]
 }
 
+# Skew as the specification defines it (section 8.6): for two sinks of one
+# domain, the late arrival of one less the early arrival of the other, less
+# the difference of late and early arrival at the last stage output that
+# their clock paths share. Taken over every pair of sinks by walking the
+# tree once: at each stage output, the latest late arrival of one branch
+# against the earliest early arrival of another. Arrivals are relative to
+# the port, so the port's own early and late times drop out.
+proc pin_times {iterm port} {
+    lassign [clock_arrival [get_ports $port] $port ss] port_early port_late
+    lassign [clock_arrival [get_pins [iterm_name $iterm]] $port ss] early late
+    list [expr {$early - $port_early}] [expr {$late - $port_late}]
+}
+
+proc branch_skew {net port} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set credit 0.0
+        set where $port
+    } else {
+        lassign [pin_times $driver $port] early late
+        set credit [expr {$late - $early}]
+        set where [iterm_name $driver]
+    }
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[info exists ::sink_time($iterm)]} {
+            lassign $::sink_time($iterm) early late
+            lappend children [list $late $early [iterm_name $iterm] [iterm_name $iterm]]
+        } elseif {[clock_stage [$iterm getInst]] && [clock_output [$iterm getInst]] ne "NULL"} {
+            set child [branch_skew [clock_output [$iterm getInst]] $port]
+            if {[llength $child]} {
+                lappend children $child
+            }
+        }
+    }
+    if {![llength $children]} {
+        return {}
+    }
+    set count [llength $children]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $children $i] late_i early_i latest_i
+        for {set j 0} {$j < $count} {incr j} {
+            if {$i == $j} {
+                continue
+            }
+            lassign [lindex $children $j] late_j early_j latest_j earliest_j
+            set skew [expr {$late_i - $early_j - $credit}]
+            if {$skew > $::pair_skew} {
+                set ::pair_skew $skew
+                set ::pair_text [format "%s launch %.1f, %s capture %.1f, shared to %s (%.1f)" \
+                    $latest_i $late_i $earliest_j $early_j $where $credit]
+            }
+        }
+    }
+    set late [tcl::mathfunc::max {*}[lmap child $children { lindex $child 0 }]]
+    set early [tcl::mathfunc::min {*}[lmap child $children { lindex $child 1 }]]
+    set latest [lindex [lsort -real -decreasing -index 0 $children] 0 2]
+    set earliest [lindex [lsort -real -increasing -index 1 $children] 0 3]
+    list $late $early $latest $earliest
+}
+
+# Driver pin of the first net from the port that drives more than one
+# stage, where the paths of every pair of sinks have parted at the latest
+proc first_branch {port} {
+    set net [[$::block findBTerm $port] getNet]
+    while {1} {
+        set stages {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                if {![clock_stage [$iterm getInst]] || [clock_output [$iterm getInst]] eq "NULL"} {
+                    return $net
+                }
+                lappend stages $iterm
+            }
+        }
+        if {[llength $stages] != 1} {
+            return $net
+        }
+        set net [clock_output [[lindex $stages 0] getInst]]
+    }
+}
+
 set failures {}
 set lines {}
+set skew_lines {}
 set net_lines {}
 set path_lines {}
 set layer_lines {}
@@ -128,8 +216,10 @@ foreach port {clk_core clk_cfg clk_fab} {
     set macros {}
     set latest(register) {}
     set latest(macro) {}
+    array unset ::sink_time
     foreach entry [sink_latencies $port [dict get $tree sinks] ss] {
         lassign $entry iterm early late
+        set ::sink_time($iterm) [list $early $late]
         set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "register"}]
         if {$kind eq "macro"} {
             lappend macros $late
@@ -148,8 +238,29 @@ foreach port {clk_core clk_cfg clk_fab} {
     lassign [stats $registers] register_min register_mean register_max
     lassign [stats $macros] macro_min macro_mean macro_max
     lassign [stats [concat $registers $macros]] all_min all_mean all_max
-    set skew [expr {$all_max - $all_min}]
+    set spread [expr {$all_max - $all_min}]
     set mean($port) $register_mean
+
+    # Derate spread on the path to the latest register below the first
+    # branch, as the budget takes it, and the skew over all pairs of sinks
+    set branch [first_branch $port]
+    set branch_driver [$branch getFirstOutput]
+    if {$branch_driver eq "NULL"} {
+        set branch_credit 0.0
+    } else {
+        lassign [pin_times $branch_driver $port] branch_early branch_late
+        set branch_credit [expr {$branch_late - $branch_early}]
+    }
+    lassign $::sink_time([lindex $latest(register) 0]) latest_early latest_late
+    set derate [expr {$latest_late - $latest_early - $branch_credit}]
+    set budget_skew [expr {$spread + $derate}]
+    set ::pair_skew -Inf
+    set ::pair_text ""
+    branch_skew [[$block findBTerm $port] getNet] $port
+    set skew [expr {max($budget_skew, $::pair_skew)}]
+    lappend skew_lines [format "%-9s %7.1f %7.1f %7.1f %7.1f %7.1f  %s" $port $spread $derate $budget_skew \
+        $::pair_skew $skew [$branch getName]]
+    lappend skew_lines [format "%-9s worst pair: %s" "" $::pair_text]
 
     # Worst transition on any pin of the clock's nets
     set slew 0.0
@@ -235,6 +346,9 @@ foreach port {clk_core clk_cfg clk_fab} {
     if {$skew > $limit_skew} {
         lappend failures [format "%s skew %.1f ps over %.1f" $port $skew $limit_skew]
     }
+    if {$spread > $limit_spread} {
+        lappend failures [format "%s spread of late arrivals %.1f ps over its budget of %.1f" $port $spread $limit_spread]
+    }
     if {$all_max > [dict get $limit_insertion $port]} {
         lappend failures [format "%s insertion delay %.1f ps over %.1f" $port $all_max [dict get $limit_insertion $port]]
     }
@@ -264,6 +378,15 @@ foreach line $lines {
     puts $channel $line
 }
 puts $channel ""
+puts $channel "Skew (specification, section 8.6), ps: spread of late arrivals (budget $limit_spread), derate"
+puts $channel "spread on the path to the latest register below the first branch (budget $budget_derate), their sum,"
+puts $channel "late less early arrival less the shared path's derate spread over every pair of sinks, and the"
+puts $channel "larger of the two against the $limit_skew ps limit. The last column names the first branch net."
+puts $channel [format "%-9s %7s %7s %7s %7s %7s  %s" clock spread derate sum pairs skew first_branch]
+foreach line $skew_lines {
+    puts $channel $line
+}
+puts $channel ""
 puts $channel [format "clk_cfg mean register arrival minus clk_core's: %.1f ps" $offset]
 puts $channel [format "clk_core latest sink %.1f ps, %.1f ps under the %.1f ps limit (aim %.1f ps)" \
     $latest_all(clk_core) [expr {[dict get $limit_insertion clk_core] - $latest_all(clk_core)}] \
@@ -285,7 +408,7 @@ if {[llength $failures]} {
         puts $channel "FAIL $failure"
     }
 } else {
-    puts $channel "PASS skew, insertion delay, clock transition, clk_cfg offset and trunk layers"
+    puts $channel "PASS skew, spread, insertion delay, clock transition, clk_cfg offset and trunk layers"
 }
 close $channel
 
