@@ -142,7 +142,8 @@ place: $(PLACE)/3_5_report.v
 # ============================================================================
 
 # The stages after placement also read both corners and the clock tree walk
-TREE_INPUTS := flow/corners.tcl flow/clock_nets.tcl flow/route_markers.tcl flow/fabric_nets.tcl flow/final_timing.tcl
+TREE_INPUTS := flow/corners.tcl flow/clock_nets.tcl flow/clock_trim.tcl flow/sizing.tcl flow/route_markers.tcl \
+               flow/fabric_nets.tcl flow/final_timing.tcl
 
 # $(call tree_stage,NAME,SCRIPT,INPUT,DIR)
 define tree_stage

@@ -884,8 +884,9 @@ SDFHx4).
 
 The router's layer range holds every net of the bus to M2 to M5, from a
 fab_in\_ pin or a stage register output through buffers and gates to the
-next register or a fab_out\_ pin. The range is set for global routing and
-again for the repair on extracted wires, so that new buffers keep to it.
+next register or a fab_out\_ pin. The range is set for global routing, at
+the start of the repair on extracted wires and again after each of its
+rounds, so that new buffers keep to it.
 The M5 straps over the buffer rows are sparse (0.12 um every 2.16 um), so
 the port nets find free tracks between them. Over the buffer memories, whose
 M4 is the macros' own, only M5 of that range is open, and it runs north to
@@ -898,9 +899,10 @@ global routing runs again until no such net is left (704 nets in 11 routes
 on the release 2.0 placement). The M5 track next to a buffer memory's pin
 edge takes no via down to M4, so it is blocked along the memory, and the
 bus nets are detailed-routed before the others. The repair stage only
-checks the bus: a bus net with a piece outside M2 to M5 is routed again on
-its own, with that layer kept out around the piece, up to three times, and
-a piece left stops the stage. In the release run of release 2.0 one
+checks the bus: a bus net with a piece outside M2 to M5 is held to the bus
+layers and routed again on its own, with that layer kept out around the
+piece, up to five times, the keep-outs of earlier rounds staying until the
+last, and a piece left stops the stage. In the release run of release 2.0 one
 repair-buffer net of the bus stepped onto M6 beside the pin edge of
 buffer memory 6 and was routed again (record 027); development runs on
 the same placement met one or two such nets beside buffer memories 5

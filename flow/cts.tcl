@@ -36,15 +36,18 @@ puts "cts: [llength $macro_pins] macro clock pins taken off"
 # Trees
 # ----------------------------------------------------------------------------
 
-# The bound keeps 20 ps of the 80 ps skew limit for routing, and the slew
-# aim keeps 9 ps under the 45 ps clock limit, since leaf nets read up to
-# 55 ps on global routes with an aim of 40 ps. BUFx4 is left out, because a
-# BUFx4 stage took 40 ps at the slow corner against 25 to 33 ps for the
-# larger buffers, and the latest clk_core register of release 1.3 had two.
+# The bound is the 40 ps budget for the spread of late arrivals
+# (specification, section 8.6), within which the tree builder keeps its own
+# reserve for routing; the derate spread below the first branch has a budget
+# of its own. The slew aim keeps 9 ps under the 45 ps clock limit, since
+# leaf nets read up to 55 ps on global routes with an aim of 40 ps. BUFx4 is
+# left out, because a BUFx4 stage took 40 ps at the slow corner against 25
+# to 33 ps for the larger buffers, and the latest clk_core register of
+# release 1.3 had two.
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 60 \
+    -max_skew 40 \
     -max_slew 36 \
     -sink_clustering_size 48 \
     -sink_clustering_max_diameter 60 \
@@ -215,10 +218,59 @@ foreach pair $macro_pins {
     puts [format "cts: %s on %s beside %s" [iterm_name $iterm] [$parent getName] [$best getName]]
 }
 
+# A macro buffer far from the driver of the net it hangs on can start
+# over the slew aim at its input (48 ps once). Such a buffer is hung on
+# another net that drives an ungated leaf buffer, the one whose driver lies
+# nearest to it, which keeps the macro at the registers' depth, and that
+# net's driver is sized up in the same way.
+set macro_aim 40.0
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set rehung 0
+    foreach pair $macro_pins {
+        lassign $pair iterm port
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        set input [$buffer findITerm A]
+        if {[get_property [get_pins [iterm_name $input]] slew_max] <= $macro_aim} {
+            continue
+        }
+        lassign [center [$buffer getBBox]] bx by
+        set best ""
+        set best_distance Inf
+        foreach candidate $leaf_drivers($port) {
+            set net [[[lindex $candidate 0] findITerm A] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [info exists macro_parent($net)]
+                    || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [center [[$driver getInst] getBBox]] dx dy
+            set distance [expr {abs($dx - $bx) + abs($dy - $by)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        $input disconnect
+        $input connect $best
+        set macro_parent($best) 1
+        [[$best getFirstOutput] getInst] swapMaster $macro_parent_cell
+        puts [format "cts: %s hung on %s, whose driver stands %.1f um away" [$buffer getName] [$best getName] \
+            [expr {$best_distance / double($dbu)}]]
+        incr rehung
+    }
+    if {!$rehung} {
+        break
+    }
+}
+
 # The buffers load the nets above the leaves, so the tree is evened out
 # again for slew and skew.
 estimate_parasitics -placement
-rebalance_clock_trees 36 60
+rebalance_clock_trees 36 40
 
 # ----------------------------------------------------------------------------
 # Trunk layers

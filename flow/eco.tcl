@@ -26,7 +26,8 @@ proc extracted_violators {} {
     return $text
 }
 
-# The fabric bus keeps off the trunk layers, new buffers included
+# The fabric bus keeps off the trunk layers, new buffers included: the
+# hold is given again to the nets that each repair adds
 source flow/fabric_nets.tcl
 hold_net_layers $fabric_layers [get_nets [lmap net [fabric_bus_nets] { $net getName }]]
 
@@ -66,6 +67,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin [expr {5 * $round}] -cap_margin 5
     detailed_placement
+    hold_net_layers $fabric_layers [get_nets [lmap net [fabric_bus_nets] { $net getName }]]
 
     # A net is routed again when its pins changed or one of its cells moved
     set touched {}
@@ -117,26 +119,16 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # A net that crosses the tracking macros' column where the column's upper
 # layers are full is routed round its end, and a buffer on it would stand
-# on the macros, so the repair leaves it. Its driver, an inverter or a
-# buffer, is sized up instead, a step at a time.
-proc stronger {master} {
-    set steps {
-        INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
-        BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f
-    }
-    if {![regexp {^([A-Z]+x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
-        return ""
-    }
-    set index [lsearch -exact $steps $size]
-    set next [lindex $steps [expr {$index + 1}]]
-    if {$index < 0 || [string range $next 0 2] ne [string range $size 0 2]} {
-        return ""
-    }
-    return ${next}_$flavour
-}
+# on the macros, so the repair leaves it. Its driver is sized up instead,
+# a step at a time: an inverter or a buffer, or a logic cell to the next
+# drive strength of its function.
+source flow/sizing.tcl
 
 set sized 0
-for {set round 1} {$round <= 4} {incr round} {
+
+# One round on extracted wires; returns 0 when nothing was left to size
+proc size_round {round} {
+    global block reports sized
     foreach mode {slow fast} {
         set_mode $mode
         unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -148,36 +140,17 @@ for {set round 1} {$round <= 4} {incr round} {
         set_case_analysis 0 [get_ports {scan_en scan_mode}]
     }
     set_mode slow
-    set drivers {}
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $violators] {
-        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend drivers [$iterm getInst]
-            }
-        }
-    }
-    set drivers [lsort -unique $drivers]
-    if {![llength $drivers]} {
-        break
-    }
-    set changed {}
-    foreach inst $drivers {
-        set master [stronger [[$inst getMaster] getName]]
-        if {$master ne ""} {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            lappend changed $inst
-        }
-    }
+    global_route -start_incremental
+    set changed [size_violating_drivers $violators]
     if {![llength $changed]} {
-        break
+        global_route -end_incremental
+        return 0
     }
     incr sized [llength $changed]
     set places_before [dict create]
     foreach inst [$block getInsts] {
         dict set places_before [$inst getName] [$inst getLocation]
     }
-    global_route -start_incremental
     detailed_placement
     set moved {}
     foreach inst [$block getInsts] {
@@ -200,7 +173,8 @@ for {set round 1} {$round <= 4} {incr round} {
         error "eco: $left router markers left after the rings were opened"
     }
     check_wiring_faults "eco sizing"
-    puts "eco: sizing round $round, [llength $changed] drivers sized up, [llength [lsort -unique $moved]] nets routed again"
+    puts "eco: sizing round $round, [llength $changed] cells sized up or added, [llength [lsort -unique $moved]] nets routed again"
+    return 1
 }
 
 # ----------------------------------------------------------------------------
@@ -211,8 +185,12 @@ for {set round 1} {$round <= 4} {incr round} {
 # the bus keeps to its layers. A bus net that still steps outside them,
 # as two repair-buffer nets did beside the pin edges of burst buffers 5
 # and 6 on the release 2.0 placement, is routed again on its own with the
-# step's layer kept out around the step, up to three times, and any piece
-# left stops the stage.
+# step's layer kept out around the step, up to five times, and any piece
+# left stops the stage. The repairs above add bus nets that the layer
+# hold at the top of this stage did not name, so each net is held to the
+# bus layers before it is routed again. The keep-outs of earlier rounds
+# stay until the last, since a net routed again can step again beside its
+# old place.
 lassign [split $fabric_layers -] low high
 set low_level [[$tech findLayer $low] getRoutingLevel]
 set high_level [[$tech findLayer $high] getRoutingLevel]
@@ -243,39 +221,68 @@ proc bus_steps {} {
     return $steps
 }
 
-set steps [bus_steps]
-puts "eco: [llength $steps] fabric bus pieces outside $fabric_layers"
-for {set round 1} {$round <= 3 && [llength $steps]} {incr round} {
-    puts "eco: [lmap step $steps { lindex $step 1 }]"
-    set stepped [lsort -unique [lmap step $steps { [lindex $step 0] getName }]]
+proc bus_rounds {} {
+    global block tech dbu reports fabric_layers
+    set steps [bus_steps]
+    puts "eco: [llength $steps] fabric bus pieces outside $fabric_layers"
     set keep_outs {}
-    foreach step $steps {
-        lassign [lindex $step 2] layer x0 y0 x1 y1
-        set margin [expr {round(0.5 * $dbu)}]
-        lappend keep_outs [odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    for {set round 1} {$round <= 5 && [llength $steps]} {incr round} {
+        puts "eco: [lmap step $steps { lindex $step 1 }]"
+        set stepped [lsort -unique [lmap step $steps { [lindex $step 0] getName }]]
+        foreach step $steps {
+            lassign [lindex $step 2] layer x0 y0 x1 y1
+            set margin [expr {round(0.5 * $dbu)}]
+            lappend keep_outs [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+        hold_net_layers $fabric_layers [get_nets $stepped]
+        global_route -start_incremental
+        foreach name $stepped {
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+        global_route -end_incremental
+        set drc_report [file join $reports eco_bus_drc.rpt]
+        detailed_route -output_drc $drc_report -verbose 1
+        check_route_markers $drc_report "eco bus"
+        set left [open_wire_rings]
+        if {$left} {
+            error "eco: $left router markers left after the rings were opened"
+        }
+        check_wiring_faults "eco bus"
+        set steps [bus_steps]
+        puts "eco: bus round $round, [llength $stepped] nets routed again, [llength $steps] pieces outside $fabric_layers left"
     }
-    global_route -start_incremental
-    foreach name $stepped {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    global_route -end_incremental
-    set drc_report [file join $reports eco_bus_drc.rpt]
-    detailed_route -output_drc $drc_report -verbose 1
     foreach keep_out $keep_outs {
         odb::dbObstruction_destroy $keep_out
     }
-    check_route_markers $drc_report "eco bus"
-    set left [open_wire_rings]
-    if {$left} {
-        error "eco: $left router markers left after the rings were opened"
+    if {[llength $steps]} {
+        error "eco: fabric bus wire outside $fabric_layers, first [lindex $steps 0 1]"
     }
-    check_wiring_faults "eco bus"
-    set steps [bus_steps]
-    puts "eco: bus round $round, [llength $stepped] nets routed again, [llength $steps] pieces outside $fabric_layers left"
 }
-if {[llength $steps]} {
-    error "eco: fabric bus wire outside $fabric_layers, first [lindex $steps 0 1]"
+
+# Sizing and the bus checks take turns: a net routed again in either can
+# send another over a limit or off the bus layers
+for {set pass 1} {$pass <= 2} {incr pass} {
+    for {set round 1} {$round <= 8} {incr round} {
+        if {![size_round $round]} {
+            break
+        }
+    }
+    bus_rounds
+    foreach mode {slow fast} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    set_mode slow
+    set violators [extracted_violators]
+    foreach mode {slow fast} {
+        set_mode $mode
+        set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    }
+    set_mode slow
+    if {![regexp {VIOLATED} $violators]} {
+        break
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -122,6 +122,25 @@ if {$count} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock spread
+# ----------------------------------------------------------------------------
+
+# A gated branch counts as late where all its sinks lie above the median
+# and one lies more than 13 ps above it, half of a 26 ps aim for the spread
+# of late arrivals on global routes against its budget of 40 ps after
+# routing (specification, section 8.6). The trunk list is taken again,
+# since the nets under the buffers taken out are gone. Hold and setup are
+# repaired after it.
+source flow/clock_trim.tcl
+foreach port {clk_core clk_cfg clk_fab} {
+    puts "global_route: [trim_gate_buffers $port 13.0 40.0 3] buffers under clock gates of $port taken out"
+}
+set trunk_nets {}
+foreach port {clk_core clk_cfg clk_fab} {
+    lappend trunk_nets {*}[dict get [clock_tree $port] trunk]
+}
+
+# ----------------------------------------------------------------------------
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
@@ -268,6 +287,26 @@ if {[llength $slow_clock_nets]} {
     global_route -end_incremental
 }
 puts "global_route: [llength $slow_clock_nets] clock nets near their transition limit held to M4-M7"
+
+# Repair buffers in a crowded spot can still drive a few ps over the limit
+# after the repairs above, each round adding BUFx2 stages that the router
+# takes round the crowd. The driver of each net left over a limit is sized
+# up a step instead, or given a buffer beside it where it has no larger
+# size, up to four times, as the repair stage does on extracted wires.
+source flow/sizing.tcl
+set data_sized 0
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set changed [size_violating_drivers]
+    detailed_placement
+    global_route -end_incremental
+    if {![llength $changed]} {
+        break
+    }
+    incr data_sized [llength $changed]
+}
+puts "global_route: $data_sized drivers of nets over a limit sized up"
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -152,10 +152,14 @@ def main():
     for master, *_ in floorplan.components.values():
         kind = "macro" if sizes[master][2] == "BLOCK" else "tap" if master.startswith("TAPCELL") else "cell"
         area[kind] += sizes[master][0] * sizes[master][1]
+    # The outline was sized to the starting utilization at the RTL freeze,
+    # and the die-area goal holds it since, so the mends made after the
+    # freeze fill it further: one point under the start and two over it
     utilization = (area["cell"] + area["macro"]) / (width * height)
     target = float(settings["floorplan_utilization"])
-    checks.check(abs(utilization - target) < 0.01,
-                 "utilization at the floorplan %.1f %% of the core, cells and macros (target %.0f %%)" % (100 * utilization, 100 * target))
+    checks.check(target - 0.01 < utilization < target + 0.02,
+                 "utilization at the floorplan %.1f %% of the core, cells and macros (start %.0f %%, %.0f to %.0f %% in the frozen core)"
+                 % (100 * utilization, 100 * target, 100 * target - 1, 100 * target + 2))
 
     # Macros by unit
     macros = {}
