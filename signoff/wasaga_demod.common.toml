@@ -113,24 +113,21 @@ scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_sync_core.first_stage"]
 modes  = ["func"]
-stages = 3
-reason = "three-stage synchronizer of rst_core_n in clk_core, which also delays assertion to a clock edge"
+reason = "three-stage synchronizer of rst_core_n in clk_core, which also delays assertion to a clock edge; its second stage also closes the handshake outputs one edge before the logic resets, so the entry names no stage count"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_cfg_n"]
 to     = ["u_sync_cfg.first_stage"]
 modes  = ["func"]
-stages = 3
-reason = "three-stage synchronizer of rst_cfg_n in clk_cfg, which also delays assertion to a clock edge"
+reason = "three-stage synchronizer of rst_cfg_n in clk_cfg, which also delays assertion to a clock edge; its second stage also closes the handshake outputs one edge before the logic resets, so the entry names no stage count"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_fab_n"]
 to     = ["u_sync_fab.first_stage"]
 modes  = ["func"]
-stages = 3
-reason = "three-stage synchronizer of rst_fab_n in clk_fab, which also delays assertion to a clock edge"
+reason = "three-stage synchronizer of rst_fab_n in clk_fab, which also delays assertion to a clock edge; its second stage also closes the handshake outputs one edge before the logic resets, so the entry names no stage count"
 
 # In test mode each synchronizer passes its pin straight to the domain's
 # reset, so that the tester controls it. The functional mode holds
