@@ -24,11 +24,12 @@ table, which are those of run 001-placement (EQ_TAPS = 3), and was frozen
 with the RTL at commit 37736df. The flow now takes the frozen core size
 from its settings (floorplan_core), checks it against the site and row
 grid, and writes the utilization of the current netlist to
-``2_floorplan/floorplan.txt``. The floorplan check fails when the core
-differs from the frozen one or the utilization strays more than one point
-from 50 %. After the two RTL changes of findings R18 and R19, synthesis
-gives 99,401 cells and 20,797 flip-flops, and the utilization at the
-floorplan is 49.9 %.
+``2_floorplan/floorplan.txt``. The die-area goal holds the frozen outline,
+so the RTL changes made since the freeze fill it further. The floorplan
+check fails when the core differs from the frozen one or the utilization
+lies outside 49 to 52 %, one point under the starting 50 % and two over
+it. The netlist of release 2.1 gives 104,083 cells and 21,830 registers in
+synthesis, and the utilization at the floorplan is 51.4 % (run 029).
 
 ==============================  ============  =====================================
 Figure                          Value         Origin
@@ -275,28 +276,26 @@ a placed DEF in which one dec\_ pin had been moved to the north edge.
 Each clock has a buffered tree from its pin, built by the tree builder
 after placement from BUFx6f, BUFx8, BUFx12f and BUFx16f, with a BUFx16f at
 the root, leaf clusters of at most 48 sinks within 60 um, a transition aim
-of 36 ps and a skew bound of 60 ps (specification, section 8.4). BUFx4 is
-left out because one BUFx4 stage took 40 ps at SS against 25 to 33 ps for
-the larger buffers. Every clock gate stands where the tree builder hangs
-it, and the 38 macro clock pins get a BUFx16f each at the depth of the
-registers. The stages from the pin to each sink in the release layout
-(record 027) are given in the following table.
+of 36 ps and a skew bound of 40 ps, the budget of the spread (specification,
+sections 8.4 and 8.6). BUFx4 is left out because one BUFx4 stage took 40 ps
+at SS against 25 to 33 ps for the larger buffers. Every clock gate stands
+where the tree builder hangs it, and the 38 macro clock pins get a BUFx16f
+each at the depth of the registers. The stages from the pin to each sink
+in the release layout (run 029) are given in the following table.
 
 =========  ======  ==========================================
 Clock      Sinks   Stages from the pin (sinks)
 =========  ======  ==========================================
-clk_core   19,839  8 (623), 9 (17,927), 10 (1,289)
-clk_cfg    676     8 (64), 9 (612)
-clk_fab    517     6 (517)
+clk_core   20,804  10 (20,647), 11 (157)
+clk_cfg    677     9 (16), 10 (661)
+clk_fab    517     5 (517)
 =========  ======  ==========================================
 
 The tree builder chooses the depth from its clustering, so it moves with
-the placement: 8 to 9 stages in release 1.2, 9 to 10 in release 1.3 and 8
-to 10 here. A clk_core tree of fixed depth was tried three ways (record
-025): a tree of the flow's own from the pin, with every sink 7 stages deep,
-whose spread of arrivals reached about 70 ps; and the tree builder's tree
-levelled to 9 or to 8 stages, which cost 24 to 26 ps of latest arrival. A
-fixed depth is therefore not part of release 2.0.
+the placement and the register count: 8 to 10 stages on the 19,801
+clk_core registers of release 2.0, and 10 to 11 on the 20,766 of release
+2.1. A clk_core tree of fixed depth was tried three ways for release 2.0
+(record 025) and is not part of the flow.
 
 9.2 Latency
 -----------
@@ -309,24 +308,27 @@ Wire is the delay from the previous stage's output to the stage's input.
 Stage  Cell         Net     Wire  Cell  Cumulative
                     (um)    (ps)  (ps)  (ps)
 =====  ===========  ======  ====  ====  ==========
-1      BUFx16f      62.3    13.0  29.5  42.5
-2      BUFx12f      73.8    7.2   29.4  79.2
-3      BUFx12f      97.9    4.4   26.7  110.3
-4      BUFx12f      58.6    2.9   28.8  142.0
-5      BUFx24       104.4   4.9   36.8  183.7
-6      BUFx6f       106.9   11.1  26.7  221.5
-7      BUFx12f      1.1     0.4   24.3  246.2
-8      ICGx6p67DC   20.9    3.6   19.5  269.4
-9      BUFx12f      1.0     0.4   25.7  295.6
-10     BUFx6f       105.0   7.9   36.5  339.9
-Pin    SDFHx1       25.8    1.8   ..    341.7
+1      BUFx16f      44.3    9.8   27.6  37.4
+2      BUFx12f      61.5    5.5   24.2  67.1
+3      BUFx12f      58.8    4.9   24.5  96.5
+4      BUFx8        24.1    0.9   30.7  128.1
+5      BUFx16f      29.5    2.2   28.1  158.4
+6      BUFx12f      97.9    5.8   26.6  190.8
+7      BUFx16f      57.3    1.9   29.8  222.6
+8      BUFx12f      94.7    4.6   29.1  256.3
+9      BUFx24       63.0    2.8   35.7  294.8
+10     ICGx8DC      53.6    2.3   26.0  323.1
+11     BUFx12f      28.9    1.6   25.3  350.0
+Pin    SDFHx1       22.9    2.0   ..    352.0
 =====  ===========  ======  ====  ====  ==========
 
-The latest register lies under a gate whose branch the tree builder took
-two stages deeper than the free registers, and its arrival, 341.7 ps,
-keeps 8.3 ps of the 350 ps limit. The latest macro clock pin is reached in
-330.5 ps over 9 stages. Release 2.0 was to keep at least 30 ps at every
-clk_core sink, which it does not (README, open items).
+The latest register lies under the gate of the u_freq correlation
+registers, which hangs on a leaf-level buffer and puts its branch a stage
+deeper than the free registers. Its arrival, 352.0 ps, is 2.0 ps over the
+350 ps limit, which the clock report fails (README, open items; record
+028). The latest macro clock pin is reached in 343.5 ps. The first net of
+the tree that drives more than one stage is the output of stage 3, below
+which the specification's derate spread is taken (section 8.6).
 
 9.3 Trunk share budget
 ----------------------
@@ -344,9 +346,9 @@ following table.
 =========  ==========  ========  ======  ========  ==============
 Clock      Trunk pins  Length    Budget  Measured  Budget over 95
 =========  ==========  ========  ======  ========  ==============
-clk_core   1,062       9,387 um  96.6 %  97.6 %    1.6 points
-clk_cfg    244         2,860 um  97.4 %  98.2 %    2.4 points
-clk_fab    65          558 um    96.5 %  97.5 %    1.5 points
+clk_core   1,116       9,788 um  96.6 %  97.5 %    1.6 points
+clk_cfg    226         2,462 um  97.2 %  98.0 %    2.2 points
+clk_fab    65          656 um    97.0 %  97.8 %    2.0 points
 =========  ==========  ========  ======  ========  ==============
 
 The measured share lies about a point above the budget on every clock,
@@ -360,7 +362,19 @@ The tree builder hangs one buffer under each clock gate. Where the gate,
 sized to ICGx8DC, drives that buffer's registers itself within 40 ps of
 transition, computed at SS on the placement estimates, the buffer is taken
 out; the 5 ps to the 45 ps limit covers the extracted wires, which read up
-to 3.5 % slower. In the release layout 4 of 18 such buffers are taken out,
-and the worst clock transition of clk_cfg is 40.5 ps (clock report). A
-span bound of 50 um, used up to release 1.4, passed groups that reached
-45.6 ps once routed (run 013).
+to 3.5 % slower. In the release layout 1 of 16 such buffers is taken out
+at the tree stage, and the worst clock transition of clk_cfg is 39.5 ps
+(clock report).
+
+The placement estimate misses the detours of global routes, on which a
+gated branch can come out a stage too deep. On the global routes the
+lone buffer under a gate is therefore taken out where every sink below it
+lies above the median latency and one lies more than 13 ps above it, if
+the gate, sized to ICGx8DC, then drives the buffer's loads within 40 ps;
+otherwise it stays (flow/clock_trim.tcl). In the release layout this took
+out the buffer under u_track gate 1, which drives four leaf buffers at
+34.2 ps, and kept the one under u_track gate 6, whose seven would have
+seen 48.2 ps. On the release 2.0 netlist the same rule took out two
+buffers and the clk_core spread on global routes fell from 39.7 to
+33.8 ps (record 028).
+

@@ -120,55 +120,55 @@ times out, and when the log lacks the PASS line.
 5 Results
 =========
 
-The check passed on the placed netlist, on a netlist written from the
-clock tree stage's DEF of the same run, which adds clock buffers and cloned
-clock gates, and on the routed netlist of run 005. After the reset
-synchronizers became plain flip-flops (finding R18), their cells got a
-model in tb/scan/scan_cells.sv, and the check passed again on the placed
-and on the routed netlist of run 007. The routed netlist drives
-each scan_out port through an output buffer, which the first trace did not
-follow; the trace now takes a port net that a buffer drives as the chain's
-end, and it still fails on a copy of the routed netlist with the link into
-scan_out[3] cut. The chains of the placed netlist are given in the following table.
+The check passes on the routed netlist of release 2.1 (run 029). The routed
+netlist drives each scan_out port through an output buffer, and the trace
+takes a port net that a buffer drives as the chain's end. The chains are
+given in the following table.
 
 ======  =========  ======  ========  ==============  ==========
 Chain   Clock      Length  Inverted  Bits compared   Mismatches
 ======  =========  ======  ========  ==============  ==========
-0       clk_core   1404    no        1439            0
-1       clk_core   1405    yes       1438            0
-2       clk_core   1405    yes       1438            0
-3       clk_core   1404    no        1439            0
-4       clk_core   1405    yes       1438            0
-5       clk_core   1405    yes       1438            0
-6       clk_core   1405    yes       1438            0
-7       clk_core   1404    no        1439            0
-8       clk_core   1405    yes       1438            0
-9       clk_core   1405    yes       1438            0
-10      clk_core   1404    no        1439            0
-11      clk_core   1405    yes       1438            0
-12      clk_core   1405    yes       1438            0
-13      clk_core   1405    yes       1438            0
-14      clk_cfg    608     no        2235            0
-15      clk_fab    514     no        2329            0
+0       clk_core   1478    no        1513            0
+1       clk_core   1478    no        1513            0
+2       clk_core   1479    yes       1512            0
+3       clk_core   1478    no        1513            0
+4       clk_core   1479    yes       1512            0
+5       clk_core   1478    no        1513            0
+6       clk_core   1479    yes       1512            0
+7       clk_core   1478    no        1513            0
+8       clk_core   1478    no        1513            0
+9       clk_core   1479    yes       1512            0
+10      clk_core   1478    no        1513            0
+11      clk_core   1479    yes       1512            0
+12      clk_core   1478    no        1513            0
+13      clk_core   1479    yes       1512            0
+14      clk_cfg    609     yes       2382            0
+15      clk_fab    514     no        2477            0
 ======  =========  ======  ========  ==============  ==========
 
-The 16 chains hold all 20,788 scan flip-flops, and no link carries an
-inverter, so each polarity follows from the length. A run takes about
-5 seconds (3 for the trace and 2 for the simulation).
+The 16 chains hold all 21,821 scan flip-flops, and the run takes 2,990
+shifts and compares 26,035 bits. No link carries an inverter, so each
+polarity follows from the length. The 130 spare flip-flops stand outside
+the chains, and none is in use. A run takes about 4 seconds, of which the
+simulation takes 1 to 3.
 
-The check was also run on edited copies of the placed netlist, with the
+The check was also run on edited copies of the routed netlist, with the
 outcomes given in the following table.
 
 =============================================  ============================================
 Edit                                           Outcome
 =============================================  ============================================
-SI of stage 700 of chain 3 left undriven       Trace fails at stage 700. Chain 3 fails with
-                                               all 1,439 bits wrong and unknown.
-Links into stage 900 of chains 5 and 6         Trace fails on both chains. Each fails in
-exchanged                                      the bench with 705 bits wrong.
-Inverter added on a link of chain 14           Trace finds chain 14 inverted, and the bench
-                                               passes.
-Polarity of chain 15 flipped in the header     Chain 15 fails with all 2,329 bits wrong.
+SI of stage 700 of chain 3 left undriven       Trace fails at stage 700 and finds the 779
+                                               flip-flops after it in no chain. Chain 3
+                                               fails with all 1,513 bits wrong and unknown.
+Links into stage 900 of chains 5 and 6         Trace fails on both chains, each ending at
+exchanged                                      the other's scan_out. Each fails in the
+                                               bench with 742 bits wrong.
+Inverter added on a link of chain 14           Trace finds chain 14 not inverted, and the
+                                               bench passes.
+Polarity of chain 15 flipped in the header     Chain 15 fails with all 2,477 bits wrong.
+Link into the output buffer of scan_out[3]     Trace fails at the end of chain 3. Chain 3
+cut                                            fails with all 1,513 bits wrong and unknown.
 =============================================  ============================================
 
 6 Not covered

@@ -902,11 +902,11 @@ bus nets are detailed-routed before the others. The repair stage only
 checks the bus: a bus net with a piece outside M2 to M5 is held to the bus
 layers and routed again on its own, with that layer kept out around the
 piece, up to five times, the keep-outs of earlier rounds staying until the
-last, and a piece left stops the stage. In the release run of release 2.0 one
-repair-buffer net of the bus stepped onto M6 beside the pin edge of
-buffer memory 6 and was routed again (record 027); development runs on
-the same placement met one or two such nets beside buffer memories 5
-and 6. make fabric-check fails on any bus wire on M6 or M7.
+last, and a piece left stops the stage. In the release layout of release
+2.1 two repair-buffer nets of the bus stepped onto M6 beside the east edge
+of buffer memory 6 (about 64 um from the core's west edge), and one round
+routed both within the bus layers (run 029). make fabric-check fails on any
+bus wire on M6 or M7.
 
 8.4 Clock structure
 -------------------
@@ -919,9 +919,10 @@ it is left out, since a BUFx4 stage took 40 ps at SS against 25 to 33 ps
 for the larger buffers). The sinks are gathered into leaf clusters of at
 most 48 within 60 um, each driven by one leaf buffer. The tree builder aims
 at a clock transition of 36 ps from release 2.0 (40 ps before), and
-balances the branches to a skew bound of 60 ps (section 8.6). Every trunk
+balances the branches to a skew bound of 40 ps, the budget of the spread
+(section 8.6). Every trunk
 net is routed at the default width. The structure and latency of the
-release 2.0 trees are given in the floorplan document (section 9). The
+release 2.1 trees are given in the floorplan document (section 9). The
 trees of run 011 are given in the following table as the tree builder
 reported them, before the steps that follow.
 
@@ -1101,33 +1102,46 @@ spread is added on a timing path below the last stage that the two clock
 paths share.
 
 The budget against the 80 ps limit is given in the following table, beside
-the clock report of run 011. The derate spread is taken on the path to the
-latest register of each clock, below the first net of its tree that drives
-more than one stage.
+the clock report of the release layout (run 029). The derate spread is
+taken on the path to the latest register of each clock, below the first
+net of its tree that drives more than one stage, as the late less the early
+arrival there less the same at that net's driver.
 
 ========================================  ======  ========  ========  ========
 Contribution                              Budget  clk_core  clk_cfg   clk_fab
 ========================================  ======  ========  ========  ========
-Spread of late arrivals after routing     40 ps   35.1 ps   26.8 ps   11.7 ps
-Derate spread below the first branch      35 ps   30.3 ps   17.2 ps   15.3 ps
+Spread of late arrivals after routing     40 ps   33.2 ps   23.4 ps   6.1 ps
+Derate spread below the first branch      35 ps   45.8 ps   32.0 ps   22.2 ps
 Reserve                                   5 ps    ..        ..        ..
-Total                                     80 ps   65.4 ps   44.0 ps   27.0 ps
+Total                                     80 ps   79.0 ps   55.4 ps   28.3 ps
 ========================================  ======  ========  ========  ========
 
-The first branch of clk_core is the output of its second stage, which
-drives four buffers, so every pair of clk_core registers shares the pin
-net, the root buffer and the second stage. Below it the path to the latest
-register holds 184 ps of cell delay and 22 ps of wire before derating, and
-1.1025 less 0.95 on the cells and 1.05 less 0.95 on the wire give the
-30.3 ps. That figure applies only to registers whose clock paths part at
-the first branch. Registers under one gate share every stage down to the
-buffer under the gate, and their derate spread is about 5 ps.
+In the release layout the first branch of clk_core is the output of its
+third stage, that of clk_cfg the output of its fifth (the two buffers of
+section 8.7 stand at its root) and that of clk_fab the output of its
+second. Below it the path to the latest clk_core register holds 231.3 ps
+of cell delay and 24.1 ps of wire before derating, which 1.1025 less 0.95
+on the cells and 1.05 less 0.95 on the wire take to about 37.7 ps; the
+clock report reads 45.8 ps from the arrivals, whose early and late
+transitions differ as well. That row of clk_core is over its 35 ps budget,
+and the total stays within the limit only because the spread lies 6.8 ps
+under its own 40 ps budget.
 
-The tree builder's bound of 60 ps on its placement estimate keeps 20 ps of
-the 80 ps for routing when the spread is taken alone. It is looser than the
-40 ps given here to the spread, and the clock report decides. In run 011
-the tree builder reached 28.1 ps on its own estimate, and routing brought
-clk_core to 35.1 ps.
+The clock report (flow/clock_report.tcl) decides. It fails a domain whose
+spread of late arrivals exceeds 40 ps, or whose skew exceeds 80 ps, the
+skew being the larger of the total above and the worst pair of sinks. The
+worst pair is taken over every pair of sinks, joined by a timing path or
+not, from the late arrival of one less the early arrival of the other less
+the late less early arrival at the last stage output that their paths
+share; it came to 73.0 ps, 57.4 ps and 28.1 ps in the release layout.
+
+The tree builder is bounded by the 40 ps of the spread, within which it
+keeps its own reserve for routing. Its placement estimate misses the
+detours of global routes, on which gated branches can come out a stage
+deep: a branch whose sinks all lie above the median and one more than
+13 ps above it, under a clock gate with one buffer below it, loses that
+buffer on global routes where the gate drives the loads within 40 ps of
+transition (floorplan document, section 9.4).
 
 8.7 Configuration and fabric clocks
 -----------------------------------
@@ -1177,8 +1191,8 @@ against them.
 ---------------
 
 The block carries spare cells, so that a late functional change can be made
-in the metal layers alone. They came with release 1.3, and release 2.0
-places them again on its own placement, at about 1 % of the cells. The
+in the metal layers alone. They came with release 1.3, and each full-layer
+release places them again on its own placement, at about 1 % of the cells. The
 stage script flow/spares.tcl places them after the scan chains are stitched
 and before detailed placement, and they stay in every later layout. Each
 group holds the cells given in the following table, and one tie cell of its
@@ -1240,8 +1254,9 @@ transition limit.
 Each bit of the layout revision in ID comes from a wrapper
 (layout_revision) that holds a high and a low tie cell, both kept through
 synthesis. The stage places the idle tie of each bit beside the tie in
-use, so that the bit can be moved in metal alone. The ties of release 2.0
-give revision 3, and a metal-only change of it moves ID to revision 4.
+use, so that the bit can be moved in metal alone. The ties of releases 2.0
+and 2.1 give revision 3, and a metal-only change of either moves ID to
+revision 4.
 
 The change of release 1.4 shows what the spares can build. It added
 STATUS.symbol_lost for held interpolants and the layout revision 2 to
@@ -1430,8 +1445,8 @@ cycles_per_estimate       mean cycles between estimate starts while jobs wait   
 ========================  ============================================================  =======
 
 The design is signed off by the installed sign-off command, configured in
-signoff/wasaga_demod.toml with the locked limits, and release 2.0 is signed
-off with that configuration alone. make signoff rebuilds the block from a clean
+signoff/wasaga_demod.toml with the locked limits, and each release is
+signed off with that configuration alone. make signoff rebuilds the block from a clean
 checkout to GDS and the hand-off views and runs it, with the project's own
 scripts beside it. They cover what the command does not measure:
 
@@ -1466,7 +1481,9 @@ Release  Layers                                           ID           Commit   
 1.3      full mask set, with spare cells                  0x5744_0001  db60216   021, 024
 1.4      metal revision of release 1.3, M1 to M4 and      0x5744_0002  846b63f   024
          V1 to V3
-2.0      full mask set, on the outline, pins and ports    0x5744_0003            027
+2.0      full mask set, on the outline, pins and ports    0x5744_0003  9d2f40f   027
+         of release 1.3
+2.1      full mask set, on the outline, pins and ports    0x5744_0003  2a705e7   029
          of release 1.3
 =======  ===============================================  ===========  ========  ===========
 
@@ -1478,7 +1495,13 @@ built from that commit. Release 2.0 is a full-layer revision, in which the
 change of release 1.4 is ordinary RTL. Its loss flag also reports pending
 interpolants and is cleared by the core reset (design review, F1 and F4).
 The spare cells and revision ties of release 2.0 are placed anew (section
-8.8).
+8.8). Release 2.1 is a full-layer revision of release 2.0 with six mends
+at the ports (a replay's final sample, the record of a burst that loses
+its first data symbol, samples of a carrier 1 to 3 cycles apart in the
+timing statistic and the correlator, the removal rate of cancelled
+bursts, the held length of a replay and the end of the detection hold),
+laid out anew from synthesis. Its ties keep revision 3, so that ID reads
+as in release 2.0.
 
 12.3 Metal-only changes
 -----------------------

@@ -51,6 +51,7 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 025  clock-plan     03bfd83  tree      record    record    record     not routed       not routed  record      record
 026  trial-rev4     9d2f40f  ECO       as 027    as 027    as 027     as run 027       0 (held)    as 027      as 027
 027  release-2.0    9d2f40f  sign-off  42.7      0.0       5.4        0 (13185 first)  0 (deck)    19,980      58.9 %
+028  flow-2.1       5a815c6  GDS       7.2       0.0       6.5        0 (0 first)      0 (router)  as 029      as 029
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -118,3 +119,10 @@ commit 9d2f40f (release 2.0) from an empty build; it rebuilt the layout
 judged before the run byte for byte and ended SIGNOFF PASS, with every
 project check passing (record 027). Its overflow column gives the first
 global route's overflow before the nets over the burst buffers were held.
+
+Run 028 holds the development runs of release 2.1: the release 2.0 layout
+rebuilt and judged by the new clock report, the trials on the spread of
+the clock trees, and the flow changes that the release 2.1 netlist needed
+at the tree, global-routing and repair stages, with the three attempts on
+the latest clk_core sink (record 028). Its row gives the flow's own final
+timing of the layout that run 029 rebuilds.
