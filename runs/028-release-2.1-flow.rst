@@ -126,10 +126,10 @@ Late gate hung one net higher on global routes, kept where the  7 gates tried; f
 latest sink comes earlier and the spread does not grow          latest sink went from 356.3 to 354.6 ps
                                                                 and the spread from 30.3 to 32.9 ps on
                                                                 global routes; none kept
-Macro buffers kept off nets that feed a clock gate              the first tree came out 312.8 to 333.6 ps
-                                                                (307.8 to 323.6); global routing then
-                                                                left six pins over a limit and -3.2 ps of
-                                                                hold; dropped
+Macro buffers kept off nets that feed a clock gate              the macro buffers moved to other nets,
+                                                                and global routing then left six pins
+                                                                over a limit and -3.2 ps of hold;
+                                                                dropped
 Leaf clusters of 64 with BUFx24 (section 3)                     deeper tree on the release 2.0 netlist
 ==============================================================  ==========================================
 
