@@ -20,9 +20,17 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
 
-proc extracted_violators {} {
+# With a share as margin, the data transition limit is taken that much
+# lower for the report, and set back after it
+proc extracted_violators {{margin 0.0}} {
     extract_parasitics -for_timing -ext_model_file [file join $::grade_platform rcx_patterns.rules]
+    if {$margin > 0.0} {
+        set_max_transition [expr {(1.0 - $margin) * $::grade_max_slew_data}] [current_design]
+    }
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    if {$margin > 0.0} {
+        set_max_transition $::grade_max_slew_data [current_design]
+    }
     return $text
 }
 
@@ -126,6 +134,13 @@ source flow/sizing.tcl
 
 set sized 0
 
+# The sign-off command's extraction read two repair-buffer inputs at 72.7
+# and 73.1 ps where this stage's read them within 70 ps, so the sizing
+# rounds hold the data transitions 6 % under the limit. The clock limit
+# keeps no margin here, so that the clock drivers stay as the trees left
+# them. The check at the end of the stage is against the limits.
+set size_margin 0.06
+
 # One round on extracted wires; returns 0 when nothing was left to size
 proc size_round {round} {
     global block reports sized
@@ -134,7 +149,7 @@ proc size_round {round} {
         unset_case_analysis [get_ports {scan_en scan_mode}]
     }
     set_mode slow
-    set violators [extracted_violators]
+    set violators [extracted_violators $::size_margin]
     foreach mode {slow fast} {
         set_mode $mode
         set_case_analysis 0 [get_ports {scan_en scan_mode}]
