@@ -326,7 +326,7 @@ The latest register lies under the gate of the u_freq correlation
 registers, which hangs on a leaf-level buffer and puts its branch a stage
 deeper than the free registers. Its arrival, 352.0 ps, is 2.0 ps over the
 350 ps limit, which the clock report fails (README, open items; record
-028). The latest macro clock pin is reached in 343.5 ps. The first net of
+028). The latest macro clock pin is reached in 343.4 ps. The first net of
 the tree that drives more than one stage is the output of stage 3, below
 which the specification's derate spread is taken (section 8.6).
 

@@ -1110,10 +1110,10 @@ arrival there less the same at that net's driver.
 ========================================  ======  ========  ========  ========
 Contribution                              Budget  clk_core  clk_cfg   clk_fab
 ========================================  ======  ========  ========  ========
-Spread of late arrivals after routing     40 ps   33.2 ps   23.4 ps   6.1 ps
+Spread of late arrivals after routing     40 ps   33.3 ps   23.4 ps   6.1 ps
 Derate spread below the first branch      35 ps   45.8 ps   32.0 ps   22.2 ps
 Reserve                                   5 ps    ..        ..        ..
-Total                                     80 ps   79.0 ps   55.4 ps   28.3 ps
+Total                                     80 ps   79.2 ps   55.4 ps   28.3 ps
 ========================================  ======  ========  ========  ========
 
 In the release layout the first branch of clk_core is the output of its
@@ -1124,7 +1124,7 @@ of cell delay and 24.1 ps of wire before derating, which 1.1025 less 0.95
 on the cells and 1.05 less 0.95 on the wire take to about 37.7 ps; the
 clock report reads 45.8 ps from the arrivals, whose early and late
 transitions differ as well. That row of clk_core is over its 35 ps budget,
-and the total stays within the limit only because the spread lies 6.8 ps
+and the total stays within the limit only because the spread lies 6.7 ps
 under its own 40 ps budget.
 
 The clock report (flow/clock_report.tcl) decides. It fails a domain whose
@@ -1133,7 +1133,7 @@ skew being the larger of the total above and the worst pair of sinks. The
 worst pair is taken over every pair of sinks, joined by a timing path or
 not, from the late arrival of one less the early arrival of the other less
 the late less early arrival at the last stage output that their paths
-share; it came to 73.0 ps, 57.4 ps and 28.1 ps in the release layout.
+share; it came to 73.1 ps, 57.4 ps and 28.1 ps in the release layout.
 
 The tree builder is bounded by the 40 ps of the spread, within which it
 keeps its own reserve for routing. Its placement estimate misses the
@@ -1483,7 +1483,7 @@ Release  Layers                                           ID           Commit   
          V1 to V3
 2.0      full mask set, on the outline, pins and ports    0x5744_0003  9d2f40f   027
          of release 1.3
-2.1      full mask set, on the outline, pins and ports    0x5744_0003  2a705e7   029
+2.1      full mask set, on the outline, pins and ports    0x5744_0003  f7004ff   029
          of release 1.3
 =======  ===============================================  ===========  ========  ===========
 

@@ -17,7 +17,7 @@ clock report holds skew to the definition of the specification (section
 derate spread below the first branch, or the worst pair of sinks if that
 is larger, within 80 ps. The runs of this record were made at 6 threads
 (4 for the trials of single stages) on development builds, from commit
-14ea82f (the release 2.0 sources) up to commit 46cbf56. Their scripts were
+14ea82f (the release 2.0 sources) up to commit 3bd2a1b. Their scripts were
 copies of the stage scripts, and only what the flow keeps is committed.
 
 2 The release 2.0 layout under the new report
@@ -111,8 +111,8 @@ the next run.
 5 The latest clk_core sink
 ==========================
 
-The resulting layout (DEF md5 876dcd38..., the layout of run 029) passes
-the skew and spread of the clock report, and its latest clk_core sink
+The resulting layout (DEF md5 876dcd38...) passes the skew and spread of
+the clock report, and its latest clk_core sink
 arrives at 352.0 ps, 2.0 ps over the 350 ps limit. The tree is 10 and 11
 stages deep on the 20,766 clk_core registers; the latest sinks lie under
 the gate of the u_freq correlation registers, which hangs on a leaf-level
@@ -133,13 +133,26 @@ Macro buffers kept off nets that feed a clock gate              the macro buffer
 Leaf clusters of 64 with BUFx24 (section 3)                     deeper tree on the release 2.0 netlist
 ==============================================================  ==========================================
 
-The layout of run 029 keeps the flow of commit 46cbf56, and the insertion
-delay stays open (signoff/pending, README).
+The insertion delay stays open (signoff/pending, README).
 
-6 Figures of the development layout
+6 Transition margin against the sign-off extraction
+==================================================
+
+A sign-off run of the slack and electrical checks on that layout (commit
+2a705e7) passed slack (36 of 36 items, setup +20.6 ps, hold +6.0 ps) and
+failed 2 of 13 electrical items: its extraction read the inputs of
+rebuffer40288 and rebuffer20534 at 73.1 and 72.7 ps, against 70 ps, where
+the repair stage had read them within the limit. The release run of that
+commit was stopped. The sizing rounds of the repair stage now hold data
+transitions 6 % under the limit (commit 3bd2a1b); the layout then needed
+two sizing rounds instead of five, and the same sign-off checks on it are
+given in record 029.
+
+7 Figures of the development layout
 ===================================
 
-The flow's final timing of the layout reads, at SS, +7.2 ps of setup
+The layout of commit 3bd2a1b (DEF md5 41b2e1ab...) is the one that run
+029 rebuilds. The flow's final timing of it reads, at SS, +9.7 ps of setup
 slack on clk_core, +73.2 ps on clk_cfg and +275.8 ps on clk_fab, and at
 FF +6.5 ps of hold on clk_core; the clock report gives the following
 figures (ps).
@@ -147,7 +160,7 @@ figures (ps).
 =========  ======  ======  =====  ==========  ====  ======  =======  =====
 Clock      Spread  Derate  Sum    Worst pair  Skew  Latest  Slew     Share
 =========  ======  ======  =====  ==========  ====  ======  =======  =====
-clk_core   33.2    45.8    79.0   73.0        79.0  352.0   42.4     97.5 %
+clk_core   33.3    45.8    79.2   73.1        79.2  352.0   42.4     97.5 %
 clk_cfg    23.4    32.0    55.4   57.4        57.4  337.8   39.5     98.0 %
 clk_fab    6.1     22.2    28.3   28.1        28.3  186.0   40.6     97.8 %
 =========  ======  ======  =====  ==========  ====  ======  =======  =====

@@ -51,7 +51,7 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 025  clock-plan     03bfd83  tree      record    record    record     not routed       not routed  record      record
 026  trial-rev4     9d2f40f  ECO       as 027    as 027    as 027     as run 027       0 (held)    as 027      as 027
 027  release-2.0    9d2f40f  sign-off  42.7      0.0       5.4        0 (13185 first)  0 (deck)    19,980      58.9 %
-028  flow-2.1       5a815c6  GDS       7.2       0.0       6.5        0 (0 first)      0 (router)  as 029      as 029
+028  flow-2.1       5a815c6  GDS       9.7       0.0       6.5        0 (0 first)      0 (router)  as 029      as 029
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
