@@ -52,6 +52,7 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 026  trial-rev4     9d2f40f  ECO       as 027    as 027    as 027     as run 027       0 (held)    as 027      as 027
 027  release-2.0    9d2f40f  sign-off  42.7      0.0       5.4        0 (13185 first)  0 (deck)    19,980      58.9 %
 028  flow-2.1       5a815c6  GDS       9.7       0.0       6.5        0 (0 first)      0 (router)  as 029      as 029
+029  release-2.1    f7004ff  sign-off  22.9      0.0       6.0        as run 028       0 (deck)    20,891      60.8 %
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -126,3 +127,9 @@ the clock trees, and the flow changes that the release 2.1 netlist needed
 at the tree, global-routing and repair stages, with the three attempts on
 the latest clk_core sink (record 028). Its row gives the flow's own final
 timing of the layout that run 029 rebuilds.
+
+Run 029 is the release run of commit f7004ff (release 2.1) from an empty
+build; it rebuilt the layout of run 028 byte for byte (DEF md5
+41b2e1ab...) and ended SIGNOFF PASS, with every project check passing but
+the clock report, which fails the clk_core insertion delay alone (record
+029). Its slacks and cell area are the sign-off command's.
