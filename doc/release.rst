@@ -1,12 +1,12 @@
 ..
    ============================================================================
    release.rst
-   Release records of versions 1.3, 1.4 and 2.0
+   Release records of versions 1.3, 1.4, 2.0 and 2.1
    ============================================================================
 
-======================================
-Wasaga-DEMOD releases 1.3, 1.4 and 2.0
-======================================
+===========================================
+Wasaga-DEMOD releases 1.3, 1.4, 2.0 and 2.1
+===========================================
 
 1 Release 1.3
 =============
@@ -476,3 +476,96 @@ scan chains is simulated. The power and drop rest on typical-only macro
 models with the power of the specification added to each macro. The 1,152
 spare cells are only checked to be placed, clocked and held, and the
 metal-only stages were tried on the revision ties alone.
+
+12 Release 2.1
+==============
+
+Release 2.1 of Wasaga-DEMOD is commit f7004ff, a full-layer revision on
+the frozen outline. It mends six faults at the ports, each with a directed
+scenario in the testbench that fails on the release 2.0 RTL:
+
+- a replay's final sample is never aborted, and the length taken at the
+  replay's start is held for every sample, so a disable at the end of a
+  replay neither adds a symbol with a second dec_last nor takes dec_last
+  away (commit 3a06260, reconfigure run);
+- the timing statistic and the correlator forward their carrier words to
+  samples of the same carrier 1 to 3 cycles apart, which a slot jump can
+  bring (commit df912c8, slot_jump run);
+- the first data symbol that reaches the block after a lost symbol 24
+  carries dec_first and the header and frees the record (commit 3c53149,
+  simultaneous run);
+- queued bursts of a cancelled carrier leave one every second cycle, and
+  the detection hold ends at n_peak + 2L + 47 (commit 5a815c6, delays and
+  reconfigure runs).
+
+The clock report judges skew as the specification defines it (section
+8.6): spread of late arrivals within 40 ps, derate spread below the first
+branch, their sum and the worst pair of sinks, each against the 80 ps
+limit (commit 801c79a). The crossing entries name the registers behind
+each reset bypass, and the shift-mode note says what the SDC does (commits
+7e14772 and 2a705e7). The layout flow was changed where the larger netlist
+(104,060 cells by the sign-off command's count) stopped it: the tree bound
+at the spread budget, lone buffers under late gates taken out on global
+routes, driver sizing after the repair rounds and a 6 % data transition
+margin in them (commits 46cbf56 and 3bd2a1b, record 028). The ties keep
+revision 3, so ID reads 0x5744_0003 as in release 2.0.
+
+13 Release run of 2.1
+=====================
+
+The release run (run 029) cloned commit f7004ff into a new folder with an
+empty build/ and ran ``make signoff SIGNOFF_FLAGS=--record``. The layout's
+DEF equals that of the layout judged before the run byte for byte (md5
+41b2e1ab...), and the views equal the committed ones. The sign-off command
+ended **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, levels,
+faults and record not applicable, the lock because the run's folder has no
+copy of the locked limits beside it, which the repository's own lock run
+passed). Every own check passed but the clock report, which fails the
+clk_core insertion delay (352.0 ps against 350 ps), so the target ended
+with exit 1. Record 029 gives the check lines, the worst paths and two
+earlier starts that did not end. The figures of release 2.1 are set beside
+those of release 2.0 in the following table.
+
+==========================================  ==================  ==================
+Figure                                      Release 2.0         Release 2.1
+                                            (run 027)           (run 029)
+==========================================  ==================  ==================
+Setup, worst (func, SS)                     +42.7 ps            +22.9 ps
+Hold, worst (func, FF)                      +5.4 ps             +6.0 ps
+Cells after synthesis                       99,469              104,060
+Wire length                                 854,216 um          892,229 um
+Utilisation of the core (sign-off)          58.9 %              60.8 %
+Power in the workload (TT)                  243.5 mW            246.0 mW
+Static IR drop, worst rail                  0.61 %              0.61 %
+clk_core latest sink (clock report)         341.7 ps            352.0 ps
+clk_core skew (clock report)                43.1 ps (old        79.2 ps (section
+                                            definition)         8.6 definition)
+Spare cells                                 1,152 and 64 ties   1,170 and 65 ties
+Fabric bus wire outside M2-M5               0                   0
+==========================================  ==================  ==================
+
+14 Open items of release 2.1
+============================
+
+signoff/pending holds one project item: the latest clk_core sink arrives
+at 352.0 ps, 2.0 ps over the 350 ps insertion limit of the specification
+(section 8.4); three attempts are given in record 028. The clk_core derate
+spread below the first branch is 45.8 ps against its 35 ps budget, which
+the skew of 79.2 ps still holds within 80 ps. The tree is not of fixed
+depth (10 and 11 stages), and the 30 ps margin aim under the insertion
+limit is missed. Synthesis gives 104,060 cells against the plan of
+100,000 (EQ_TAPS = 3, the smallest build); the size check passes. The
+utilization at the floorplan is 51.4 % against the 50 % of the frozen
+outline. ID does not tell release 2.1 from release 2.0. The repair stage
+routed two bus nets again. No block-level run produces a pending-register
+loss of u_farrow, and no mutant of the loss flag is drawn.
+
+15 Not covered in release 2.1
+=============================
+
+The DRC deck judges a sample of the die's windows (105 of 522). No capture
+cycle of the scan chains is simulated. The power and drop rest on
+typical-only macro models with the power of the specification added to
+each macro. The macro clock rehang of the tree stage did not act on the
+release placement. The metal-only stages were tried on the revision ties
+alone, on the development build of the release layout.
