@@ -434,7 +434,11 @@ its release positions, and only the one in freq_estimator remains. Round 6
 is the release run 012, on the RTL with the fix for R15 and the stream run
 with its chn_valid gaps. Round 7 is release 2.0, with STATUS.symbol_lost
 and its core reset in the RTL and the loss checks of section 1.9 in the
-runs.
+runs. Round 8 is release 2.1 (run 029), with the six mends at the ports
+and their directed scenarios in the runs; its survivors are mutant 3
+(tracking.sv, line 299) and mutant 105, which inverts the condition of
+the gen write at a carrier's own detection (ingress_carriers.sv, line
+947), the change of the row for 104 below.
 
 =====  =====  ============  ============  ==============  ====================================
 Round  Runs   All mutants   Control       Lines           Branches
@@ -446,6 +450,7 @@ Round  Runs   All mutants   Control       Lines           Branches
 5      12     29 of 30      19 of 20      1,981 of 1,987  778 of 783
 6      12     29 of 30      19 of 20      1,993 of 1,999  780 of 785
 7      12     29 of 30      19 of 20      2,008 of 2,014  788 of 793
+8      12     29 of 30      19 of 20      2,044 of 2,050  813 of 818
 =====  =====  ============  ============  ==============  ====================================
 
 Most drawn mutants act on one carrier or one record of an unrolled loop, so
