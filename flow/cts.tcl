@@ -40,13 +40,18 @@ puts "cts: [llength $macro_pins] macro clock pins taken off"
 # (specification, section 8.6), within which the tree builder keeps its own
 # reserve for routing; the derate spread below the first branch has a budget
 # of its own. The slew aim keeps 9 ps under the 45 ps clock limit, since
-# leaf nets read up to 55 ps on global routes with an aim of 40 ps. BUFx4 is
-# left out, because a BUFx4 stage took 40 ps at the slow corner against 25
-# to 33 ps for the larger buffers, and the latest clk_core register of
-# release 1.3 had two.
+# leaf nets read up to 55 ps on global routes with an aim of 40 ps. The
+# tree is built of BUFx12f, BUFx16f and BUFx24 alone, with a BUFx24 root.
+# A smaller buffer reaches less far within the slew aim, so each one adds
+# a stage: with BUFx6f and BUFx8 in the list the tree builder took the
+# clk_core registers of the release 2.1 placement 10 and 11 stages deep
+# (312.8 to 333.6 ps by its own estimate), and without them 8 to 10
+# (288.1 to 303.7 ps). BUFx4 was left out earlier for the same reason: a
+# BUFx4 stage took 40 ps at the slow corner against 25 to 33 ps for the
+# larger buffers.
 clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
     -max_skew 40 \
     -max_slew 36 \
     -sink_clustering_size 48 \
@@ -167,23 +172,51 @@ puts "cts: $gate_buffers_moved buffers under clock gates moved to their register
 # ----------------------------------------------------------------------------
 
 # A macro clock pin loads 25 fF, as much as 40 flip-flops, so each pin
-# gets a buffer of its own beside it. The buffer hangs on the net that
-# drives the nearest ungated leaf buffer, which puts the macro at the
-# registers' depth, and that net's driver is sized up for the added load.
-# Two pins on one buffer, two buffers on one net, or a buffer on a net
-# without the larger driver broke the 45 ps clock slew limit.
+# gets a buffer of its own beside it. The buffer hangs on a net that drives
+# ungated leaf buffers, which puts the macro at the registers' depth: the
+# one whose driver lies nearest the pin, and that net's driver is sized up
+# for the added load. Two pins on one buffer, or a buffer on a net without
+# the larger driver, broke the 45 ps clock slew limit. A net takes at most
+# two macro buffers (2.3 fF each at their inputs). The tree of larger
+# buffers has about 60 such nets for the 38 pins, which stand in pairs,
+# and with one buffer a net the pins of u_corr slices 0 and 1 were hung
+# on drivers 83 to 131 um away, at up to 95 ps of transition.
 proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Nets above the ungated leaf buffers, with the centre of each one's driver
 foreach port $clock_ports {
-    set leaf_drivers($port) {}
+    set leaf_parents($port) {}
     foreach net [dict get [clock_tree $port] free_leaves] {
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            lappend leaf_drivers($port) [list [$driver getInst] {*}[center [[$driver getInst] getBBox]]]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set above [$parent getFirstOutput]
+        if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]
+                || [dict exists $leaf_parents($port) $parent]} {
+            continue
+        }
+        dict set leaf_parents($port) $parent [center [[$above getInst] getBBox]]
+    }
+}
+
+set macro_per_net 2
+proc nearest_parent {port x y} {
+    set best ""
+    set best_distance Inf
+    dict for {net xy} $::leaf_parents($port) {
+        lassign $xy dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance
+                && (![info exists ::macro_parent($net)] || $::macro_parent($net) < $::macro_per_net)} {
+            set best $net
+            set best_distance $distance
         }
     }
+    list $best $best_distance
 }
 
 set macro_buffer_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
@@ -193,18 +226,8 @@ foreach pair $macro_pins {
     lassign $pair iterm port
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance Inf
-    foreach candidate $leaf_drivers($port) {
-        lassign $candidate leaf dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance && ![info exists macro_parent([[$leaf findITerm A] getNet])]} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set parent [[$best findITerm A] getNet]
-    set macro_parent($parent) 1
+    lassign [nearest_parent $port $x $y] parent distance
+    incr macro_parent($parent)
     $iterm connect $parent
     [[$parent getFirstOutput] getInst] swapMaster $macro_parent_cell
 
@@ -215,13 +238,14 @@ foreach pair $macro_pins {
     insert_buffer -buffer_cell [$macro_buffer_cell getName] -load_pins [get_pins [iterm_name $iterm]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clkmacro_$name -net_name clkmacro_$name
-    puts [format "cts: %s on %s beside %s" [iterm_name $iterm] [$parent getName] [$best getName]]
+    puts [format "cts: %s on %s, whose driver stands %.1f um away" [iterm_name $iterm] [$parent getName] \
+        [expr {$distance / double($dbu)}]]
 }
 
 # A macro buffer far from the driver of the net it hangs on can start
 # over the slew aim at its input (48 ps once). Such a buffer is hung on
-# another net that drives an ungated leaf buffer, the one whose driver lies
-# nearest to it, which keeps the macro at the registers' depth, and that
+# another net above ungated leaf buffers, the one whose driver lies nearest
+# to the buffer, which keeps the macro at the registers' depth, and that
 # net's driver is sized up in the same way.
 set macro_aim 40.0
 for {set round 1} {$round <= 4} {incr round} {
@@ -235,28 +259,15 @@ for {set round 1} {$round <= 4} {incr round} {
             continue
         }
         lassign [center [$buffer getBBox]] bx by
-        set best ""
-        set best_distance Inf
-        foreach candidate $leaf_drivers($port) {
-            set net [[[lindex $candidate 0] findITerm A] getNet]
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [info exists macro_parent($net)]
-                    || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                continue
-            }
-            lassign [center [[$driver getInst] getBBox]] dx dy
-            set distance [expr {abs($dx - $bx) + abs($dy - $by)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
+        set old [$input getNet]
+        set macro_parent($old) $macro_per_net
+        lassign [nearest_parent $port $bx $by] best best_distance
         if {$best eq ""} {
             continue
         }
         $input disconnect
         $input connect $best
-        set macro_parent($best) 1
+        incr macro_parent($best)
         [[$best getFirstOutput] getInst] swapMaster $macro_parent_cell
         puts [format "cts: %s hung on %s, whose driver stands %.1f um away" [$buffer getName] [$best getName] \
             [expr {$best_distance / double($dbu)}]]

@@ -292,15 +292,17 @@ puts "global_route: [llength $slow_clock_nets] clock nets near their transition 
 # after the repairs above, each round adding BUFx2 stages that the router
 # takes round the crowd. The driver of each net left over a limit is sized
 # up a step instead, or given a buffer beside it where it has no larger
-# size, up to four times, as the repair stage does on extracted wires.
+# size, up to eight times, as the repair stage does on extracted wires.
+# Four rounds left one net at 78.5 ps on the tree of larger buffers.
 source flow/sizing.tcl
 set data_sized 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     set changed [size_violating_drivers]
     detailed_placement
     global_route -end_incremental
+    puts "global_route: sizing round $round, [llength $changed] cells changed"
     if {![llength $changed]} {
         break
     }
