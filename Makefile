@@ -5,7 +5,9 @@
 
 DESIGN         := wasaga_demod
 BUILD          ?= build/$(DESIGN)
-THREADS        ?= 6
+# The layout repeats byte for byte at a fixed thread count, and release 2.2
+# is built at 8
+THREADS        ?= 8
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 MACROS         := fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
 SDC            := constraints/func.sdc
