@@ -416,10 +416,11 @@ Revision  Release  Layers                                          ID           
 3         2.0      full mask set                                   0x5744_0003  held and pending symbols,
                                                                                 cleared by rst_core_n
 3         2.1      full mask set                                   0x5744_0003  as release 2.0
+3         2.2      full mask set                                   0x5744_0003  as release 2.0
 ========  =======  ==============================================  ===========  ===============================
 
-Release 2.1 keeps the ties of revision 3, so that ID does not tell it from
-release 2.0.
+Releases 2.1 and 2.2 keep the ties of revision 3, so that ID does not tell
+them from release 2.0.
 
 Software must read ID before it takes a 0 in bit 1 of STATUS as the absence
 of a loss, because revision 1 reads 0 there whatever is lost.

@@ -116,11 +116,13 @@ and 6. The latest clk_core sink is a register under an ungated leaf
 BUFx24, 8 stages deep, 29.6 ps under the limit against the 30 ps margin
 aim. The clk_cfg mean register arrival lies 10.4 ps after clk_core's.
 
-The trees now branch right below their root buffers, so the first branch
-of each lies at the output of its first stage, and the derate spread
-below it grows against release 2.1, although the latency falls: 44.2 ps
-on clk_core (45.8 ps in run 029) and 41.3 ps on clk_cfg (32.0 ps), both
-over the 35 ps budget of that row, while the skew stays within its 80 ps
+The clk_core tree now branches at the output of its second stage (the
+third in run 029), and the clk_cfg tree, with one pad buffer instead of
+two, at the output of its third (the fifth in run 029). Below the first
+branch the derate spread therefore grows against release 2.1, although
+the latency falls: 44.2 ps on clk_core (45.8 ps in run 029, where the
+branch was one stage lower) and 41.3 ps on clk_cfg (32.0 ps), both over
+the 35 ps budget of that row, while the skew stays within its 80 ps
 limit. The clk_fab tree, which had 5 stages in release 2.1 and a spread
 of 6.1 ps, has 5 and 6 with a spread of 29.2 ps, within the 40 ps
 budget. These figures were not worked on further: the insertion delay,

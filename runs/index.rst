@@ -53,6 +53,8 @@ Run  Name           RTL      Stage     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  
 027  release-2.0    9d2f40f  sign-off  42.7      0.0       5.4        0 (13185 first)  0 (deck)    19,980      58.9 %
 028  flow-2.1       5a815c6  GDS       9.7       0.0       6.5        0 (0 first)      0 (router)  as 029      as 029
 029  release-2.1    f7004ff  sign-off  22.9      0.0       6.0        as run 028       0 (deck)    20,891      60.8 %
+030  flow-2.2       5a815c6  GDS       14.2      0.0       6.1        0 (10714 first)  0 (router)  as 031      as 031
+031  release-2.2    97686ab  sign-off  27.1      0.0       4.0        as run 030       0 (deck)    20,791      60.6 %
 ===  =============  =======  ========  ========  ========  =========  ===============  ==========  ==========  ======
 
 The placed hold figure of run 001 is taken with ideal clocks, where the 50
@@ -133,3 +135,17 @@ build; it rebuilt the layout of run 028 byte for byte (DEF md5
 41b2e1ab...) and ended SIGNOFF PASS, with every project check passing but
 the clock report, which fails the clk_core insertion delay alone (record
 029). Its slacks and cell area are the sign-off command's.
+
+Run 030 holds the development runs of release 2.2 on the release 2.1
+netlist: the tree of release 2.1 walked level by level, the trials of the
+tree builder's buffers, slew aim, clusters and bounds on the tree stage
+alone, and the two stops of the layout flow with the tree of larger
+buffers (record 030). Its row gives the flow's own final timing of the
+layout that run 031 rebuilds, and its overflow column the first global
+route's overflow before the nets over the burst buffers were held.
+
+Run 031 is the release run of commit 97686ab (release 2.2) from an empty
+build; it rebuilt the layout of run 030 byte for byte (DEF md5
+c9bb8bc2...) and ended SIGNOFF PASS, with every project check passing,
+the clock report included (record 031). Its slacks and cell area are the
+sign-off command's.
