@@ -28,8 +28,9 @@ grid, and writes the utilization of the current netlist to
 so the RTL changes made since the freeze fill it further. The floorplan
 check fails when the core differs from the frozen one or the utilization
 lies outside 49 to 52 %, one point under the starting 50 % and two over
-it. The netlist of release 2.1 gives 104,083 cells and 21,830 registers in
-synthesis, and the utilization at the floorplan is 51.4 % (run 029).
+it. The netlist of releases 2.1 and 2.2 (one RTL) gives 104,083 cells and
+21,830 registers in synthesis, and the utilization at the floorplan is
+51.4 % (run 031).
 
 ==============================  ============  =====================================
 Figure                          Value         Origin
@@ -274,28 +275,27 @@ a placed DEF in which one dec\_ pin had been moved to the north edge.
 -------------
 
 Each clock has a buffered tree from its pin, built by the tree builder
-after placement from BUFx6f, BUFx8, BUFx12f and BUFx16f, with a BUFx16f at
-the root, leaf clusters of at most 48 sinks within 60 um, a transition aim
-of 36 ps and a skew bound of 40 ps, the budget of the spread (specification,
-sections 8.4 and 8.6). BUFx4 is left out because one BUFx4 stage took 40 ps
-at SS against 25 to 33 ps for the larger buffers. Every clock gate stands
-where the tree builder hangs it, and the 38 macro clock pins get a BUFx16f
-each at the depth of the registers. The stages from the pin to each sink
-in the release layout (run 029) are given in the following table.
+after placement from BUFx12f, BUFx16f and BUFx24, with a BUFx24 at the
+root, leaf clusters of at most 48 sinks within 60 um, a transition aim of
+36 ps and a skew bound of 40 ps, the budget of the spread (specification,
+section 8.4, which gives the reason for leaving out the smaller buffers,
+and section 8.6). Every clock gate stands where the tree builder hangs
+it, and the 38 macro clock pins get a BUFx16f each at the depth of the
+registers. The stages from the pin to each sink in the release layout
+(run 031) are given in the following table.
 
 =========  ======  ==========================================
 Clock      Sinks   Stages from the pin (sinks)
 =========  ======  ==========================================
-clk_core   20,804  10 (20,647), 11 (157)
-clk_cfg    677     9 (16), 10 (661)
-clk_fab    517     5 (517)
+clk_core   20,804  8 (9,536), 9 (10,515), 10 (753)
+clk_cfg    677     9 (34), 10 (380), 11 (263)
+clk_fab    517     5 (5), 6 (512)
 =========  ======  ==========================================
 
 The tree builder chooses the depth from its clustering, so it moves with
-the placement and the register count: 8 to 10 stages on the 19,801
-clk_core registers of release 2.0, and 10 to 11 on the 20,766 of release
-2.1. A clk_core tree of fixed depth was tried three ways for release 2.0
-(record 025) and is not part of the flow.
+the placement and the register count. A clk_core tree of fixed depth was
+tried three ways for release 2.0 (record 025) and is not part of the
+flow.
 
 9.2 Latency
 -----------
@@ -308,27 +308,25 @@ Wire is the delay from the previous stage's output to the stage's input.
 Stage  Cell         Net     Wire  Cell  Cumulative
                     (um)    (ps)  (ps)  (ps)
 =====  ===========  ======  ====  ====  ==========
-1      BUFx16f      44.3    9.8   27.6  37.4
-2      BUFx12f      61.5    5.5   24.2  67.1
-3      BUFx12f      58.8    4.9   24.5  96.5
-4      BUFx8        24.1    0.9   30.7  128.1
-5      BUFx16f      29.5    2.2   28.1  158.4
-6      BUFx12f      97.9    5.8   26.6  190.8
-7      BUFx16f      57.3    1.9   29.8  222.6
-8      BUFx12f      94.7    4.6   29.1  256.3
-9      BUFx24       63.0    2.8   35.7  294.8
-10     ICGx8DC      53.6    2.3   26.0  323.1
-11     BUFx12f      28.9    1.6   25.3  350.0
-Pin    SDFHx1       22.9    2.0   ..    352.0
+1      BUFx24       66.6    13.7  34.8  48.5
+2      BUFx12f      72.3    6.6   26.8  82.0
+3      BUFx12f      83.4    10.9  31.5  124.3
+4      BUFx16f      60.0    5.6   29.0  159.0
+5      BUFx16f      32.2    3.7   26.8  189.4
+6      BUFx16f      47.6    5.3   32.4  227.2
+7      BUFx24       84.0    3.6   38.2  269.0
+8      BUFx24       63.4    4.3   40.5  313.9
+Pin    SDFHx1       82.6    6.5   ..    320.4
 =====  ===========  ======  ====  ====  ==========
 
-The latest register lies under the gate of the u_freq correlation
-registers, which hangs on a leaf-level buffer and puts its branch a stage
-deeper than the free registers. Its arrival, 352.0 ps, is 2.0 ps over the
-350 ps limit, which the clock report fails (README, open items; record
-028). The latest macro clock pin is reached in 343.4 ps. The first net of
-the tree that drives more than one stage is the output of stage 3, below
-which the specification's derate spread is taken (section 8.6).
+The latest register hangs on an ungated leaf buffer, 8 stages from the
+pin, and arrives at 320.4 ps, 29.6 ps under the 350 ps limit, which the
+clock report passes. The deeper branches are built of shorter stages: the
+latest registers 9 and 10 stages deep arrive at 318.6 and 318.7 ps, and
+the latest gated register at 314.8 ps (9 stages). The latest macro clock
+pin is reached in 318.0 ps. The first net of the tree that drives more
+than one stage is the output of stage 2, below which the specification's
+derate spread is taken (section 8.6).
 
 9.3 Trunk share budget
 ----------------------
@@ -346,9 +344,9 @@ following table.
 =========  ==========  ========  ======  ========  ==============
 Clock      Trunk pins  Length    Budget  Measured  Budget over 95
 =========  ==========  ========  ======  ========  ==============
-clk_core   1,116       9,788 um  96.6 %  97.5 %    1.6 points
-clk_cfg    226         2,462 um  97.2 %  98.0 %    2.2 points
-clk_fab    65          656 um    97.0 %  97.8 %    2.0 points
+clk_core   1,068       8,845 um  96.4 %  97.4 %    1.4 points
+clk_cfg    286         2,749 um  96.9 %  97.7 %    1.9 points
+clk_fab    71          669 um    96.8 %  97.7 %    1.8 points
 =========  ==========  ========  ======  ========  ==============
 
 The measured share lies about a point above the budget on every clock,
@@ -358,23 +356,21 @@ report gives both, and fails on a measured share under 95 %.
 9.4 Gate-driven registers
 -------------------------
 
-The tree builder hangs one buffer under each clock gate. Where the gate,
-sized to ICGx8DC, drives that buffer's registers itself within 40 ps of
-transition, computed at SS on the placement estimates, the buffer is taken
-out; the 5 ps to the 45 ps limit covers the extracted wires, which read up
-to 3.5 % slower. In the release layout 1 of 16 such buffers is taken out
-at the tree stage, and the worst clock transition of clk_cfg is 39.5 ps
-(clock report).
+The tree builder hangs a buffer or a small subtree under each clock gate.
+Where a lone buffer stands under the gate, and the gate, sized to ICGx8DC,
+drives that buffer's registers itself within 40 ps of transition,
+computed at SS on the placement estimates, the buffer is taken out; the
+5 ps to the 45 ps limit covers the extracted wires, which read up to 3.5 %
+slower. In the release layout the tree builder left a lone buffer under 3
+gates, 2 of them are taken out at the tree stage, and the worst clock
+transition of clk_cfg is 38.6 ps (clock report).
 
 The placement estimate misses the detours of global routes, on which a
 gated branch can come out a stage too deep. On the global routes the
 lone buffer under a gate is therefore taken out where every sink below it
 lies above the median latency and one lies more than 13 ps above it, if
 the gate, sized to ICGx8DC, then drives the buffer's loads within 40 ps;
-otherwise it stays (flow/clock_trim.tcl). In the release layout this took
-out the buffer under u_track gate 1, which drives four leaf buffers at
-34.2 ps, and kept the one under u_track gate 6, whose seven would have
-seen 48.2 ps. On the release 2.0 netlist the same rule took out two
-buffers and the clk_core spread on global routes fell from 39.7 to
-33.8 ps (record 028).
-
+otherwise it stays (flow/clock_trim.tcl). In the release layout no branch
+qualified. On the release 2.0 netlist the same rule took out two buffers
+and the clk_core spread on global routes fell from 39.7 to 33.8 ps
+(record 028).

@@ -569,3 +569,76 @@ typical-only macro models with the power of the specification added to
 each macro. The macro clock rehang of the tree stage did not act on the
 release placement. The metal-only stages were tried on the revision ties
 alone, on the development build of the release layout.
+
+16 Release 2.2
+==============
+
+Release 2.2 of Wasaga-DEMOD is commit 97686ab, a full-layer revision on
+the frozen outline with the RTL and the netlist of release 2.1. The clock
+report of release 2.1 failed the clk_core insertion delay (352.0 ps
+against 350 ps), because the tree builder took the clk_core registers of
+its larger netlist 10 and 11 stages from the pin. Release 2.2 builds the
+clock trees of BUFx12f, BUFx16f and BUFx24 alone, with a BUFx24 root,
+which takes them 8 to 10 stages deep; the macro clock buffers are hung on
+the nets above the leaf buffers by the distance of their drivers, two a
+net at most; and the sizing at global routing takes up to eight rounds
+(commit 3cd7f6c, record 030). The flow builds at 8 threads by default,
+the count at which the release layout was made (commit 97686ab). The
+ports, the register map and the behaviour are those of release 2.1, and
+the ties keep revision 3, so ID reads 0x5744_0003.
+
+17 Release run of 2.2
+=====================
+
+The release run (run 031) cloned commit 97686ab into a new folder with an
+empty build/ and ran ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads.
+The layout's DEF equals that of the layout judged before the run byte for
+byte (md5 c9bb8bc2...), and the views equal the committed ones. The
+sign-off command ended **SIGNOFF PASS** (29 checks passed, the lock among
+them; frozen, antenna, levels, faults and record not applicable). Every
+own check passed, the clock report included, and the target ended with
+exit 0. Record 031 gives the check lines and the worst paths. The figures
+of release 2.2 are set beside those of release 2.1 in the following table.
+
+==========================================  ==================  ==================
+Figure                                      Release 2.1         Release 2.2
+                                            (run 029)           (run 031)
+==========================================  ==================  ==================
+Setup, worst (func, SS)                     +22.9 ps            +27.1 ps
+Hold, worst (func, FF)                      +6.0 ps             +4.0 ps
+Cells after synthesis                       104,060             104,060
+Wire length                                 892,229 um          899,185 um
+Utilisation of the core (sign-off)          60.8 %              60.6 %
+Power in the workload (TT)                  246.0 mW            246.4 mW
+Static IR drop, worst rail                  0.61 %              0.61 %
+clk_core latest sink (clock report)         352.0 ps            320.4 ps
+clk_core skew (clock report)                79.2 ps             76.6 ps
+clk_core stages from the pin                10 and 11           8 to 10
+Spare cells                                 1,170 and 65 ties   1,170 and 65 ties
+Fabric bus wire outside M2-M5               0                   0
+==========================================  ==================  ==================
+
+18 Open items of release 2.2
+============================
+
+No item stands in signoff/pending. The 30 ps margin aim under the
+clk_core insertion limit is missed by 0.4 ps (29.6 ps). The derate spread
+below the first branch is 44.2 ps on clk_core and 41.3 ps on clk_cfg
+against its 35 ps budget, which the skews of 76.6 and 70.1 ps still hold
+within 80 ps. The tree is not of fixed depth (8 to 10 stages). Synthesis
+gives 104,060 cells against the plan of 100,000 (EQ_TAPS = 3, the
+smallest build); the size check passes. The utilization at the floorplan
+is 51.4 % against the 50 % of the frozen outline. ID does not tell release
+2.2 from releases 2.0 and 2.1. The repair stage routed two bus nets again.
+No block-level run produces a pending-register loss of u_farrow, and no
+mutant of the loss flag is drawn.
+
+19 Not covered in release 2.2
+=============================
+
+The DRC deck judges a sample of the die's windows. No capture cycle of the
+scan chains is simulated. The power and drop rest on typical-only macro
+models with the power of the specification added to each macro. The macro
+clock rehang of the tree stage did not act on the release placement. The
+metal-only stages were last run on the layout of release 2.1 (commit
+f7004ff, record 029) and not on that of release 2.2.

@@ -120,7 +120,7 @@ times out, and when the log lacks the PASS line.
 5 Results
 =========
 
-The check passes on the routed netlist of release 2.1 (run 029). The routed
+The check passes on the routed netlist of release 2.2 (run 031). The routed
 netlist drives each scan_out port through an output buffer, and the trace
 takes a port net that a buffer drives as the chain's end. The chains are
 given in the following table.

@@ -903,83 +903,84 @@ checks the bus: a bus net with a piece outside M2 to M5 is held to the bus
 layers and routed again on its own, with that layer kept out around the
 piece, up to five times, the keep-outs of earlier rounds staying until the
 last, and a piece left stops the stage. In the release layout of release
-2.1 two repair-buffer nets of the bus stepped onto M6 beside the east edge
+2.2 two repair-buffer nets of the bus stepped onto M6 beside the east edge
 of buffer memory 6 (about 64 um from the core's west edge), and one round
-routed both within the bus layers (run 029). make fabric-check fails on any
+routed both within the bus layers (run 031). make fabric-check fails on any
 bus wire on M6 or M7.
 
 8.4 Clock structure
 -------------------
 
 Each clock has a buffered tree of its own, built by the tree builder from
-the clock pin after placement. The pin net runs on M6 or M7 to a BUFx16f
-root buffer, and levels of BUFx6f, BUFx8, BUFx12f and BUFx16f branch from
-it down to the leaf buffers (BUFx4 too up to release 1.4; from release 2.0
-it is left out, since a BUFx4 stage took 40 ps at SS against 25 to 33 ps
-for the larger buffers). The sinks are gathered into leaf clusters of at
-most 48 within 60 um, each driven by one leaf buffer. The tree builder aims
-at a clock transition of 36 ps from release 2.0 (40 ps before), and
-balances the branches to a skew bound of 40 ps, the budget of the spread
-(section 8.6). Every trunk
-net is routed at the default width. The structure and latency of the
-release 2.1 trees are given in the floorplan document (section 9). The
-trees of run 011 are given in the following table as the tree builder
-reported them, before the steps that follow.
+the clock pin after placement. The pin net runs on M6 or M7 to a BUFx24
+root buffer, and levels of BUFx12f, BUFx16f and BUFx24 branch from it down
+to the leaf buffers. Smaller buffers are left out of the tree, because
+each ends its stage sooner within the slew aim and so adds stages: a BUFx4
+stage took 40 ps at SS against 25 to 33 ps for the larger buffers, and
+with BUFx6f and BUFx8 in its list the tree builder took the clk_core
+registers 10 and 11 stages deep, against 8 to 10 without them (record
+030). The sinks are gathered into leaf clusters of at most 48 within
+60 um, each driven by one leaf buffer. The tree builder aims at a clock
+transition of 36 ps and balances the branches to a skew bound of 40 ps,
+the budget of the spread (section 8.6). Every trunk net is routed at the
+default width. The trees of the release layout (run 031) are given in the
+following table as the tree builder reported them, before the steps that
+follow; the pin net is the routed wire from the clock pin to the first
+buffer.
 
-=========  ======  =======  ============  ======  ========
-Clock      Sinks   Buffers  Leaf buffers  Levels  Pin net
-=========  ======  =======  ============  ======  ========
-clk_core   19,735  741      623           8 to 9  58.2 um
-clk_cfg    611     83       67            7       22.4 um
-clk_fab    517     58       54            5       75.2 um
-=========  ======  =======  ============  ======  ========
+=========  ======  =======  ============  =======  ========
+Clock      Sinks   Buffers  Leaf buffers  Levels   Pin net
+=========  ======  =======  ============  =======  ========
+clk_core   20,766  742      593           8 to 10  66.6 um
+clk_cfg    677     155      103           8 to 10  21.0 um
+clk_fab    517     41       35            5 to 6   71.9 um
+=========  ======  =======  ============  =======  ========
 
 The root buffer stands where the tree builder places it, at the end of the
-pin net given in the table. The clk_cfg pin net ends at the first of its
-pad buffers (section 8.7).
+pin net. The clk_cfg pin net ends at its pad buffer (section 8.7).
 
 The 92 clock gates of the RTL (section 10) stand in the trees where the
 tree builder finds them. The clock_gate wrapper instantiates ICGx1, and
-the tree stage sizes every gate to its load. In run 011 no gate is left at
-ICGx1. There are 67 ICGx8DC, 20 ICGx6p67DC, 2 ICGx5p33DC, 2 ICGx4DC and
-1 ICGx2p67DC. The tree builder puts a buffer or a small subtree below each
-gate to balance its branch, and the tree stage then changes it in two ways.
+the tree stage sizes every gate to its load. In the release layout no gate
+is left at ICGx1. There are 80 ICGx8DC, 7 ICGx6p67DC, 3 ICGx5p33DC and
+2 ICGx4DC. The tree builder hangs a buffer or a small subtree below each
+gate to balance its branch, and the tree stage then changes a lone buffer
+below a gate in two ways.
 
 * A gate with a small group has the lone buffer below it taken out and
-  drives its registers directly as ICGx8DC. From release 2.0 the group
-  qualifies where their clock transition, computed at SS on the placement
-  estimates with the gate at ICGx8DC, stays within 40 ps (4 of 18 in
-  release 2.0); up to release 1.4 it qualified at most 16 registers within
-  50 um (half perimeter). The buffer would add a short trunk net
-  that is mostly via stacks at its pins, which lowers the trunk share on M6
-  and M7. With ICGx4, with a wider group or with the gate moved to the
-  middle of its registers, the clock transition passed 45 ps; groups of 51
-  and 53 um reached 45.3 and 45.6 ps in run 013, when the bound was 55 um.
-  Run 011 took out 9 such buffers, all under u_cfg gates, and runs 014
-  and 018 one.
+  drives its registers directly as ICGx8DC, where their clock transition,
+  computed at SS on the placement estimates with the gate at ICGx8DC,
+  stays within 40 ps. The buffer would add a short trunk net that is
+  mostly via stacks at its pins, which lowers the trunk share on M6 and
+  M7. With ICGx4, with a wider group or with the gate moved to the middle
+  of its registers, the clock transition passed 45 ps (45.3 and 45.6 ps
+  for groups of 51 and 53 um in run 013).
 * The lone buffer that the tree builder leaves beside a gate with a larger
   group is moved to the middle of its registers, unless that lies on a
   macro. The leaf net is then centred on the group, and the gate net, a
   trunk net, is routed on M6 and M7 rather than as via stacks beside the
-  gate. Run 011 moved 11 such buffers, all under u_cfg gates with 16
-  registers each.
+  gate.
 
-Any other gate drives a subtree of buffers, which the tree builder balances
-against the free branches. Every clk_core register is eight or nine stages
-from the pin, gates included.
+In the release layout the tree builder left a lone buffer below 3 gates;
+2 were taken out and 1 was moved. Any other gate drives a subtree of
+buffers, which the tree builder balances against the free branches. The
+clk_core sinks, macro clock pins included, stand 8 (9,536), 9 (10,515)
+and 10 (753) stages from the pin, gates included; a gated register is at
+most 10 stages deep.
 
 The 38 macro clock pins are taken off the clock net before the tree is
 built, because the tree builder would otherwise give the macros a tree of
 their own, clocked well before the registers. Once the register tree
 stands, each macro clock pin gets a BUFx16f of its own, placed beside the
-pin in the channel that the pins face. That buffer hangs on the net that
-drives the nearest ungated leaf buffer, which puts the macro at the
-registers' depth, and no such net carries more than one macro buffer. The
-driver of the net is sized to BUFx24 for the added load. A macro clock pin
-(25 fF) loads a buffer as much as about 54 register clock pins, and two
-pins on one buffer, two macro buffers on one net or a macro buffer under
-the smaller driver broke the 45 ps limit. The tree is then balanced again
-to the same transition aim and skew bound.
+pin in the channel that the pins face. That buffer hangs on a net that
+drives ungated leaf buffers, which puts the macro at the registers' depth:
+the net whose driver lies nearest the pin, and no such net carries more
+than two macro buffers. The driver of the net is sized to BUFx24 for the
+added load. A macro clock pin (25 fF) loads a buffer as much as about 54
+register clock pins, and two pins on one buffer or a macro buffer under
+the smaller driver broke the 45 ps limit; a macro buffer's input loads
+its net with 2.3 fF. The tree is then balanced again to the same
+transition aim and skew bound.
 
 The trunk is every clock net that drives a buffer or a clock gate, from the
 pin net down to the nets above the leaf buffers, the nets from the gates to
@@ -987,20 +988,20 @@ the buffers below them included. The router's layer range holds every
 trunk net to M6 and M7 from the tree stage on. The leaf nets, which drive
 register and macro clock pins, keep the full clock range of M2 to M7. At
 least 95 % of the trunk wire length of each clock must lie on M6 and M7,
-and the rest is the via stacks at the trunk pins. The trunk of run 011 is
-given in the following table, with its wire in um.
+and the rest is the via stacks at the trunk pins. The trunk of the release
+layout is given in the following table, with its wire in um.
 
 =========  ===========  ========  =======  =======  =======  ======
 Clock      Trunk nets   M2 to M5  M6       M7       Total    Share
 =========  ===========  ========  =======  =======  =======  ======
-clk_core   187          220.0     4,057.7  5,109.5  9,387.2  97.7 %
-clk_cfg    55           34.2      371.2    416.5    821.9    95.8 %
-clk_fab    17           17.5      314.2    207.1    538.7    96.8 %
+clk_core   239          230.8     4,161.8  4,452.2  8,844.8  97.4 %
+clk_cfg    99           62.0      1,744.2  942.8    2,749.0  97.7 %
+clk_fab    23           15.7      269.9    383.1    668.7    97.7 %
 =========  ===========  ========  =======  =======  =======  ======
 
-The share of clk_cfg lies closest to the limit. Its trunk nets are short
-(15 um on average), so the via stacks at their pins, about 0.2 um of M2 to
-M5 a pin, weigh more than on the longer trunk nets of clk_core.
+The via stacks at the trunk pins, about 0.3 um of M2 to M5 a pin, weigh
+the same on every clock, and the share of each lies 1.4 to 1.9 points
+above the budget that they give (floorplan document, section 9.3).
 
 8.5 Clock latency budget
 ------------------------
@@ -1008,86 +1009,69 @@ M5 a pin, weigh more than on the longer trunk nets of clk_core.
 The clock latency is budgeted for the frozen outline, a core of
 278.370 x 173.880 um. The clk_core pin lies at mid-height on the west edge,
 so the farthest sinks are up to 278 um east of it and 87 um north or south.
-The tree builder covers that distance with six buffer stages (the root
-included) on trunk nets of up to about 100 um, 50 um on average, and a
-gated register adds the gate, the buffer under it and the leaf buffer.
+The tree builder covers that distance with seven buffer stages (the root
+included) on trunk nets of up to about 85 um, and the leaf buffer drives
+the registers.
 
-Each stage is budgeted from the delays of the routed tree of run 011 at SS
-with the grade derates (cells by 1.1025, wires by 1.05), rounded up. On the
-path to the latest register the five trunk stages below the root take 26.6
-to 33.3 ps of cell delay and 2.2 to 6.1 ps of wire on nets of 37 to 82 um,
-and each is given 36 ps. The pin net is the slowest wire of the tree
-(12.4 ps on 58 um), so the pin net and root buffer are given 45 ps. A gate
-is given 32 ps, which covers the slowest gate on the clock paths of the run
-(30.1 ps, an ICGx8DC of clk_cfg that drives its registers directly). The
-buffer under a gate is given 30 ps, a leaf buffer on up to 95 um of net
-40 ps, and a leaf net within its 60 um cluster 4 ps. On the macro path the
-BUFx24 driver of the leaf parent is given 42 ps, the macro buffer 40 ps and
-its net to the macro clock pin 5 ps.
+Each stage is budgeted from the delays of the routed tree of run 031 at SS
+with the grade derates (cells by 1.1025, wires by 1.05). The pin net and
+root buffer are given 50 ps, since the pin net is the slowest wire of the
+tree (13.7 ps on 67 um). Each of the six trunk stages below the root is
+given 40 ps; on the path to the latest register they take 30.5 to 42.4 ps
+of cell and wire on nets of 32 to 84 um, and the two over 40 ps are made
+up by the others, as the cumulative column shows. A leaf buffer on up to
+85 um of leaf net is given 45 ps, and the leaf net to the register pin
+7 ps. On the macro path the BUFx24 driver of the leaf parent is given
+42 ps, the macro buffer 45 ps and its net to the macro clock pin 5 ps.
 
 The budget is set beside the path to the latest register of clk_core in
-run 011 in the following table. The measured values are late arrivals at
+run 031 in the following table. The measured values are late arrivals at
 SS on extracted wires, and the wire is the delay from the previous stage's
-output to the stage's input. The last four lines give the path to the
+output to the stage's input. The last three lines give the path to the
 latest macro clock pin, which shares the first six stages.
 
 ===========================  =================  ====  ====  ====  ==========  ======  ==========
 Stage                        Cell               Net   Wire  Cell  Cumulative  Budget  Budget
-                             (run 011)          (um)  (ps)  (ps)  (ps)        (ps)    cumulative
+                             (run 031)          (um)  (ps)  (ps)  (ps)        (ps)    cumulative
 ===========================  =================  ====  ====  ====  ==========  ======  ==========
-1 Pin net and root buffer    BUFx16f            58.2  12.4  29.1  41.5        45      45
-2 Trunk buffer               BUFx12f            68.4  6.1   27.9  75.5        36      81
-3 Trunk buffer               BUFx12f            75.6  5.8   26.6  107.9       36      117
-4 Trunk buffer               BUFx12f            65.1  6.1   29.7  143.7       36      153
-5 Trunk buffer               BUFx12f            81.8  2.2   32.8  178.7       36      189
-6 Trunk buffer               BUFx12f            36.6  2.4   33.3  214.4       36      225
-7 Clock gate                 ICGx6p67DC         21.3  2.3   20.6  237.3       32      257
-8 Buffer under the gate      BUFx16f            0.8   0.4   26.7  264.3       30      287
-9 Leaf buffer                BUFx4              94.7  4.1   33.1  301.6       40      327
-Register clock pin           SDFHx3             1.1   0.1   ..    301.7       4       331
-7 Driver of the leaf parent  BUFx24             21.3  2.5   37.5  254.4       42      267
-8 Macro buffer               BUFx16f            83.3  3.4   34.2  292.1       40      307
-Macro clock pin              fakeregfile_32x46  4.6   3.6   ..    295.6       5       312
+1 Pin net and root buffer    BUFx24             66.6  13.7  34.8  48.5        50      50
+2 Trunk buffer               BUFx12f            72.3  6.6   26.8  82.0        40      90
+3 Trunk buffer               BUFx12f            83.4  10.9  31.5  124.3       40      130
+4 Trunk buffer               BUFx16f            60.0  5.6   29.0  159.0       40      170
+5 Trunk buffer               BUFx16f            32.2  3.7   26.8  189.4       40      210
+6 Trunk buffer               BUFx16f            47.6  5.3   32.4  227.2       40      250
+7 Trunk buffer               BUFx24             84.0  3.6   38.2  269.0       40      290
+8 Leaf buffer                BUFx24             63.4  4.3   40.5  313.9       45      335
+Register clock pin           SDFHx1             82.6  6.5   ..    320.4       7       342
+7 Driver of the leaf parent  BUFx24             84.0  5.2   37.8  270.2       42      292
+8 Macro buffer               BUFx16f            90.9  7.9   35.8  313.9       45      337
+Macro clock pin              fakeregfile_32x46  4.8   4.1   ..    318.0       5       342
 ===========================  =================  ====  ====  ====  ==========  ======  ==========
 
-The insertion delay of clk_core is thus budgeted at 331 ps to a register
-and 312 ps to a macro clock pin, 19 ps inside the 350 ps limit. The routed
-tree of run 011 reaches 301.7 ps, 48.3 ps inside the limit. A further stage
-on a gated branch costs about 36 ps, more than the 19 ps that the budget
-leaves, so a gated register must stay within nine stages of the pin.
+The insertion delay of clk_core is thus budgeted at 342 ps to a register
+and to a macro clock pin, 8 ps inside the 350 ps limit. The routed tree of
+run 031 reaches 320.4 ps, 29.6 ps inside the limit. A further stage of the
+same delays on this path would cost 30 to 42 ps, more than the 8 ps that
+the budget leaves, so a branch deeper than eight stages must be built of
+shorter stages, as the tree builder balances them: in run 031 the latest
+free registers 9 and 10 stages deep arrive at 318.6 and 318.7 ps, and the
+latest gated registers 8, 9 and 10 stages deep at 303.7, 314.8 and
+306.8 ps. The clock report judges the insertion delay itself.
 
-The clock report of run 011 gives the latencies of every clock in the
+The clock report of run 031 gives the latencies of every clock in the
 following table, at SS with the grade derates on extracted wires.
 
 ================================  ======  =======  ========  ========  ========
 Clock and sinks                   Count   Minimum  Mean      Maximum   Limit
 ================================  ======  =======  ========  ========  ========
-clk_core registers                19,735  266.5    284.1     301.7 ps  350 ps
-clk_core macro clock pins         38      281.2    288.1     295.6 ps  350 ps
-clk_cfg registers                 611     276.7    292.8     303.5 ps  420 ps
-clk_fab registers                 517     179.6    186.9     191.2 ps  350 ps
+clk_core registers                20,766  288.0    303.3     320.4 ps  350 ps
+clk_core macro clock pins         38      299.8    311.1     318.0 ps  350 ps
+clk_cfg registers                 677     296.2    313.6     325.1 ps  420 ps
+clk_fab registers                 517     187.4    212.2     216.6 ps  350 ps
 ================================  ======  =======  ========  ========  ========
 
-The worst clock transition is 39.2 ps on clk_core, 41.8 ps on clk_cfg and
-36.5 ps on clk_fab, against the 45 ps limit.
-
-The layout of run 018 has the same tree structure on a grid with twice the
-M7 straps (as runs 014 and 017), and its clock report gives the figures in
-the following table.
-
-================================  ======  =======  ========  ========  ===========
-Clock and sinks (run 018)         Count   Minimum  Mean      Maximum   Transition
-================================  ======  =======  ========  ========  ===========
-clk_core registers                19,735  276.2    291.3     310.2 ps  43.6 ps
-clk_core macro clock pins         38      288.4    295.1     304.8 ps  ..
-clk_cfg registers                 611     260.7    277.8     285.0 ps  36.8 ps
-clk_fab registers                 517     181.8    188.0     191.5 ps  36.9 ps
-================================  ======  =======  ========  ========  ===========
-
-clk_core reaches 310.2 ps in run 018, 20.8 ps inside the budget of 331 ps
-and 39.8 ps inside the limit. The skews are 34.0, 24.3 and 9.8 ps, the
-clk_cfg mean arrival lies 13.5 ps before clk_core's, and the trunk shares
-on M6 and M7 are 97.7, 95.5 and 96.7 %.
+The worst clock transition is 42.2 ps on clk_core, 38.6 ps on clk_cfg and
+34.8 ps on clk_fab, against the 45 ps limit.
 
 8.6 Clock skew budget
 ---------------------
@@ -1102,7 +1086,7 @@ spread is added on a timing path below the last stage that the two clock
 paths share.
 
 The budget against the 80 ps limit is given in the following table, beside
-the clock report of the release layout (run 029). The derate spread is
+the clock report of the release layout (run 031). The derate spread is
 taken on the path to the latest register of each clock, below the first
 net of its tree that drives more than one stage, as the late less the early
 arrival there less the same at that net's driver.
@@ -1110,22 +1094,22 @@ arrival there less the same at that net's driver.
 ========================================  ======  ========  ========  ========
 Contribution                              Budget  clk_core  clk_cfg   clk_fab
 ========================================  ======  ========  ========  ========
-Spread of late arrivals after routing     40 ps   33.3 ps   23.4 ps   6.1 ps
-Derate spread below the first branch      35 ps   45.8 ps   32.0 ps   22.2 ps
+Spread of late arrivals after routing     40 ps   32.4 ps   28.8 ps   29.2 ps
+Derate spread below the first branch      35 ps   44.2 ps   41.3 ps   24.4 ps
 Reserve                                   5 ps    ..        ..        ..
-Total                                     80 ps   79.2 ps   55.4 ps   28.3 ps
+Total                                     80 ps   76.6 ps   70.1 ps   53.7 ps
 ========================================  ======  ========  ========  ========
 
 In the release layout the first branch of clk_core is the output of its
-third stage, that of clk_cfg the output of its fifth (the two buffers of
-section 8.7 stand at its root) and that of clk_fab the output of its
-second. Below it the path to the latest clk_core register holds 231.3 ps
-of cell delay and 24.1 ps of wire before derating, which 1.1025 less 0.95
-on the cells and 1.05 less 0.95 on the wire take to about 37.7 ps; the
-clock report reads 45.8 ps from the arrivals, whose early and late
-transitions differ as well. That row of clk_core is over its 35 ps budget,
-and the total stays within the limit only because the spread lies 6.7 ps
-under its own 40 ps budget.
+second stage, that of clk_cfg the output of its third (the pad buffer of
+section 8.7 and the root stand above it) and that of clk_fab the output of
+its second. Below it the path to the latest clk_core register holds
+180.0 ps of cell delay and 38.0 ps of wire before derating, which 1.1025
+less 0.95 on the cells and 1.05 less 0.95 on the wire take to about
+31.2 ps; the clock report reads 44.2 ps from the arrivals, whose early and
+late transitions differ as well. The rows of clk_core and clk_cfg are over
+their 35 ps budget, and their totals stay within the limit because their
+spreads lie 7.6 and 11.2 ps under their own 40 ps budget.
 
 The clock report (flow/clock_report.tcl) decides. It fails a domain whose
 spread of late arrivals exceeds 40 ps, or whose skew exceeds 80 ps, the
@@ -1133,7 +1117,7 @@ skew being the larger of the total above and the worst pair of sinks. The
 worst pair is taken over every pair of sinks, joined by a timing path or
 not, from the late arrival of one less the early arrival of the other less
 the late less early arrival at the last stage output that their paths
-share; it came to 73.1 ps, 57.4 ps and 28.1 ps in the release layout.
+share; it came to 70.3 ps, 59.6 ps and 44.7 ps in the release layout.
 
 The tree builder is bounded by the 40 ps of the spread, within which it
 keeps its own reserve for routing. Its placement estimate misses the
@@ -1141,15 +1125,16 @@ detours of global routes, on which gated branches can come out a stage
 deep: a branch whose sinks all lie above the median and one more than
 13 ps above it, under a clock gate with one buffer below it, loses that
 buffer on global routes where the gate drives the loads within 40 ps of
-transition (floorplan document, section 9.4).
+transition (floorplan document, section 9.4). In the release layout no
+branch qualified.
 
 8.7 Configuration and fabric clocks
 -----------------------------------
 
 The clk_cfg tree serves the 608 registers of u_cfg and the 3 flip-flops of
-its reset synchronizer. It is seven stages deep from the root buffer, gates
-included, and takes 242 ps from the root buffer's input to its latest
-register in run 011.
+its reset synchronizer. Its registers stand 9 to 11 stages from the pin,
+the pad buffer and gates included, and the tree takes 284.5 ps from the
+root buffer's input to its latest register in run 031.
 
 The divided clock enters its pin 0 to 50 ps after clk_core (section 2.1).
 Configuration paths into clk_core lose hold margin when the clk_cfg tree
@@ -1157,33 +1142,34 @@ runs early, and status paths into clk_cfg lose it when the tree runs late.
 The tree stage therefore adds BUFx4 pad buffers at the clk_cfg root, one at
 a time, until the worst hold slack at FF of the two crossing directions is
 as even as one pad step allows. A pad adds about 31 ps at SS. The balance
-of run 011 is given in the following table. The slacks and arrivals of
+of run 031 is given in the following table. The slacks and arrivals of
 the second to fifth lines are those of the tree stage on placement
 estimates, before the hold repair.
 
 ===========================================================  ===========
-Figure                                                       Run 011
+Figure                                                       Run 031
 ===========================================================  ===========
-Pad buffers                                                  2
-Worst hold slack at FF, clk_cfg to clk_core                  +0.2 ps
-Worst hold slack at FF, clk_core to clk_cfg                  -7.2 ps
-Mean register arrival, clk_cfg less clk_core, SS             +2.7 ps
-Mean register arrival, clk_cfg less clk_core, FF             -8.8 ps
-Mean register arrival, clk_cfg less clk_core, SS, extracted  +8.7 ps
-Worst hold slack at FF, extracted, clk_cfg path group        +7.4 ps
-Worst hold slack at FF, extracted, clk_core path group       +6.0 ps
+Pad buffers                                                  1
+Worst hold slack at FF, clk_cfg to clk_core                  -1.1 ps
+Worst hold slack at FF, clk_core to clk_cfg                  -22.8 ps
+Mean register arrival, clk_cfg less clk_core, SS             +5.7 ps
+Mean register arrival, clk_cfg less clk_core, FF             +0.5 ps
+Mean register arrival, clk_cfg less clk_core, SS, extracted  +10.4 ps
+Worst hold slack at FF, extracted, clk_cfg path group        +7.0 ps
+Worst hold slack at FF, extracted, clk_core path group       +6.1 ps
 ===========================================================  ===========
 
 The two trees share no cell inside the block, so no common path is
 credited between them, and the hold repair pads the short crossing paths
 that remain. The mean register arrival of clk_cfg must lie within 30 ps of
-that of clk_core, which the clock report checks. With its 2 pads clk_cfg
-reaches 303.5 ps at most, and the 420 ps limit leaves room for three more.
+that of clk_core, which the clock report checks. With its pad clk_cfg
+reaches 325.1 ps at most, and the 420 ps limit leaves room for three more.
 
 The clk_fab tree serves the 514 stage registers of u_fab and the 3
 flip-flops of its reset synchronizer from its pin on the north edge. The
-eight slice gates each drive a small subtree, and the tree is five stages
-deep. Its longest latency of 191.2 ps leaves 158.8 ps of the 350 ps limit.
+eight slice gates each drive a small subtree, and the tree is five and six
+stages deep. Its longest latency of 216.6 ps leaves 133.4 ps of the 350 ps
+limit.
 clk_fab is asynchronous to the other clocks, so its tree is not balanced
 against them.
 
