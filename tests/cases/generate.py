@@ -646,9 +646,26 @@ def removal_edges(result, carrier, after):
             if kind == 'drop_config' and owner == carrier and edge > after]
 
 
+# A record holds a queued burst at an edge when its last log entry before
+# the edge is its acceptance
+def record_queued(result, record, edge):
+    entries = [entry for entry in result['log']
+               if entry[0] < edge and len(entry) > 3 and entry[3] == record]
+    return bool(entries) and entries[-1][1] == 'accept'
+
+
+# The burst in a record is served after an edge when the record's next log
+# entries are the issue of its job and the start of its replay
+def record_served_next(result, record, edge):
+    entries = [entry[1] for entry in result['log']
+               if entry[0] > edge and len(entry) > 3 and entry[3] == record
+               and entry[1] in ('accept', 'issue', 'start', 'drop_config', 'drop_age')]
+    return entries[:2] == ['issue', 'start']
+
+
 @run
 def reconfigure():
-    case = Case('reconfigure', edges=18600, seed=53, esn0_db=18.0)
+    case = Case('reconfigure', edges=20200, seed=53, esn0_db=18.0)
     setup(case, [(0, 3, 200), (1, 2, 16), (2, 1, 16), (3, 1, 24), (5, 0, 40)])
 
     # Four UWs end together, so the jobs run in the order 3, 0, 1, 2
@@ -735,7 +752,12 @@ def reconfigure():
     case.disable(issue, 1, 3, 4)
     for edge in range(issue + 4, issue + 20, 4):
         case.read(edge, C.COUNT_DROP_CONFIG, lead=1)
-    case.disable(issue + 40, 2, 3, 4)
+
+    # Carrier 2 goes on detecting after the estimate of that job returns.
+    # The drop releases the record of the job, and the next burst takes it.
+    # A burst of carrier 2 queued in record 2R or 2R + 1 at the drop of
+    # record R keeps its record and is served after the drop.
+    case.disable(issue + 1600, 2, 3, 4)
 
     def intent(result):
         early = {'outputs': [entry for entry in result['outputs'] if entry[0] < queue_start],
@@ -771,9 +793,21 @@ def reconfigure():
                    if kind == 'drop_config' and record == jobs[0][3] and edge > issue + 2]
         require(dropped and dropped[0] > issue + 255, f'burst of the job at edge {issue + 2} '
                                                        f'dropped at {dropped[:1]}')
+        record = jobs[0][3]
+        accepts = [entry for entry in result['log']
+                   if entry[1] == 'accept' and entry[0] > dropped[0]]
+        require(accepts and accepts[0][3] == record,
+                f'first burst after the drop of record {record} at edge {dropped[0]}: '
+                f'{accepts[:1]}')
+        kept = [index for index in (2 * record, 2 * record + 1)
+                if record_queued(result, index, dropped[0])
+                and record_served_next(result, index, dropped[0])]
+        require(kept, f'no burst queued in record {2 * record} or {2 * record + 1} at the drop '
+                      f'of record {record} is served after it')
         case.notes.append(f'removals at edges {first[0]} to {first[9]} and {queued[0]} to '
                           f'{queued[-1]}, the burst of the job at edge {issue + 2} dropped at '
-                          f'{dropped[0]}')
+                          f'{dropped[0]} from record {record}, taken again at edge '
+                          f'{accepts[0][0]}, record {kept[0]} served after the drop')
 
     return case, intent
 
