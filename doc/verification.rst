@@ -118,7 +118,7 @@ back_to_back   27,000  Bursts sent back to back, so that each UW ends while the 
 queue_order    11,300  Fifteen 1-slot bursts take records 0 to 14. Two more arrive      none
                        between the release of records 0 and 1, take records 0 and 15,
                        and are queued behind the rest in arrival order.
-reconfigure    18,600  A disable with a job queued, then a resize to 4 slots. A         R7
+reconfigure    20,200  A disable with a job queued, then a resize to 4 slots. A         R7
                        disable with the estimate running, then a resize refused
                        because the carrier is busy. Three replays cut short by a
                        disable, one of them on a 1-slot carrier whose resize is
@@ -137,7 +137,11 @@ reconfigure    18,600  A disable with a job queued, then a resize to 4 slots. A 
                        removes ten queued bursts of carrier 0 while
                        COUNT_DROP_CONFIG is read every fourth edge. After a 4-edge
                        core reset a disable cancels carrier 1 in the cycle in which
-                       its oldest queued burst takes its job.
+                       its oldest queued burst takes its job. Carrier 2 goes on
+                       detecting for 1,600 edges, past the return of that job's
+                       estimate, which drops the burst. The next burst of carrier 2
+                       takes the released record while another waits in a record
+                       of twice its index.
 reset_core     11,301  rst_core_n during a replay, falling 300 ps before an edge at     R8
                        which a symbol leaves, and while one estimate runs and
                        another waits (at 0.8 of a period). The symbols that leave
@@ -378,7 +382,9 @@ reconfigure    Before edge 12,000 at least two bursts are dropped for configurat
                the disable of carrier 1 at edge E, the job that starts as carrier 1 is
                cancelled is its own, at least three other queued bursts are removed at edges
                E + 4, E + 6 and so on, and the burst of the job is dropped when its estimate
-               returns
+               returns. The first burst accepted after that drop takes the dropped record R,
+               and a burst queued in record 2R or 2R + 1 at the drop has the issue of its job
+               and the start of its replay as its next events
 reset_core     Carrier 0 gives at least 3 bursts and carrier 1 at least 1. Exactly three
                interpolants are lost, all held data symbols after the first. The first is
                flagged before the STATUS read that expects it. The others are taken one edge
@@ -438,7 +444,9 @@ runs. Round 8 is release 2.1 (run 029), with the six mends at the ports
 and their directed scenarios in the runs; its survivors are mutant 3
 (tracking.sv, line 299) and mutant 105, which inverts the condition of
 the gen write at a carrier's own detection (ingress_carriers.sv, line
-947), the change of the row for 104 below.
+947), the change of the row for 104 below. Round 9 is run 032, on the
+same RTL with the reconfigure run's longer detection after the estimate
+drop, and has the same survivors.
 
 =====  =====  ============  ============  ==============  ====================================
 Round  Runs   All mutants   Control       Lines           Branches
@@ -451,6 +459,7 @@ Round  Runs   All mutants   Control       Lines           Branches
 6      12     29 of 30      19 of 20      1,993 of 1,999  780 of 785
 7      12     29 of 30      19 of 20      2,008 of 2,014  788 of 793
 8      12     29 of 30      19 of 20      2,044 of 2,050  813 of 818
+9      12     29 of 30      19 of 20      2,044 of 2,050  813 of 818
 =====  =====  ============  ============  ==============  ====================================
 
 Most drawn mutants act on one carrier or one record of an unrolled loop, so
@@ -474,6 +483,22 @@ Mutant  Change                                               Caught by
 102     removal_waiting of carrier 25 inverted               back_to_back (waiting bursts of carriers 25 and
                                                              26 removed by a disable)
 ======  ===================================================  =================================================
+
+One-line faults outside the draw are answered in the same way. The
+following table lists them with the run that fails on each, from run 032.
+
+==============================================  ==================================================
+Fault                                           Caught by
+==============================================  ==================================================
+Estimate drop's term of release_mask compares   reconfigure, 13 errors from edge 19279 (carrier 2
+the dropped record with bits 4 to 1 of the      goes on detecting after the drop of record 1; its
+record index (ingress_carriers.sv, line 912)    next burst takes record 2, which holds its queued
+                                                burst)
+Removal term of release_mask, the same change   back_to_back, 7 errors
+(line 911)
+Age-drop term of release_mask, the same change  simultaneous, 3 errors, and reconfigure, 22 errors
+(line 913)
+==============================================  ==================================================
 
 Two mutants survive every round because no input can show them. They are
 listed in the following table.

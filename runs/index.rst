@@ -149,3 +149,10 @@ build; it rebuilt the layout of run 030 byte for byte (DEF md5
 c9bb8bc2...) and ended SIGNOFF PASS, with every project check passing,
 the clock report included (record 031). Its slacks and cell area are the
 sign-off command's.
+
+Run 032 is not a layout run: it holds the lock, design, bench, coverage
+and mutant checks of the sign-off command on commit aa60672, whose
+reconfigure run shows the release of an estimate-dropped record at the
+ports, and the top-level runs on a copy of the RTL with the estimate
+drop's release term comparing bits 4 to 1 of the record index (record
+032).

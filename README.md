@@ -40,8 +40,11 @@ tools/README.rst.
 
 The figures below come from run 031 of commit 97686ab unless the source
 names another run; those of release 2.1 from run 029 of commit f7004ff.
-Later commits change records and documents only, no input of the layout
-or its views.
+Later commits change records, documents and, in commit aa60672, the
+stimulus of the reconfigure run, no input of the layout or its views. The
+testbench, coverage and mutant rows of that stimulus come from run 032
+(commit aa60672), which ran the lock, design, bench, coverage and mutant
+checks of the sign-off command alone.
 
 | Target | Limit | Release 2.2 (run 031) | Release 2.1 (run 029) | Source |
 |---|---|---|---|---|
@@ -64,9 +67,9 @@ or its views.
 | Equivalence, RTL and gate simulation | pass | 6, 7 and 24 items | 6, 7 and 24 items | sign-off |
 | Clock-domain crossings | every crossing listed | 7 of 7 | 7 of 7 | sign-off |
 | Cycles per data symbol / per burst estimate | <= 2.0 / <= 256 | 2 / 256 | 2 / 256 | sign-off goals |
-| Testbench | every run passes | 17 of 17 items | 17 of 17 items | sign-off |
-| Coverage, lines / branches | >= 90 % | 2044/2050, 813/818 | 2044/2050, 813/818 | sign-off |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| Testbench | every run passes | 17 of 17 items (run 032 with the new reconfigure stimulus; 17 of 17 in run 031) | 17 of 17 items | sign-off |
+| Coverage, lines / branches | >= 90 % | 2044/2050, 813/818 (runs 031 and 032) | 2044/2050, 813/818 | sign-off |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (runs 031 and 032) | 29 of 30, 19 of 20 | sign-off |
 | Scan chains flushed | all 16 | 16 of 16, 21,821 flip-flops (130 spare flip-flops outside, none in use) | 16 of 16, 21,821 | make scan-check |
 | Control outputs known after reset | none unknown | pass | pass | make sim-xcheck |
 | Timing models against the block | within 2 ps | 2,948 arcs in each (worst -1.62 ps SS, -1.75 ps FF) | 2,948 arcs in each | make model-check |
@@ -82,6 +85,15 @@ Closed in release 2.2, each shown by the run named:
   against the 350 ps limit, with the skew (76.6 ps) and the spread
   (32.4 ps) within their limits, and the clock report passes (run 031).
   The pending row of release 2.1 is removed.
+
+Closed after release 2.2, in the tests alone:
+
+- A record released by an estimate drop is shown reused at the ports:
+  carrier 2 goes on detecting in the reconfigure run after the drop, its
+  next burst takes the released record, and a burst queued in a record of
+  twice the dropped index is served. The fault that compares the dropped
+  record with bits 4 to 1 of the index fails the run with 13 errors
+  (run 032; verification document, section 1.8).
 
 Open in release 2.2:
 
